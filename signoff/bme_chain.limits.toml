@@ -1,0 +1,30 @@
+# Urubamba-BME sub-array chain partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 48000                  # ceiling: twice the planned 24,000 cells
+
+[limits]
+ir_drop_pct = 0.75             # the partition's share of the 3% static drop per rail
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# Scan shift is driven on the core_clk pin
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.8138
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = ["lane_clk*"]
+modes = ["func"]
+period_ns = 2.0345
+uncertainty_ns = [0.010, 0.040]
