@@ -1,0 +1,15 @@
+// ============================================================================
+// bme_clock_mux.sv : functional or test clock select
+// ============================================================================
+
+module bme_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  // select_test is static in every mode, so the switch never glitches
+  assign clk_out = select_test ? clk_test : clk_func;
+
+endmodule

@@ -1,0 +1,18 @@
+// ============================================================================
+// bme_sync.sv : two-flop synchronizer for one bit
+// ============================================================================
+
+module bme_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
