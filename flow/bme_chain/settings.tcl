@@ -1,0 +1,59 @@
+# ============================================================================
+# settings.tcl : chain partition layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core = standard-cell area of the synthesized netlist / utilization. The
+# outline is derived from the netlist while CORE_SIZE is empty, and then
+# frozen here from the first synthesis.
+set CORE_UTILIZATION   58
+set CORE_ASPECT_RATIO  0.418          ;# height over width, as 51 x 122 um
+set CORE_SIZE          {}             ;# {width height} in um once frozen
+set CORE_MARGIN        0.54           ;# core to die, every side
+set PLACE_SITE         asap7sc7p5t
+set ROW_HEIGHT         0.270
+set SITE_WIDTH         0.054
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set IO_PLACER_H        M4
+set IO_PLACER_V        M5
+# Lane pins on the west edge, in its middle third, clock at the centre
+set WEST_PIN_SPAN      {0.333 0.667}
+# Core-side pins on the south end of the east edge, which faces the top's
+# middle band (u_chain2 and u_chain3 are mirrored at the top)
+set EAST_PIN_SPAN      {0.05 0.60}
+
+# ----------------------------------------------------------------------------
+# Scan swap
+# ----------------------------------------------------------------------------
+# Synchronizer stages stay functional flops
+set SCAN_EXCLUDE       {*u_sync*.meta$* *u_sync*.q$*}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set TAP_CELL_NAME      TAPCELL_ASAP7_75t_R
+set TAPCELL_DISTANCE   25
+
+# ----------------------------------------------------------------------------
+# Power grid: M1/M2 rails, M5 straps that are the partition's supply pins
+# ----------------------------------------------------------------------------
+set PDN_STRAP_LAYER    M5
+set PDN_STRAP_WIDTH    0.12
+set PDN_STRAP_SPACING  0.072
+set PDN_STRAP_PITCH    2.976
+set PDN_STRAP_OFFSET   1.5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set MIN_ROUTING_LAYER  M2
+set MAX_ROUTING_LAYER  M5
+set SETUP_MARGIN       0              ;# ps kept in hand by setup repair before the tree
+set UTILIZATION_MAX    72             ;# placed, taps in, before the tree
+set PLACE_DENSITY      0.68
+set DONT_BUFFER_PORTS  0

@@ -1,0 +1,14 @@
+# ============================================================================
+# place_global.tcl : timing-driven global placement
+# ============================================================================
+
+set here [file dirname [info script]]
+source $here/settings.tcl
+source $here/../common/load.tcl
+source $here/../common/report.tcl
+
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+global_placement -timing_driven -density $PLACE_DENSITY
+
+save_stage global
+report_stage global

@@ -1,0 +1,84 @@
+# ============================================================================
+# settings.tcl : top-level layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The top's own area (die less the partition outlines) is its standard-cell
+# and SRAM area / utilization; the die is widened where the aspect bound or
+# the east region's SRAM rows need more.
+set CORE_UTILIZATION   53
+set CORE_ASPECT_MAX    1.15
+set CORE_MARGIN        1.08
+set PLACE_SITE         asap7sc7p5t
+set ROW_HEIGHT         0.270
+set SITE_WIDTH         0.054
+
+# Partition column on the west, north to south in lane order
+set CHAINS             {u_chain0 R0 u_chain1 R0 u_chain2 MX u_chain3 MX}
+set LANE_STRIP         4.0            ;# west strip for the lane port buffers
+set BUS_STRIP          2.0            ;# north and south strips for the bus port buffers
+set CHAIN_CHANNEL      8.0            ;# between partitions, at most 12
+set COLUMN_GAP         8.0            ;# between the column and the east region
+
+# Covariance SRAM rows, flush with the north and south core edges:
+# [channel] first R0, second MY, [shared channel] third R0
+set COV_ROWS           {north {u_cov_ram0 u_cov_ram1 u_cov_ram2} south {u_cov_ram3 u_cov_ram4 u_cov_ram5}}
+set SRAM_CHANNEL       10.0
+set SRAM_BACK_GAP      1.0
+# Codebook and score SRAMs at the east end of the middle band
+set BAND_SRAMS         {u_codebook_ram u_score_ram}
+set BAND_SRAM_CHANNEL  6.0
+set EAST_MARGIN        10.0           ;# east pins' buffers and the AXI logic
+set MACRO_HALO         2.0
+
+# ----------------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------------
+# u_bus_stage0 between u_chain0 and u_chain1, u_bus_stage1 between u_chain2
+# and u_chain3
+set BUS_FENCES         {u_bus_stage0 {u_chain0 u_chain1} u_bus_stage1 {u_chain2 u_chain3}}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set IO_PLACER_H        M4
+set IO_PLACER_V        M5
+
+# ----------------------------------------------------------------------------
+# Scan swap
+# ----------------------------------------------------------------------------
+# Reset synchronizers and the clock divider stay functional flops
+set SCAN_EXCLUDE       {*_sync.meta$* *_sync.q$* u_clkrst.axi_div$*}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set TAP_CELL_NAME      TAPCELL_ASAP7_75t_R
+set TAPCELL_DISTANCE   25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# M1/M2 rails and M5 straps as in the partitions, M5 straps over each SRAM,
+# M8/M9 straps over the die with via stacks down to the M5 straps and the
+# partitions' M5 pins. M6 and M7 carry no straps.
+set PDN_M5_WIDTH       0.12
+set PDN_M5_SPACING     0.072
+set PDN_M5_PITCH       2.976
+set PDN_M5_OFFSET      1.5
+set PDN_TOP_WIDTH      1.6
+set PDN_TOP_PITCH      40.0           ;# VDD and VSS straps 20 um apart
+set PDN_STACK_CUT_PITCH 0.078         ;# V6 spacing in the M5 to M8 stacks
+set PDN_TOP_CUT_PITCH  0.114          ;# M8 to M9
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set MIN_ROUTING_LAYER  M2
+set MAX_ROUTING_LAYER  M7
+set SETUP_MARGIN       0              ;# ps kept in hand by setup repair before the tree
+set UTILIZATION_MAX    70             ;# own area, placed, taps in, before the tree
+set PLACE_DENSITY      0.62
+set DONT_BUFFER_PORTS  0

@@ -1,0 +1,57 @@
+# ============================================================================
+# load.tcl : libraries, design and constraints for one stage
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set results  $::env(RESULTS_DIR)
+set reports  $::env(REPORTS_DIR)
+file mkdir $results $reports
+
+# ----------------------------------------------------------------------------
+# Physical libraries
+# ----------------------------------------------------------------------------
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+# ----------------------------------------------------------------------------
+# Timing libraries: one corner (SS unless LIB_CORNER says FF), macros and
+# views last
+# ----------------------------------------------------------------------------
+set corner $::env(LIB_CORNER)
+foreach vt {R L SL} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Design: the netlist for the first stage, the previous stage's database after
+# ----------------------------------------------------------------------------
+if {$::env(STAGE_INPUT) eq "netlist"} {
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN)
+} else {
+  read_db $::env(STAGE_INPUT)
+}
+
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Saving a stage
+# ----------------------------------------------------------------------------
+proc save_stage {name} {
+  write_db  $::results/$name.odb
+  write_def $::results/$name.def
+}
