@@ -5,7 +5,7 @@
 package bme_pkg;
 
   // correlator
-  localparam int LAGS      = 32;
+  localparam int LAGS      = 24;
   localparam int LAG_BITS  = 6;
 
   // window length in decimated samples
