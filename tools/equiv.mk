@@ -83,7 +83,7 @@ define equivalence
 	\
 	cd $$work; status=0; \
 	$(EQUIV_TOOL) --config job.yaml > check.out 2>&1 || status=$$?; \
-	grep -h 'Verdict:' check.out | sed 's/^.*Verdict: /equivalence: /' | cut -c1-240; \
+	grep -h 'Verdict:' check.out | sed 's/^.*Verdict: /equivalence: /'; \
 	if [ $$status -ne 0 ]; then echo "equivalence: $(1) failed (exit $$status), see $$work/check.out"; exit 1; fi
 endef
 
