@@ -147,6 +147,10 @@ ci-flow: $(C)/global.odb
 	  --settings flow/bme_chain/settings.tcl --platform $(PLATFORM_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/test_check_floorplan.py
 
+# Every check of a landing; the README's test command
+ci:
+	bash scripts/ci.sh
+
 # The floorplan check on the placed top
 check-bme_top: $(T)/placed.odb
 	python3 scripts/check_floorplan.py --level bme_top --def $(T)/placed.def \

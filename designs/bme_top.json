@@ -116,7 +116,8 @@
   "model": "model/bme_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "bme_chain"
   ],
   "platform": "asap7",
   "flow": {
