@@ -1,0 +1,140 @@
+// ============================================================================
+// top_axi.sv : AXI4-Lite slave protocol on the divided clock
+// ============================================================================
+
+// Address bits [1:0] are not decoded: every register and window word is
+// 32 bits wide and byte lanes are chosen by the write strobes.
+/* verilator lint_off UNUSEDSIGNAL */
+module top_axi (
+  input  logic        clk,
+  input  logic        axi_reset,
+  input  logic        core_up,
+  input  logic [15:0] s_axi_awaddr,
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  output logic [1:0]  s_axi_bresp,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  input  logic [15:0] s_axi_araddr,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+  output logic        req,
+  output logic        req_write,
+  output logic [15:2] req_address,
+  output logic [31:0] req_wdata,
+  output logic [3:0]  req_wstrb,
+  input  logic        ack,
+  input  logic [1:0]  ack_resp,
+  input  logic [31:0] ack_rdata
+);
+/* verilator lint_on UNUSEDSIGNAL */
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ_ADDRESS,
+    WRITE_ADDRESS,
+    REQUEST,
+    RESPONSE
+  } state_t;
+
+  state_t state;
+  logic   arready_q;
+  logic   write_ready_q;
+  logic   allowed;
+  logic   read_taken;
+  logic   write_taken;
+
+  // Ready only while neither reset acts. core_up and axi_reset are core_clk
+  // flops, so the gating stays a timed synchronous path.
+  assign allowed       = core_up & ~axi_reset;
+  assign s_axi_arready = arready_q & allowed;
+  assign s_axi_awready = write_ready_q & allowed;
+  assign s_axi_wready  = write_ready_q & allowed;
+  assign read_taken    = s_axi_arvalid & s_axi_arready;
+  assign write_taken   = s_axi_awvalid & s_axi_wvalid & s_axi_awready;
+
+  always_ff @(posedge clk) begin
+    if (axi_reset) begin
+      state         <= IDLE;
+      arready_q     <= 1'b0;
+      write_ready_q <= 1'b0;
+      req           <= 1'b0;
+      req_write     <= 1'b0;
+      s_axi_bvalid  <= 1'b0;
+      s_axi_rvalid  <= 1'b0;
+      s_axi_bresp   <= 2'b00;
+      s_axi_rresp   <= 2'b00;
+    end else begin
+      case (state)
+        // reads first, writes only with address and data together
+        IDLE: begin
+          if (allowed && !ack) begin
+            if (s_axi_arvalid) begin
+              state     <= READ_ADDRESS;
+              arready_q <= 1'b1;
+            end else if (s_axi_awvalid && s_axi_wvalid) begin
+              state         <= WRITE_ADDRESS;
+              write_ready_q <= 1'b1;
+            end
+          end
+        end
+        READ_ADDRESS: begin
+          if (read_taken) begin
+            state       <= REQUEST;
+            arready_q   <= 1'b0;
+            req         <= 1'b1;
+            req_write   <= 1'b0;
+            req_address <= s_axi_araddr[15:2];
+          end
+        end
+        WRITE_ADDRESS: begin
+          if (write_taken) begin
+            state         <= REQUEST;
+            write_ready_q <= 1'b0;
+            req           <= 1'b1;
+            req_write     <= 1'b1;
+            req_address   <= s_axi_awaddr[15:2];
+            req_wdata     <= s_axi_wdata;
+            req_wstrb     <= s_axi_wstrb;
+          end
+        end
+        REQUEST: begin
+          if (ack) begin
+            state <= RESPONSE;
+            req   <= 1'b0;
+            if (req_write) begin
+              s_axi_bvalid <= 1'b1;
+              s_axi_bresp  <= ack_resp;
+            end else begin
+              s_axi_rvalid <= 1'b1;
+              s_axi_rresp  <= ack_resp;
+              s_axi_rdata  <= ack_rdata;
+            end
+          end
+        end
+        RESPONSE: begin
+          if (s_axi_bvalid && s_axi_bready) begin
+            state        <= IDLE;
+            s_axi_bvalid <= 1'b0;
+          end
+          if (s_axi_rvalid && s_axi_rready) begin
+            state        <= IDLE;
+            s_axi_rvalid <= 1'b0;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

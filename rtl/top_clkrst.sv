@@ -1,0 +1,91 @@
+// ============================================================================
+// top_clkrst.sv : AXI clock divider, scan clock mux and resets
+// ============================================================================
+
+module top_clkrst (
+  input  logic       core_clk,
+  input  logic       core_rst_n,
+  input  logic       axi_rst_n,
+  input  logic       scan_mode,
+  output logic       axi_clk,
+  output logic       axi_clk_out,
+  output logic [3:0] chain_rst_n,
+  output logic [5:0] core_reset,
+  output logic       axi_reset,
+  output logic       axi_phase
+);
+
+  logic core_rst_sync_n;
+  logic axi_rst_sync_n;
+  logic reset_stage;
+  logic reset_root;
+  logic divider_reset;
+  logic axi_div;
+  logic axi_rise;
+  logic [1:0] axi_edge_count;
+
+  // reset synchronizers
+  bme_sync u_core_rst_sync (
+    .clk (core_clk),
+    .d   (core_rst_n),
+    .q   (core_rst_sync_n)
+  );
+
+  bme_sync u_axi_rst_sync (
+    .clk (core_clk),
+    .d   (axi_rst_n),
+    .q   (axi_rst_sync_n)
+  );
+
+  // Core reset pipeline. The partitions capture chain_rst_n in a port flop
+  // of their own, so the top's copies take one more stage to match.
+  always_ff @(posedge core_clk) begin
+    reset_stage   <= ~core_rst_sync_n;
+    chain_rst_n   <= {4{~reset_stage}};
+    reset_root    <= reset_stage;
+    core_reset    <= {6{reset_root}};
+    divider_reset <= reset_root;
+  end
+
+  // divide by two, stopped low in reset
+  always_ff @(posedge core_clk) begin
+    if (divider_reset) begin
+      axi_div   <= 1'b0;
+      axi_phase <= 1'b0;
+    end else begin
+      axi_div   <= ~axi_div;
+      axi_phase <= ~axi_phase;
+    end
+  end
+
+  bme_clock_mux u_axi_clk_mux (
+    .clk_func    (axi_div),
+    .clk_test    (core_clk),
+    .select_test (scan_mode),
+    .clk_out     (axi_clk)
+  );
+
+  assign axi_clk_out = axi_div & ~scan_mode;
+
+  // AXI reset, held until two axi_clk rising edges have seen it. It only
+  // changes on core edges that do not raise axi_clk, so the AXI flops never
+  // sample it while it moves, in simulation as in silicon.
+  assign axi_rise = ~divider_reset & ~axi_div;
+
+  always_ff @(posedge core_clk) begin
+    if (!axi_rst_sync_n) begin
+      axi_edge_count <= 2'd0;
+      if (!axi_rise) begin
+        axi_reset <= 1'b1;
+      end
+    end else if (axi_reset) begin
+      if (axi_rise && axi_edge_count != 2'd2) begin
+        axi_edge_count <= axi_edge_count + 2'd1;
+      end
+      if (!axi_rise && axi_edge_count == 2'd2) begin
+        axi_reset <= 1'b0;
+      end
+    end
+  end
+
+endmodule
