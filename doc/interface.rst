@@ -383,9 +383,9 @@ A pass runs from its start until its fourth beat is accepted (STATE.SCORING).
 +------------------------------------------+----------------------------------------------------+
 | case                                     | outcome                                            |
 +==========================================+====================================================+
-| codebook write during a pass             | waits until the fourth beat of the pass is         |
-|                                          | accepted, so it also waits on rpt_ready. Every     |
-|                                          | pass uses one codebook throughout.                 |
+| codebook write during a pass             | waits until the pass has scored its last codeword, |
+|                                          | so it never waits on rpt_ready. Every pass uses    |
+|                                          | one codebook throughout.                           |
 +------------------------------------------+----------------------------------------------------+
 | codebook read during a pass              | served between score reads, returns the word as    |
 |                                          | written                                            |
@@ -555,7 +555,10 @@ lane_rst_nk     samples of lane k are dropped. If lane  samples of lane k are ke
 ==============  ======================================  ======================================
 
 Every reset at once behaves as each alone, and the AXI protocol logic then leaves reset at least
-two axi_clk_out edges after axi_clk_out restarts.
+two axi_clk_out edges after axi_clk_out restarts. Note that at power-up, with both resets
+asserted together, the AXI protocol logic sees no clock edge until the core reset is released.
+Its ready outputs are low throughout, but bvalid, bresp, rvalid and rresp are undefined until
+the 8th core_clk edge after ``core_rst_n`` rises. The master must hold its own reset until then.
 
 11.2 AXI during and after a core reset
 --------------------------------------

@@ -589,7 +589,6 @@ module bme_top
     .cov_ram_address        (cov_ram_address),
     .score_codebook_read    (score_codebook_read),
     .score_codebook_address (score_codebook_address),
-    .pass_active            (pass_active),
     .axi_codebook_read      (axi_codebook_read),
     .axi_codebook_write     (axi_codebook_write),
     .axi_codebook_address   (axi_codebook_address),

@@ -17,7 +17,6 @@ module top_mem (
   output logic [7:0]   cov_ram_address,
   input  logic         score_codebook_read,
   input  logic [7:0]   score_codebook_address,
-  input  logic         pass_active,
   input  logic         axi_codebook_read,
   input  logic         axi_codebook_write,
   input  logic [7:0]   axi_codebook_address,
@@ -54,9 +53,9 @@ module top_mem (
     end
   end
 
-  // Codebook: score reads first. An AXI write waits for the end of the pass,
-  // so every codeword of a pass comes from one codebook.
-  assign axi_codebook_grant   = ~score_codebook_read & (axi_codebook_read | (axi_codebook_write & ~pass_active));
+  // Codebook: score reads first. An AXI write waits until the pass has read
+  // its last codeword, so every codeword of a pass comes from one codebook.
+  assign axi_codebook_grant   = ~score_codebook_read & (axi_codebook_read | (axi_codebook_write & ~scores_busy));
   assign codebook_enable      = score_codebook_read | axi_codebook_grant;
   assign codebook_ram_write   = ~score_codebook_read & axi_codebook_write;
   assign codebook_ram_address = score_codebook_read ? score_codebook_address : axi_codebook_address;
