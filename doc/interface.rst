@@ -532,7 +532,7 @@ reset           during the reset                        after the release
 ==============  ======================================  ======================================
 core_rst_n      rpt_valid low within 8 core cycles,     The core logic runs from the 8th
                 and a beat not yet transferred is       core_clk edge, where a slot_strobe is
-                withdrawn. slot_strobe is ignored.      taken. axi_clk_out restarts within 8
+                withdrawn. slot_strobe is ignored.      taken. axi_clk_out restarts within 12
                 axi_clk_out stops low after a complete  core cycles with a full low phase.
                 high phase, so no AXI transfer takes    Lane samples are kept from 24 core
                 place. Lane samples are dropped. The    cycles on, and the engine aligns at

@@ -506,8 +506,10 @@ scan flop with an asynchronous reset). The reset synchronizers and the divider a
 partitions by a pipeline of plain flops, at one depth for all. The pipeline has at most four
 stages, so every core-domain flop leaves reset on the same edge, and the core logic runs
 normally from the 8th core_clk rising edge after ``core_rst_n`` rises. The synchronized core
-reset also holds the axi_clk divider at 0, so axi_clk and axi_clk_out stop low after a complete
-high phase and restart on a fixed core edge after the release.
+reset also holds the axi_clk divider at 0, three core cycles after the core logic, so axi_clk and
+axi_clk_out stop low after a complete high phase and restart on a fixed core edge after the
+release. The delay lets the AXI protocol logic sample the core logic's reset on an axi_clk edge,
+so its ready outputs are low when the clock restarts.
 
 ``axi_rst_n`` is synchronized on core_clk and stretched in the core domain, so that the AXI
 reset seen by the axi_clk flops lasts at least two axi_clk rising edges. The stretch counts only

@@ -52,9 +52,17 @@ module top_axi (
   logic   read_taken;
   logic   write_taken;
 
-  // Ready only while neither reset acts. core_up and axi_reset are core_clk
-  // flops, so the gating stays a timed synchronous path.
-  assign allowed       = core_up & ~axi_reset;
+  // Ready only while the core logic is up. core_up is a core_clk flop, so it
+  // is sampled on axi_clk before it gates the ready outputs, which must leave
+  // from axi_clk flops to meet their budget at the pin.
+  always_ff @(posedge clk) begin
+    if (axi_reset) begin
+      allowed <= 1'b0;
+    end else begin
+      allowed <= core_up;
+    end
+  end
+
   assign s_axi_arready = arready_q & allowed;
   assign s_axi_awready = write_ready_q & allowed;
   assign s_axi_wready  = write_ready_q & allowed;

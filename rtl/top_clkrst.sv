@@ -20,6 +20,7 @@ module top_clkrst (
   logic reset_stage;
   logic reset_root;
   logic divider_reset;
+  logic [2:0] divider_delay;
   logic axi_div;
   logic axi_rise;
   logic [1:0] axi_edge_count;
@@ -37,6 +38,10 @@ module top_clkrst (
     .q   (axi_rst_sync_n)
   );
 
+  // The divider stops three cycles after the core logic enters reset, so
+  // that the AXI logic still sees core_up fall on an axi_clk edge and keeps
+  // its ready outputs low when the clock restarts.
+
   // Core reset pipeline. The partitions capture chain_rst_n in a port flop
   // of their own, so the top's copies take one more stage to match.
   always_ff @(posedge core_clk) begin
@@ -44,7 +49,8 @@ module top_clkrst (
     chain_rst_n   <= {4{~reset_stage}};
     reset_root    <= reset_stage;
     core_reset    <= {6{reset_root}};
-    divider_reset <= reset_root;
+    divider_delay <= {divider_delay[1:0], reset_root};
+    divider_reset <= divider_delay[2];
   end
 
   // divide by two, stopped low in reset
