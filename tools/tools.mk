@@ -37,6 +37,7 @@ define layout
 	@DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NETLIST=$(abspath $(BUILD)/$(1)/synth.v) STAGE_INPUT=$(if $(filter netlist,$(3)),netlist,$(abspath $(3))) \
 	SDC_FILE=$(abspath $(4)) MACRO_LIBS="$(abspath $(5))" MACRO_LEFS="$(abspath $(6))" \
+	LAYOUT_HOOKS="$(abspath $(wildcard tools/hooks/$(1).*.tcl))" \
 	RESULTS_DIR=$(abspath $(BUILD)/$(1)) REPORTS_DIR=$(abspath $(BUILD)/$(1)/reports) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" LIB_CORNER=$(or $(LIB_CORNER),SS) SDC_TIMING_VIEWS=$(or $(SDC_TIMING_VIEWS),0) \
 	$(LAYOUT_TOOL) -threads $(or $(7),$(THREADS)) -exit -no_splash \
