@@ -30,7 +30,7 @@ SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NL
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 SYNTH_TOOLS := tools/tools.mk tools/synth.tcl tools/clock_mux_cells.v
-FLOW_COMMON := tools/tools.mk flow/common/load.tcl flow/common/report.tcl
+FLOW_COMMON := tools/tools.mk flow/common/load.tcl flow/common/report.tcl $(wildcard tools/hooks/*.tcl)
 
 C := $(BUILD)/bme_chain
 T := $(BUILD)/bme_top

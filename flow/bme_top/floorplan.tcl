@@ -83,15 +83,18 @@ foreach {chain orient} $CHAINS {
 }
 
 # Pass-through bus over the partition column: in on the north, out on the south
-set bus_in  {}
-set bus_out {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[string match bus_in_* $name]}  { lappend bus_in $name }
-  if {[string match bus_out_* $name]} { lappend bus_out $name }
+# in bit order, the same on both edges, so that each bit runs straight down
+# through its two stage flops
+set bus_in  {bus_in_valid}
+set bus_out {bus_out_valid}
+for {set bit 0} {$bit < 512} {incr bit} {
+  lappend bus_in  "bus_in_data\[$bit\]"
+  lappend bus_out "bus_out_data\[$bit\]"
 }
 set_io_pin_constraint -pin_names $bus_in  -region top:$column_x0-$column_x1
+set_io_pin_constraint -pin_names $bus_in  -group -order
 set_io_pin_constraint -pin_names $bus_out -region bottom:$column_x0-$column_x1
+set_io_pin_constraint -pin_names $bus_out -group -order
 lappend placed_pins {*}$bus_in {*}$bus_out
 
 # core_clk at the middle of the east edge, every other pin along the middle band

@@ -88,5 +88,16 @@ foreach {stage pair} $BUS_FENCES {
       incr members
     }
   }
+  # the inverters that turn each flop's QN into the bus bit stay beside it
+  foreach inst [$group getInsts] {
+    set net [[$inst findITerm QN] getNet]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$load getGroup] eq "NULL" && [string match INV* [[$load getMaster] getName]]} {
+        $group addInst $load
+        incr members
+      }
+    }
+  }
   puts "floorplan: $stage fenced with $members cells between [lindex $pair 0] and [lindex $pair 1]"
 }

@@ -18,7 +18,7 @@ set SITE_WIDTH         0.054
 # Partition column on the west, north to south in lane order
 set CHAINS             {u_chain0 R0 u_chain1 R0 u_chain2 MX u_chain3 MX}
 set LANE_STRIP         4.0            ;# west strip for the lane port buffers
-set BUS_STRIP          2.0            ;# north and south strips for the bus port buffers
+set BUS_STRIP          4.0            ;# north and south strips for the bus port buffers, 2 um of rows beside the halo
 set CHAIN_CHANNEL      8.0            ;# between partitions, at most 12
 set COLUMN_GAP         8.0            ;# between the column and the east region
 

@@ -48,6 +48,13 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Settings that only the layout tool in use knows, kept with the tool's files
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  foreach hook $::env(LAYOUT_HOOKS) {
+    source $hook
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Saving a stage
 # ----------------------------------------------------------------------------

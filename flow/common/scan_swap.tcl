@@ -73,9 +73,14 @@ foreach inst [$block getInsts] {
 
   set data   [[$inst findITerm D] getNet]
   set output [[$inst findITerm QN] getNet]
+  set group  [$inst getGroup]
   set scan [odb::dbInst_create $block $master "${name}__scan"]
   odb::dbInst_destroy $inst
   $scan rename $name
+  # a fenced flop stays in its fence
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   [$scan findITerm CLK] connect $clock
   [$scan findITerm D]   connect $data
   [$scan findITerm QN]  connect $output
