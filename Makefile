@@ -52,7 +52,7 @@ endef
 synth-bme_chain: $(C)/synth.v
 floorplan-bme_chain: $(C)/floorplan.odb
 place-bme_chain: $(C)/placed.odb
-abstract-bme_chain: $(C)/bme_chain.lef $(C)/bme_chain_SS.lib $(C)/bme_chain_FF.lib
+abstract-bme_chain: $(C)/bme_chain.lef $(C)/bme_chain_SS.lib $(C)/bme_chain_FF.lib $(C)/bme_chain_TT.lib
 
 $(S)/chain-synth: FORCE
 	$(call stamp,$(CHAIN_RTL) $(CHAIN_SDC_FILES) $(SYNTH_TOOLS))
@@ -88,11 +88,15 @@ $(C)/bme_chain.lef $(C)/bme_chain_SS.lib &: $(S)/chain-abstract
 	$(call layout,bme_chain,flow/common/abstract.tcl,$(C)/placed.odb,$(CHAIN_SDC),,)
 $(C)/bme_chain_FF.lib: $(S)/chain-abstract
 	$(call layout,bme_chain,flow/common/abstract.tcl,$(C)/placed.odb,$(CHAIN_SDC),,)
+$(C)/bme_chain_TT.lib: $(S)/chain-abstract
+	$(call layout,bme_chain,flow/common/abstract.tcl,$(C)/placed.odb,$(CHAIN_SDC),,)
 $(C)/bme_chain.lef $(C)/bme_chain_SS.lib: private LIB_CORNER = SS
 $(C)/bme_chain.lef $(C)/bme_chain_SS.lib: private LOG_SUFFIX = _SS
 $(C)/bme_chain_FF.lib: private LIB_CORNER = FF
 $(C)/bme_chain_FF.lib: private LOG_SUFFIX = _FF
-$(C)/bme_chain.lef $(C)/bme_chain_SS.lib $(C)/bme_chain_FF.lib: private SDC_TIMING_VIEWS = 1
+$(C)/bme_chain_TT.lib: private LIB_CORNER = TT
+$(C)/bme_chain_TT.lib: private LOG_SUFFIX = _TT
+$(C)/bme_chain.lef $(C)/bme_chain_SS.lib $(C)/bme_chain_FF.lib $(C)/bme_chain_TT.lib: private SDC_TIMING_VIEWS = 1
 
 # ----------------------------------------------------------------------------
 # bme_top

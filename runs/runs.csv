@@ -4,3 +4,4 @@ r02,bme_chain,detailed placement,32,fdab2ae,26383,28701,65.8,+29.3,0,,,,4053,set
 r03,bme_top,detailed placement,32,uncommitted draft,39119,62196,61.1,-364.6,-28220,,,,5649,first pass; AXI ready outputs combinational from a core_clk flop
 r04,bme_top,detailed placement,32,uncommitted draft,39119,62196,61.1,-149.6,-1011,,,,5649,setup repair added; AXI ready and bus_out paths remain
 r05,bme_chain,detailed placement,24,LAGS=24,22395,23924,66.0,+28.5,0,,,,3465,LAGS set to 24: the nearest to 113000 cells as placed (section Size of runs/sizing.rst)
+r06,bme_top,detailed placement,24,f7a2cf3,37603,61453,,+42.7,0,,,,5504,bus fences kept through the scan swap; bus pins in bit order; port-buffer strips; AXI ready registered

@@ -47,7 +47,7 @@ step equiv-bme_chain make equiv-bme_chain
 # Constraints of every level before routing
 # ----------------------------------------------------------------------------
 step early-bme_chain signoff run signoff/bme_chain.toml --early build/flow/bme_chain/global.def --out build/signoff/ci-bme_chain-early
-step synth-bme_top   make synth-bme_top
+step synth-bme_top   make abstract-bme_chain synth-bme_top
 step early-bme_top   signoff run signoff/bme_top.toml --early build/flow/bme_top/synth.v --out build/signoff/ci-bme_top-early
 
 # ----------------------------------------------------------------------------
