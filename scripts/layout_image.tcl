@@ -15,4 +15,10 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
+# cells, macros, pins and signal wires, without the supply straps that would
+# hide them
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Signal" visible true
+gui::set_display_controls "Nets/Clock" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
 save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
