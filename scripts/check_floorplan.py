@@ -373,6 +373,31 @@ def check_top(layout, settings, sizes, findings, stitched):
     check_scan(layout, settings, findings, stitched)
 
 
+def check_targets(layout, settings, sizes, findings, target, tolerance, level):
+    """Utilization and outline as the floorplan defines them: standard cells
+    (taps in, fill and decap out) over the outline, the top's own area being
+    the die less the partition outlines."""
+    x0, y0, x1, y1 = layout["die"]
+    die_area = (x1 - x0) * (y1 - y0)
+    macros = [c for c in layout["components"] if sizes[c["master"]]["class"] == "BLOCK"]
+    partitions = sum(sizes[m["master"]]["width"] * sizes[m["master"]]["height"]
+                     for m in macros if not m["master"].startswith("fakeram"))
+    srams = sum(sizes[m["master"]]["width"] * sizes[m["master"]]["height"]
+                for m in macros if m["master"].startswith("fakeram"))
+    cells, _ = utilization(layout, sizes, 1.0)
+    own = die_area - partitions
+    util = 100.0 * (cells + srams) / own
+    findings.note(f"target utilization: {cells + srams:.1f} um2 of cells and SRAM in {own:.1f} um2 "
+                  f"of {'own area' if level == 'bme_top' else 'outline'}, {util:.1f}% against {target:g}%")
+    if abs(util - target) > tolerance:
+        findings.fail(f"utilization {util:.1f}% is off the target {target:g}% by more than {tolerance:g} points")
+    if level == "bme_top":
+        aspect = max(x1 - x0, y1 - y0) / min(x1 - x0, y1 - y0)
+        findings.note(f"outline: {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.3f}")
+        if aspect > float(settings["CORE_ASPECT_MAX"]):
+            findings.fail(f"outline aspect {aspect:.3f} is over {settings['CORE_ASPECT_MAX']}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=["bme_chain", "bme_top"])
@@ -381,6 +406,10 @@ def main():
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files (macros, views)")
     parser.add_argument("--stitched", action="store_true", help="scan chains are stitched")
+    parser.add_argument("--utilization-target", type=float,
+                        help="also hold utilization and outline to this target, percent")
+    parser.add_argument("--utilization-tolerance", type=float, default=2.0,
+                        help="points that utilization may stand off its target")
     args = parser.parse_args()
 
     try:
@@ -396,6 +425,9 @@ def main():
     findings = Findings()
     try:
         (check_chain if args.level == "bme_chain" else check_top)(layout, settings, sizes, findings, args.stitched)
+        if args.utilization_target is not None:
+            check_targets(layout, settings, sizes, findings, args.utilization_target,
+                          args.utilization_tolerance, args.level)
     except KeyError as error:
         print(f"check_floorplan: cannot run: setting or master {error} missing")
         return 2

@@ -63,13 +63,20 @@ CASES = {
     "supply strap on M6": ({"strap": "M6"}, 1),
 }
 
+# Utilization held to a target: the small layout's cells fill 0.3% of its
+# outline
+TARGET_CASES = {
+    "utilization at its target": (0.3, 0),
+    "utilization off its target": (58.0, 1),
+}
 
-def run(folder, def_text):
+
+def run(folder, def_text, options=()):
     (folder / "layout.def").write_text(def_text)
     result = subprocess.run(
         [sys.executable, str(HERE / "check_floorplan.py"), "--level", "bme_chain",
          "--def", str(folder / "layout.def"), "--settings", str(folder / "settings.tcl"),
-         "--platform", str(PLATFORM)],
+         "--platform", str(PLATFORM), *options],
         capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -81,6 +88,15 @@ def main():
         (folder / "settings.tcl").write_text(SETTINGS)
         for case, (changes, expected) in CASES.items():
             code, output = run(folder, layout(**changes))
+            if code == expected:
+                passed += 1
+                print(f"ok    {case}")
+            else:
+                failed += 1
+                print(f"FAIL  {case}: exit {code}, expected {expected}\n{output}")
+        for case, (target, expected) in TARGET_CASES.items():
+            code, output = run(folder, layout(), ["--utilization-target", str(target),
+                                                  "--utilization-tolerance", "0.5"])
             if code == expected:
                 passed += 1
                 print(f"ok    {case}")

@@ -1,0 +1,223 @@
+# ============================================================================
+# flat_timing.tcl : flat timing across the partitions, one mode and corner
+# ============================================================================
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set report [open $::env(REPORT) w]
+set failures {}
+set digits 1
+
+proc line {args} {
+  puts $::report [join $args]
+}
+
+proc section {title} {
+  line ""
+  line "# [string repeat - 76]"
+  line "# $title"
+  line "# [string repeat - 76]"
+}
+
+proc capture {command} {
+  with_output_to_variable text {uplevel #0 $command}
+  return $text
+}
+
+# The last number that a report command prints; an error when there is none,
+# so that a missing figure never reads as a pass
+proc figure {command} {
+  set text [capture $command]
+  set numbers [regexp -all -inline {[-+]?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?} $text]
+  if {![llength $numbers]} {
+    error "no figure in the output of '$command': $text"
+  }
+  return [lindex $numbers end]
+}
+
+proc judge {name value limit sense} {
+  set ok [expr {$sense eq "max" ? $value <= $limit : $value >= $limit}]
+  set bound [expr {$sense eq "max" ? "<=" : ">="}]
+  line [format "%-44s %10.1f %3s %8.1f  %s" $name $value $bound $limit [expr {$ok ? "pass" : "FAIL"}]]
+  if {!$ok} {
+    lappend ::failures $name
+  }
+}
+
+# Level of a sink: the partition instance it sits in, or the top
+proc level_of {pin} {
+  if {[regexp {^(u_chain[0-3])/} [get_full_name $pin] -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+# Late arrival of the clock's active edge at each sink, less the edge's time:
+# {pin latency} pairs. Registers that only a generated or muxed clock reaches
+# are skipped; sinks that the clock reaches only inverted are listed in the
+# second element.
+proc insertion {clock} {
+  set period [get_property [get_clocks $clock] period]
+  set sinks {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    dict set sinks $pin [list ^ 0 0.0]
+  }
+  foreach pin [all_registers -clock_pins -fall_clock $clock -edge_triggered] {
+    dict set sinks $pin [list v 1 [expr {$period / 2.0}]]
+  }
+  foreach sram [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    dict set sinks [get_pins -of_objects $sram -filter "name == clk"] [list ^ 0 0.0]
+  }
+
+  set found {}
+  set missed {}
+  dict for {pin key} $sinks {
+    lassign $key edge column time
+    set text [capture [list report_arrival $pin]]
+    if {[string first "($clock " $text] < 0} {
+      continue
+    }
+    # rising sinks take the rise at the pin, falling ones the fall
+    set pattern "\\($clock [string map {^ \\^} $edge]\\) r \\S+:(\\S+) f \\S+:(\\S+)"
+    if {[regexp $pattern $text -> rise_late fall_late]
+        && [string is double -strict [set late [lindex [list $rise_late $fall_late] $column]]]} {
+      lappend found $pin [expr {$late - $time}]
+    } else {
+      lappend missed $pin
+    }
+  }
+  return [list $found $missed]
+}
+
+# Insertion table by level; returns {min max count} over all sinks
+proc insertion_table {clock found} {
+  set by_level {}
+  foreach {pin latency} $found {
+    dict lappend by_level [level_of $pin] $latency
+  }
+  line [format "%-10s %8s %10s %10s %10s" level sinks min max spread]
+  set all {}
+  foreach level {top u_chain0 u_chain1 u_chain2 u_chain3} {
+    if {![dict exists $by_level $level]} {
+      line [format "%-10s %8d %10s %10s %10s" $level 0 - - -]
+      continue
+    }
+    set values [dict get $by_level $level]
+    lappend all {*}$values
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    line [format "%-10s %8d %10.1f %10.1f %10.1f" $level [llength $values] $low $high [expr {$high - $low}]]
+  }
+  if {![llength $all]} {
+    return {}
+  }
+  set low  [tcl::mathfunc::min {*}$all]
+  set high [tcl::mathfunc::max {*}$all]
+  line [format "%-10s %8d %10.1f %10.1f %10.1f" all [llength $all] $low $high [expr {$high - $low}]]
+  return [list $low $high [llength $all]]
+}
+
+# ----------------------------------------------------------------------------
+# Header
+# ----------------------------------------------------------------------------
+line "Flat timing of bme_top with its four bme_chain partitions"
+line [format "%-16s %s" mode $mode]
+line [format "%-16s %s" corner $corner]
+line [format "%-16s %s" "top netlist" $::env(TOP_NETLIST)]
+line [format "%-16s %s" "chain netlist" $::env(CHAIN_NETLIST)]
+line [format "%-16s %s" "top SPEF" $::env(TOP_SPEF)]
+line [format "%-16s %s" "chain SPEF" "$::env(CHAIN_SPEF) (-path u_chain0 to u_chain3)"]
+line [format "%-16s %s" parasitics $::env(PARASITICS)]
+line [format "%-16s %s" constraints $::env(SDC_FILE)]
+line [format "%-16s %s" "clock tree" [expr {$::clock_tree_built ? "built, clocks propagated" : "not built, clocks ideal"}]]
+line [format "%-16s %s" "cells" [llength [get_cells -hierarchical *]]]
+foreach text [split [string trim [capture report_parasitic_annotation]] "\n"] {
+  line [format "%-16s %s" "annotation" [string trim $text]]
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+section "Slack (ps)"
+set setup_wns [figure {report_worst_slack -max -digits 3}]
+set setup_tns [figure {report_tns -max -digits 3}]
+set hold_wns  [figure {report_worst_slack -min -digits 3}]
+set hold_tns  [figure {report_tns -min -digits 3}]
+line [format "%-10s %12s %16s" check WNS TNS]
+line [format "%-10s %12.1f %16.1f" setup $setup_wns $setup_tns]
+line [format "%-10s %12.1f %16.1f" hold $hold_wns $hold_tns]
+
+# ----------------------------------------------------------------------------
+# Clock insertion and skew
+# ----------------------------------------------------------------------------
+section "core_clk insertion at every sink (late arrival less edge time, ps)"
+lassign [insertion core_clk] core_found core_missed
+set core [insertion_table core_clk $core_found]
+if {[llength $core_missed]} {
+  line "[llength $core_missed] sinks without an upright core_clk arrival, such as [get_full_name [lindex $core_missed 0]]"
+}
+line ""
+line "Skew between related registers, with CRPR, as the timer gives it:"
+set core_skew_related [figure {report_clock_skew -setup -clock core_clk -digits 3}]
+line [format "%-44s %10.1f" "core_clk setup skew (report_clock_skew)" $core_skew_related]
+
+set axi {}
+if {$mode eq "func"} {
+  section "axi_clk insertion at every sink, from the core_clk pin (ps)"
+  lassign [insertion axi_clk] axi_found axi_missed
+  set axi [insertion_table axi_clk $axi_found]
+}
+
+# ----------------------------------------------------------------------------
+# Paths across the partition boundaries
+# ----------------------------------------------------------------------------
+set boundary {}
+foreach instance $partitions {
+  lappend boundary {*}[get_pins $instance/*]
+}
+section "Worst setup paths through a partition boundary"
+puts $report [capture {report_checks -path_delay max -through $::boundary -group_path_count 5 -format summary -digits $::digits}]
+section "Worst hold paths through a partition boundary"
+puts $report [capture {report_checks -path_delay min -through $::boundary -group_path_count 5 -format summary -digits $::digits}]
+section "Worst setup path through a partition boundary"
+puts $report [capture {report_checks -path_delay max -through $::boundary -format full_clock_expanded -digits $::digits}]
+section "Worst hold path through a partition boundary"
+puts $report [capture {report_checks -path_delay min -through $::boundary -format full_clock_expanded -digits $::digits}]
+
+# ----------------------------------------------------------------------------
+# Targets: insertion is judged at the slow corner, skew at every corner, both
+# in functional mode; slack everywhere
+# ----------------------------------------------------------------------------
+section "Targets"
+judge "setup WNS" $setup_wns 0 min
+judge "hold WNS" $hold_wns 0 min
+if {!$::clock_tree_built} {
+  line "clock insertion and skew: no clock tree to measure  FAIL"
+  lappend failures "clock insertion and skew"
+} elseif {$mode eq "func"} {
+  if {![llength $core] || [llength $core_missed]} {
+    line "core_clk insertion: not measured at every sink  FAIL"
+    lappend failures "core_clk insertion"
+  } else {
+    lassign $core core_min core_max
+    if {$corner eq "SS"} {
+      judge "core_clk insertion, latest sink" $core_max 595 max
+    }
+    judge "core_clk skew, spread over every sink" [expr {$core_max - $core_min}] 100 max
+  }
+  if {![llength $axi] || [llength $axi_missed]} {
+    line "axi_clk insertion: not measured at every sink  FAIL"
+    lappend failures "axi_clk insertion"
+  } elseif {$corner eq "SS"} {
+    judge "axi_clk insertion, latest sink" [lindex $axi 1] 700 max
+  }
+}
+
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+line ""
+line "flat timing $mode $corner: $verdict"
+close $report
+puts "flat timing $mode $corner: $verdict[expr {[llength $failures] ? " ([join $failures {, }])" : ""}]"
+if {[llength $failures]} {
+  exit 1
+}
