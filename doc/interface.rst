@@ -179,9 +179,15 @@ never aligns, because the first marker goes stale before the last one arrives, a
 two it may align and then realign. Lanes outside LANE_MASK are
 drained and may carry anything, or have their clock stopped.
 
-A lane clock that pauses makes its buffer underflow, and the engine realigns at the next
-markers. A lane can overflow only if it delivers more than one sample per core cycle, that is
-with its clock period below 1,627.6 ps.
+A lane clock that pauses puts that lane behind the others by the samples it missed. If that is
+more than the skew limit, the other enabled lanes overflow (STATUS.OVERFLOW) once reading
+resumes, or, for a pause long enough that another lane reaches 24 samples while the paused lane
+is still empty, the paused lane underflows (STATUS.UNDERFLOW). Either way REALIGN is set, the
+engine realigns at the next markers and nothing is stored until the next strobe in RUN. Which
+flag comes first depends on the pause's length and phase. A pause of 10 ns (about 10 samples)
+gives an overflow, and one of 30 ns gives an overflow and an underflow. A lane can also
+overflow if it delivers more than one sample per core cycle, that is with its clock period
+below 1,627.6 ps.
 
 4 AXI4-Lite
 ===========
@@ -564,9 +570,14 @@ the 8th core_clk edge after ``core_rst_n`` rises. The master must hold its own r
 --------------------------------------
 
 A core reset stops axi_clk_out, so the master sees no clock edge while the core logic is in
-reset. The AXI protocol logic is not reset by it. A response already offered (bvalid or rvalid
-high) is kept and completes when the clock runs again. An access that had been accepted but not
-yet answered is answered with SLVERR once the clock runs again, and a read among them returns 0.
+reset. The core logic enters reset on the 4th core_clk edge after ``core_rst_n`` falls, and
+axi_clk_out stops low within the following 4 core cycles, after a complete high phase. Up to
+then accesses go on as usual, so an access accepted shortly before the reset pin falls may still
+be answered with OKAY before the clock stops. The AXI protocol logic is not reset by a core
+reset. A response already offered when axi_clk_out stops (bvalid or rvalid high) is kept and
+completes when the clock runs again. An access that had been accepted but not yet answered when
+axi_clk_out stops is answered with SLVERR once the clock runs again, and a read among them
+returns 0.
 It has no effect on the registers, which the reset has cleared anyway. A codebook write that
 reached the SRAM before the reset stays written, and the word then holds either its old or its
 new value.
