@@ -172,7 +172,7 @@ lane_data[11:0] (I)}, 12-bit two's complement.
 
 A frame marker (lane_frame high) marks the first input sample of a window and must be present on
 every enabled lane. The next marker must come no sooner than N + 2 LAGS + 16 decimated samples
-(4 (N + 2 LAGS + 16) input samples) after the last, which is 576 input samples at N = 64 and 32
+(4 (N + 2 LAGS + 16) input samples) after the last, which is 512 input samples at N = 64 and 24
 lags. The markers of any two enabled lanes may be up to 8 samples apart at the pins, and the
 engine aligns on them. A larger skew is outside the specification. From 28 samples on the engine
 never aligns, because the first marker goes stale before the last one arrives, and between the

@@ -27,7 +27,9 @@ figure                                value                 note
 ====================================  ====================  ==============================
 core clock                            1228.8 MHz            813.8 ps, ten times 122.88 MHz
 lane sample rate                      983.04 Msps           4 samples per 5 core cycles
-lags per chain (``LAGS``)             32                    24 to 48 accepted
+lags per chain (``LAGS``)             24                    set from the first
+                                                            placement, 24 to 48
+                                                            accepted
 window length N                       64 to 2048            decimated samples
 resources and slots                   64 and 4              256 covariance entries
 codebook                              256 words             four 8-bit phases each
@@ -35,9 +37,13 @@ sustained rate                        1 resource per 1,100  220 decimated sample
                                       core cycles
 scoring pass                          about 800 core        section 3.4
                                       cycles
-cells, each partition                 24,000                estimate
-cells, top                            17,000                estimate, hold cells aside
-cells, whole as placed                about 113,000         with 8 SRAMs
+cells, each partition                 23,900                as placed at 24 lags,
+                                                            planned 24,000
+cells, top                            61,500                as placed with 16,600
+                                                            repair buffers, planned
+                                                            17,000
+cells, whole as placed                about 157,000         with 8 SRAMs, planned
+                                                            113,000 (section 10)
 ====================================  ====================  ==============================
 
 2 Chain partition
@@ -100,7 +106,7 @@ tap-ready, tap read, multipliers, entry write, filter delay (68 cycles)     17
 total                                                                       N + 2 LAGS + 16
 ==========================================================================  ==================
 
-At N = 64 and 32 lags the spacing is 144 decimated samples, which is 576 input samples or 720
+At N = 64 and 24 lags the spacing is 128 decimated samples, which is 512 input samples or 640
 core cycles. A marker that comes earlier aborts the resource in progress (Interface, section
 10.3).
 
@@ -212,7 +218,7 @@ begins nothing.
 32 products (four squared magnitudes at 2 products and six cross products at 4), so ``R_x``
 takes 4 cycles a vector, which is the peak decimated rate. After the window, ``top_cov`` waits
 for tap-ready from every enabled chain and reads the lags, 4 cycles a lag, so ``R_s`` takes
-4 LAGS cycles (128 at 32 lags). It then releases the taps and writes the entry in one 768-bit
+4 LAGS cycles (96 at 24 lags). It then releases the taps and writes the entry in one 768-bit
 write across the six covariance SRAMs, after which the entry joins the score queue. A window
 start that comes before the write aborts the entry, and so does a realignment.
 
@@ -636,7 +642,9 @@ top utilization at the estimate                 12,219 / 24,296                 
 ==============================================  ======================================  ============
 
 The drawn die leaves 1,241 um2 over the 53% target at the estimate, room for about 4,400 more
-top cells. The width is brought to 53% from the first synthesis. The narrowest die that keeps
+top cells. The width is brought to 53% from the first synthesis. With the first synthesis at 24
+lags the partition core is 119.6 x 50.2 um (die 120.6 x 51.3 um), and the top die is
+222.8 x 239.5 um, an aspect of 1.075, with channels of 8 um between the partitions. The narrowest die that keeps
 the aspect ratio within 1.15 at this height is 202 um wide, and the east region must stay at
 least 72 um wide for the SRAM rows, which the 207 um width keeps.
 
@@ -786,12 +794,28 @@ by location, and the RTL ties the scan outputs low until then.
 10 Size
 =======
 
-The cell counts are estimates of the design as placed. LAGS is set within 24 to 48 from the
-first synthesis and placement, to bring the whole nearest 113,000 cells. Each lag costs about
-300 cells of a partition, so from 32 lags the range moves the whole by -9,600 to +19,200 cells.
-If the count is still off with LAGS set, the planned size is corrected, and the design is
-neither padded nor cut. Each level's cell ceiling is twice its estimate, since synthesis
-settings alone move a count by half.
+The plan's cell counts were estimates of the design as placed. LAGS is set within 24 to 48
+from the first synthesis and placement, to bring the whole nearest 113,000 cells. The counts
+at the first placement are listed below, in placed instances with taps and repair buffers and
+before the clock tree. They come from runs r01, r05 and r06 of the project's run table.
+
+=========  ====  ============  =================
+level      LAGS  synthesized   placed instances
+=========  ====  ============  =================
+bme_chain  32    26,383        28,701
+bme_chain  24    22,395        23,924
+bme_top    24    37,603        61,453
+=========  ====  ============  =================
+
+Each lag costs about 500 synthesized cells of a partition, against the 300 planned, and the
+whole is about 177,000 instances at 32 lags and 157,000 at 24. No value in the accepted range
+reaches 113,000, so LAGS is 24, the nearest, and the planned size is corrected to about
+157,000. The design is neither padded nor cut. The top carries most of the difference. Its
+pipelined multipliers (eight 16x16 and nine for scoring) and their registers, the 768-bit
+covariance results and the 1,026 bus flops give 37,603 synthesized cells against 17,000, and
+placement repair adds about 16,600 buffers, mostly on the wide SRAM and bus nets. Each level's
+cell ceiling is twice its estimate, since synthesis settings alone move a count by half, and
+both synthesized netlists stay within 1.5 times it.
 
 11 Decisions of the second review
 =================================
