@@ -29,7 +29,8 @@ endef
 
 # ----------------------------------------------------------------------------
 # Layout stage: $(call layout,LEVEL,SCRIPT,INPUT,SDC,MACRO_LIBS,MACRO_LEFS[,THREADS])
-# INPUT is "netlist" or the previous stage's database.
+# INPUT is "netlist" or the previous stage's database. LIB_CORNERS, when it
+# names several corners, loads them side by side.
 # ----------------------------------------------------------------------------
 define layout
 	@mkdir -p $(BUILD)/$(1)/reports
@@ -39,11 +40,12 @@ define layout
 	SDC_FILE=$(abspath $(4)) MACRO_LIBS="$(abspath $(5))" MACRO_LEFS="$(abspath $(6))" \
 	LAYOUT_HOOKS="$(abspath $(wildcard tools/hooks/$(1).*.tcl))" \
 	RESULTS_DIR=$(abspath $(BUILD)/$(1)) REPORTS_DIR=$(abspath $(BUILD)/$(1)/reports) \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)" LIB_CORNER=$(or $(LIB_CORNER),SS) SDC_TIMING_VIEWS=$(or $(SDC_TIMING_VIEWS),0) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" LIB_CORNER=$(or $(LIB_CORNER),SS) LIB_CORNERS="$(LIB_CORNERS)" \
+	SDC_TIMING_VIEWS=$(or $(SDC_TIMING_VIEWS),0) VIEW_ROUTED=$(or $(VIEW_ROUTED),0) \
 	$(LAYOUT_TOOL) -threads $(or $(7),$(THREADS)) -exit -no_splash \
 	  -log $(BUILD)/$(1)/reports/$(basename $(notdir $(2)))$(LOG_SUFFIX).log $(2) > /dev/null 2>&1 \
 	  || (grep -E 'ERROR|Error' $(BUILD)/$(1)/reports/$(basename $(notdir $(2)))$(LOG_SUFFIX).log | tail -5; exit 1)
-	@grep -hE '^(floorplan|scan swap|global|resized|placed|abstract|check):' \
+	@grep -hE '^(floorplan|scan swap|scan stitch|global|resized|placed|cts|grouted|routed|final|abstract|check):' \
 	  $(BUILD)/$(1)/reports/$(basename $(notdir $(2)))$(LOG_SUFFIX).log || true
 endef
 
