@@ -6,6 +6,7 @@
 # core_clk
 # ----------------------------------------------------------------------------
 set core_period 813.8
+set port_share  0.5
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold  10 [get_clocks core_clk]

@@ -5,7 +5,10 @@
 # ----------------------------------------------------------------------------
 # core_clk, 100 MHz shift clock
 # ----------------------------------------------------------------------------
+# Ports get 40% of the period outside, so that scan_in reaches the
+# falling-edge flops that head the chains within the first half cycle
 set core_period 10000
+set port_share  0.4
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold  10 [get_clocks core_clk]
@@ -28,7 +31,7 @@ source [file join [file dirname [info script]] bme_chain.common.sdc]
 # ----------------------------------------------------------------------------
 set lane_inputs [get_ports {lane_clk lane_data[*] lane_frame}]
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max [expr {0.5 * $core_period}] $lane_inputs
+set_input_delay {*}$outside -max [expr {$port_share * $core_period}] $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
 
 # lane_rst_n is asserted asynchronously and released through a synchronizer,

@@ -7,7 +7,7 @@ design  = "designs/bme_chain.json"
 
 [files]
 synth = "build/flow/bme_chain/synth.v"
-def   = "build/flow/bme_chain/placed.def"
+def   = "build/flow/bme_chain/final.def"
 gds   = "build/flow/bme_chain/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -59,3 +59,38 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after the first placement"
+
+# ----------------------------------------------------------------------------
+# SRAM models for the top's bench, which tests the partition where it stands
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/sim/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings between lane_clk and core_clk
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_elastic.overflow_toggle", "u_elastic.read_gray", "u_elastic.write_gray"]
+reason = "Gray write and read pointers and the overflow toggle, each bit through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lane_rst_n"]
+to     = ["u_elastic.u_sync_lane_reset.meta"]
+reason = "lane reset from the pin, asserted asynchronously and released through a two-stage synchronizer on lane_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_reset_in", "u_elastic.write_reset"]
+reason = "core reset into the write side and write-side reset into the read side, each released through a two-stage synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_elastic.g_bank[*].entry"]
+reason = "FIFO words, held in their entry from the write until the synchronized write pointer lets the read side take them"

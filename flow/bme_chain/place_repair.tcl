@@ -12,7 +12,9 @@ estimate_parasitics -placement
 if {!$DONT_BUFFER_PORTS} {
   buffer_ports
 }
-repair_design
+# scan_en is held by case analysis in this mode, but it drives every scan
+# flop and needs its buffer tree all the same
+repair_design -case_ports
 repair_timing -setup -setup_margin $SETUP_MARGIN
 detailed_placement
 

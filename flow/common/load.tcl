@@ -19,19 +19,31 @@ foreach lef $::env(MACRO_LEFS) {
 }
 
 # ----------------------------------------------------------------------------
-# Timing libraries: one corner (SS unless LIB_CORNER says FF), macros and
-# views last
+# Timing libraries: one corner (SS unless LIB_CORNER says FF), or the corners
+# of LIB_CORNERS side by side; macros and views last
 # ----------------------------------------------------------------------------
 set corner $::env(LIB_CORNER)
-foreach vt {R L SL} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+set corners [list $corner]
+if {[info exists ::env(LIB_CORNERS)] && [llength $::env(LIB_CORNERS)] > 1} {
+  set corners $::env(LIB_CORNERS)
+  define_corners {*}$corners
 }
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+set corner_libraries {}
+foreach lib_corner $corners {
+  foreach vt {R L SL} {
+    foreach name [list INVBUF_${vt}VT_${lib_corner}_nldm_220122.lib.gz SIMPLE_${vt}VT_${lib_corner}_nldm_211120.lib.gz \
+                       AO_${vt}VT_${lib_corner}_nldm_211120.lib.gz OA_${vt}VT_${lib_corner}_nldm_211120.lib.gz \
+                       SEQ_${vt}VT_${lib_corner}_nldm_220123.lib] {
+      dict lappend corner_libraries $lib_corner $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    dict lappend corner_libraries $lib_corner $lib
+  }
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach lib [dict get $corner_libraries $lib_corner] {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 # ----------------------------------------------------------------------------
