@@ -43,6 +43,7 @@
   "bench": {
     "top": "bme_tb",
     "files": [
+      "rtl/bme_sync_phased.sv",
       "rtl/bme_sram_256x128.sv",
       "rtl/bme_sram_256x32.sv",
       "rtl/bme_top.sv",

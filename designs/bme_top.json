@@ -8,6 +8,7 @@
     "rtl/bme_sram_256x128.sv",
     "rtl/bme_sram_256x32.sv",
     "rtl/bme_sync.sv",
+    "rtl/bme_sync_phased.sv",
     "rtl/bme_top.sv",
     "rtl/chain_capture.sv",
     "rtl/chain_corr.sv",

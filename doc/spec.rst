@@ -518,7 +518,9 @@ release. The delay lets the AXI protocol logic sample the core logic's reset on 
 so its ready outputs are low when the clock restarts.
 
 ``axi_rst_n`` is synchronized on core_clk and stretched in the core domain, so that the AXI
-reset seen by the axi_clk flops lasts at least two axi_clk rising edges. The stretch counts only
+reset seen by the axi_clk flops lasts at least two axi_clk rising edges. The second stage of its
+synchronizer loads only on core edges where axi_clk falls, so the reset reaches the AXI logic on
+the next axi_clk rising edge, ahead of any access presented after a reset of minimum length. The stretch counts only
 while the divider runs. The AXI reset resets the AXI protocol logic (``top_axi``) only.
 
 Each lane reset is synchronized on its lane_clk inside the chain. The write side of an elastic

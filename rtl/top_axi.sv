@@ -94,24 +94,31 @@ module top_axi (
             end
           end
         end
+        // Ready is high for one cycle only. A master reset in that cycle
+        // withdraws its valid, and a ready left high would take the next
+        // master's first access on the edge where the AXI reset lands.
         READ_ADDRESS: begin
+          arready_q <= 1'b0;
           if (read_taken) begin
             state       <= REQUEST;
-            arready_q   <= 1'b0;
             req         <= 1'b1;
             req_write   <= 1'b0;
             req_address <= s_axi_araddr[15:2];
+          end else begin
+            state <= IDLE;
           end
         end
         WRITE_ADDRESS: begin
+          write_ready_q <= 1'b0;
           if (write_taken) begin
             state         <= REQUEST;
-            write_ready_q <= 1'b0;
             req           <= 1'b1;
             req_write     <= 1'b1;
             req_address   <= s_axi_awaddr[15:2];
             req_wdata     <= s_axi_wdata;
             req_wstrb     <= s_axi_wstrb;
+          end else begin
+            state <= IDLE;
           end
         end
         REQUEST: begin

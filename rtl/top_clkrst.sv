@@ -17,6 +17,7 @@ module top_clkrst (
 
   logic core_rst_sync_n;
   logic axi_rst_sync_n;
+  logic axi_reset_hold;
   logic reset_stage;
   logic reset_root;
   logic divider_reset;
@@ -30,12 +31,6 @@ module top_clkrst (
     .clk (core_clk),
     .d   (core_rst_n),
     .q   (core_rst_sync_n)
-  );
-
-  bme_sync u_axi_rst_sync (
-    .clk (core_clk),
-    .d   (axi_rst_n),
-    .q   (axi_rst_sync_n)
   );
 
   // The divider stops three cycles after the core logic enters reset, so
@@ -73,25 +68,39 @@ module top_clkrst (
 
   assign axi_clk_out = axi_div & ~scan_mode;
 
-  // AXI reset, held until two axi_clk rising edges have seen it. It only
-  // changes on core edges that do not raise axi_clk, so the AXI flops never
-  // sample it while it moves, in simulation as in silicon.
+  // AXI reset synchronizer. Its second stage loads only on core edges that
+  // do not raise axi_clk, so it reaches the AXI flops on the first rising
+  // edge after it moves. A later stage would let a short reset land on the
+  // handshake of an access presented after its release and drop it.
   assign axi_rise = ~divider_reset & ~axi_div;
 
+  bme_sync_phased u_axi_rst_sync (
+    .clk  (core_clk),
+    .d    (axi_rst_n),
+    .load (~axi_rise),
+    .q    (axi_rst_sync_n)
+  );
+
+  // AXI reset, held until two axi_clk rising edges have seen the pin
+  // released. Both terms change only on core edges that do not raise
+  // axi_clk, so the AXI flops never sample it while it moves, in simulation
+  // as in silicon.
   always_ff @(posedge core_clk) begin
     if (!axi_rst_sync_n) begin
       axi_edge_count <= 2'd0;
       if (!axi_rise) begin
-        axi_reset <= 1'b1;
+        axi_reset_hold <= 1'b1;
       end
-    end else if (axi_reset) begin
+    end else if (axi_reset_hold) begin
       if (axi_rise && axi_edge_count != 2'd2) begin
         axi_edge_count <= axi_edge_count + 2'd1;
       end
       if (!axi_rise && axi_edge_count == 2'd2) begin
-        axi_reset <= 1'b0;
+        axi_reset_hold <= 1'b0;
       end
     end
   end
+
+  assign axi_reset = ~axi_rst_sync_n | axi_reset_hold;
 
 endmodule
