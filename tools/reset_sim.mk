@@ -14,7 +14,7 @@ RESET_SIM_SRAMS   = rtl/sim/fakeram_256x128.sv rtl/sim/fakeram7_256x32.sv
 
 RESET_SIM_CHAIN_RTL ?= rtl/bme_pkg.sv rtl/bme_sync.sv rtl/bme_clock_mux.sv rtl/bme_clock_gate.sv \
                        $(sort $(wildcard rtl/chain_*.sv)) rtl/bme_chain.sv
-RESET_SIM_TOP_RTL   ?= rtl/bme_pkg.sv rtl/bme_sync.sv rtl/bme_clock_mux.sv rtl/bme_clock_gate.sv \
+RESET_SIM_TOP_RTL   ?= rtl/bme_pkg.sv rtl/bme_sync.sv rtl/bme_sync_phased.sv rtl/bme_clock_mux.sv rtl/bme_clock_gate.sv \
                        rtl/bme_sram_256x128.sv rtl/bme_sram_256x32.sv $(sort $(wildcard rtl/top_*.sv)) \
                        $(sort $(wildcard rtl/chain_*.sv)) rtl/bme_chain.sv rtl/bme_top.sv
 
