@@ -683,6 +683,23 @@ module bme_tb;
     axi_edges <= axi_edges + 1;
   end
 
+  // The current access as seen in the last high phase of axi_clk_out,
+  // which is its state once the clock has stopped for a core reset
+  bit          axi_answered = 1'b0;
+  longint      stop_cycle = -1;
+  bit          stop_accepted = 1'b0;
+  bit          stop_answered = 1'b0;
+  bit          stop_offered = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (axi_clk_out === 1'b1) begin
+      stop_cycle = cycle;
+      stop_accepted = (axi_accept_cycle >= 0);
+      stop_answered = axi_answered;
+      stop_offered = (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1);
+    end
+  end
+
   always @(negedge core_clk) begin
     if (axi_busy && core_rst_n && axi_rst_n) begin
       axi_wait++;
@@ -708,6 +725,7 @@ module bme_tb;
     axi_address = address;
     axi_accept_cycle = -1;
     axi_offered_cycle = -1;
+    axi_answered = 1'b0;
     axi_present_edges = axi_edges;
   endtask
 
@@ -762,6 +780,7 @@ module bme_tb;
       if (aw_done && w_done && s_axi_bready && pre_bvalid) begin
         response = pre_bresp;
         complete = 1'b1;
+        axi_answered = 1'b1;
         axi_answer_edges = axi_edges - axi_accept_edge;
         @(negedge core_clk);
         axi_idle();
@@ -821,6 +840,7 @@ module bme_tb;
         response = pre_rresp;
         data = pre_rdata;
         complete = 1'b1;
+        axi_answered = 1'b1;
         axi_answer_edges = axi_edges - axi_accept_edge;
         @(negedge core_clk);
         axi_idle();
@@ -1721,8 +1741,34 @@ module bme_tb;
     end
   endtask
 
+  // WINDOW, SEED and SHIFTS take effect at the next window start only, so
+  // values written after window 2 has started and written back well before
+  // window 3 starts change no result.
   task automatic test_iq();
-    run_case_exact("iq");
+    logic [31:0] window;
+    logic [31:0] seed;
+    logic [31:0] shifts;
+    load_case("iq");
+    begin_case(RPT_EXACT);
+    window = reg_model[REG_WINDOW];
+    seed = reg_model[REG_SEED];
+    shifts = reg_model[REG_SHIFTS];
+    wait_lane0(marker_pos[0][2] + 40);
+    write_check(REG_WINDOW, 32'd64);
+    write_check(REG_SEED, ~seed);
+    write_check(REG_SHIFTS, shifts ^ 32'h0003_0201);
+    wait_lane0(marker_pos[0][3] - 160);
+    write_check(REG_WINDOW, window);
+    write_check(REG_SEED, seed);
+    write_check(REG_SHIFTS, shifts);
+    finish_case(report_count);
+    if (expect_index != report_count) begin
+      fail($sformatf("case iq: %0d of %0d beats matched", expect_index, report_count));
+    end
+    check_case_status();
+    check_cov_window();
+    check_score_window();
+    rpt_mode = RPT_NONE;
   endtask
 
   // ==========================================================================
@@ -1826,44 +1872,58 @@ module bme_tb;
   // ==========================================================================
 
   // One access started, then the core reset at its minimum length from
-  // `offset` cycles after acceptance. A response offered before the reset
-  // is kept, one not yet offered is answered with SLVERR.
+  // `offset` cycles later, so that the pin falls before, at and after the
+  // acceptance. The access runs on until axi_clk_out stops. One answered by
+  // then, or with its response offered, completes with OKAY, and one
+  // accepted and still waiting for its response gets SLVERR. One not yet
+  // accepted stays presented and is taken after the restart, by registers
+  // back at their reset values.
   task automatic core_reset_during_access(input int offset, input bit write, inout int slverr_count,
                                           inout int okay_count);
     logic [31:0] expected;
     logic [31:0] data;
     logic [1:0]  response;
     bit          complete;
+    bit          accepted;
+    bit          answered;
     bit          offered;
-    longint      assert_cycle;
     expected = reg_model[REG_WINDOW];
     complete = 1'b0;
     fork
       if (write) axi_write(REG_BETA, 32'h0000_005A, 4'hF, response, complete);
       else axi_read(REG_WINDOW, data, response, complete);
     join_none
-    wait (axi_accept_cycle >= 0 || !axi_busy);
+    wait (axi_busy);
     repeat (offset) @(negedge core_clk);
-    assert_cycle = cycle;
     core_rst_n = 1'b0;
     repeat (CORE_RESET_CYCLES) @(negedge core_clk);
-    offered = axi_offered_cycle >= 0;
+    if (stop_cycle > cycle - 4) begin
+      fail($sformatf("axi_clk_out still running at the end of a core reset at offset %0d", offset));
+    end
+    accepted = stop_accepted;
+    answered = stop_answered;
+    offered = stop_offered;
     core_rst_n = 1'b1;
     reg_model_reset();
     wait (!axi_busy);
     @(negedge core_clk);
     if (!complete) begin
-      fail($sformatf("access with a core reset %0d cycles after acceptance did not complete", offset));
-    end else if (axi_done_cycle < assert_cycle || offered) begin
+      fail($sformatf("access with a core reset %0d cycles after its start did not complete", offset));
+    end else if (!accepted) begin
+      if (response !== RESP_OKAY || (!write && data !== reg_model[REG_WINDOW])) begin
+        fail($sformatf("access not accepted when axi_clk_out stopped for a core reset at offset %0d: response %b data %08h",
+                       offset, response, data));
+      end
+    end else if (answered || offered) begin
       okay_count++;
       if (response !== RESP_OKAY || (!write && data !== expected)) begin
-        fail($sformatf("access answered before a core reset at offset %0d: response %b data %08h", offset,
-                       response, data));
+        fail($sformatf("access %s before axi_clk_out stopped for a core reset at offset %0d: response %b data %08h",
+                       answered ? "answered" : "offered", offset, response, data));
       end
     end else begin
       slverr_count++;
       if (response !== RESP_SLVERR || (!write && data !== 32'h0)) begin
-        fail($sformatf("access in flight across a core reset at offset %0d: response %b data %08h, expected SLVERR",
+        fail($sformatf("access unanswered when axi_clk_out stopped for a core reset at offset %0d: response %b data %08h, expected SLVERR",
                        offset, response, data));
       end
     end
@@ -1893,7 +1953,8 @@ module bme_tb;
       core_reset_during_access(offset, offset % 2 == 1, slverr_count, okay_count);
       wait_cycles($urandom_range(0, 3));
     end
-    note($sformatf("core reset sweep: %0d accesses answered before the reset, %0d with SLVERR", okay_count, slverr_count));
+    note($sformatf("core reset sweep: %0d accesses answered or offered before axi_clk_out stopped, %0d with SLVERR",
+                   okay_count, slverr_count));
     if (slverr_count == 0 || okay_count == 0) begin
       fail($sformatf("core reset sweep gave %0d SLVERR and %0d OKAY answers, both expected", slverr_count, okay_count));
     end
@@ -1912,8 +1973,10 @@ module bme_tb;
       fail($sformatf("held read response across a core reset: %b %08h", response, data));
     end
 
-    // an access and a slot strobe in the first cycle after the reset
+    // an access and a slot strobe in the first cycle after the reset, with
+    // the strobes of the running case held off until STATE has been read
     activity = "access and strobe after a core reset";
+    strobe_mute = 1'b1;
     @(negedge core_clk);
     core_rst_n = 1'b0;
     repeat (CORE_RESET_CYCLES) @(negedge core_clk);
@@ -1941,6 +2004,7 @@ module bme_tb;
     if (state[3:2] != 2'd0 || state[1] != 1'b0) begin
       fail($sformatf("STATE %08h after a strobe on the 8th edge after reset, slot 0 and ARMED clear expected", state));
     end
+    strobe_mute = 1'b0;
     read_check(REG_STATUS, 32'h0);
     read_check(REG_OVERRUN, 32'h0);
 
@@ -2231,6 +2295,24 @@ module bme_tb;
   // pause
   // ==========================================================================
 
+  // A pause beyond the skew limit overflows the other enabled lanes,
+  // underflows the paused one, or both, and realigns either way.
+  function automatic void check_pause_status(input logic [31:0] status, input int lane, input string what);
+    logic [3:0] paused;
+    logic [3:0] others;
+    paused = 4'b1 << lane;
+    others = ctrl_value[7:4] & ~paused;
+    if (!status[ST_REALIGN] || status[7:0] == 8'h0) begin
+      fail($sformatf("%s: STATUS %08h, REALIGN and OVERFLOW or UNDERFLOW expected", what, status));
+    end
+    if ((status[3:0] & ~others) != 4'h0) begin
+      fail($sformatf("%s: STATUS %08h, OVERFLOW expected of other enabled lanes only (%b)", what, status, others));
+    end
+    if ((status[7:4] & ~paused) != 4'h0) begin
+      fail($sformatf("%s: STATUS %08h, UNDERFLOW expected of the paused lane only (%b)", what, status, paused));
+    end
+  endfunction
+
   task automatic test_pause();
     logic [31:0] status;
     bit          short_underflow;
@@ -2250,9 +2332,7 @@ module bme_tb;
     wait_lane0(marker_pos[0][3] + 200);
     read_status(status);
     short_underflow = status[6];
-    if (status[7:0] != 8'h40 || !status[ST_REALIGN]) begin
-      fail($sformatf("10 ns pause of lane 2: STATUS %08h, UNDERFLOW[2] and REALIGN expected, nothing else", status));
-    end
+    check_pause_status(status, 2, "10 ns pause of lane 2");
     clear_status();
 
     // lane 1 paused for 30 ns in window 7: its buffer runs empty while
@@ -2262,17 +2342,16 @@ module bme_tb;
     lane_pause_ns[1] = 30.0;
     wait_lane0(marker_pos[0][8] + 100);
     read_status(status);
-    if (status[7:0] != 8'h20 || !status[ST_REALIGN]) begin
-      fail($sformatf("30 ns pause of lane 1: STATUS %08h, UNDERFLOW[1] and REALIGN expected, nothing else", status));
-    end
+    check_pause_status(status, 1, "30 ns pause of lane 1");
     finish_case(0);
     wait_free_checked(groups_received());
 
-    // window 1 exact, window 2 unless the first pause underflowed, then
+    // window 1 exact, window 2 only if it was stored before the first
+    // realignment, which an underflow within the pause rules out, then
     // numbering from 0 after the strobes of windows 6 and 9
     expected_slot = '{0};
     expected_resource = '{0};
-    if (!short_underflow) begin
+    if (!short_underflow && groups_received() > 3) begin
       expected_slot.push_back(0);
       expected_resource.push_back(1);
     end
@@ -2424,6 +2503,25 @@ module bme_tb;
     end
     check_cov_window();
     check_score_window();
+
+    // stores onto the tail, middle and head of a queue that is not full:
+    // extra strobes bring windows 5, 6 and 7 back to slots 3, 2 and 1 of
+    // windows 4, 3 and 2, each still waiting behind the held first pass,
+    // and windows 8 and 9 follow in slot 1 without a strobe
+    load_case("workload");
+    extra_strobe_window = '{2, 3, 4, 5, 5, 5, 5, 6, 6, 7, 7, 7};
+    begin_case(RPT_SUBSEQ);
+    rpt_hold = 1'b1;
+    wait_lane0(marker_pos[0][8]);
+    rpt_hold = 1'b0;
+    finish_case(0, 3000);
+    check_losses("stores onto waiting entries of a partly filled queue");
+    if (stored_windows.size() - groups_received() != 3) begin
+      fail($sformatf("stores onto waiting entries of a partly filled queue: %0d resources lost, 3 expected",
+                     stored_windows.size() - groups_received()));
+    end
+    check_cov_window();
+    extra_strobe_window.delete();
     rpt_mode = RPT_NONE;
   endtask
 
