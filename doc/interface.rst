@@ -185,7 +185,10 @@ resumes, or, for a pause long enough that another lane reaches 24 samples while 
 is still empty, the paused lane underflows (STATUS.UNDERFLOW). Either way REALIGN is set, the
 engine realigns at the next markers and nothing is stored until the next strobe in RUN. Which
 flag comes first depends on the pause's length and phase. A pause of 10 ns (about 10 samples)
-gives an overflow, and one of 30 ns gives an overflow and an underflow. A lane can also
+gives an overflow, and one of 30 ns gives an overflow and an underflow. Note that the loss is
+seen only at the next marker or overflow, so the resource whose window contains the pause is
+stored and reported if its entry is written before then, with the paused lane's samples
+missing from it. A lane can also
 overflow if it delivers more than one sample per core cycle, that is with its clock period
 below 1,627.6 ps.
 
