@@ -36,7 +36,9 @@ workload          All four lanes at their nominal rate, at least eight resources
                   back-to-back passes. Reports, the COV window and the SCORES window against
                   the model, with BETA not zero. Prints both figures.
 iq                A lane with Q weaker than I and a phase error, and a DC offset. The
-                  corrected image power and every value against the model.
+                  corrected image power and every value against the model. A second case
+                  (phase) then runs with DC_SHIFT 0 and a marker spacing of 882 input samples,
+                  which restarts the decimation phase off its period.
 core_reset        The core reset alone at its minimum length in mid-traffic, started in each
                   core cycle of an AXI access from its start to its response. An access in
                   flight when axi_clk_out stops is answered with SLVERR, one answered before

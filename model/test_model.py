@@ -294,7 +294,7 @@ def test_registers_clamp_and_fields():
 # Generated cases
 # ============================================================================
 
-@pytest.mark.parametrize("name", ["workload", "iq", "skew", "short"])
+@pytest.mark.parametrize("name", ["workload", "iq", "skew", "short", "phase"])
 def test_generated_case_matches_model(name):
     folder = CASES_DIR / name
     if not (folder / "report.hex").exists():

@@ -1769,6 +1769,10 @@ module bme_tb;
     check_cov_window();
     check_score_window();
     rpt_mode = RPT_NONE;
+
+    // The phase case moves the decimation phase at every marker and runs the
+    // DC tracker at a shift of 0, from a core reset of its own.
+    run_case_exact("phase");
   endtask
 
   // ==========================================================================

@@ -111,7 +111,15 @@ def case_specs():
         exact_note=("cov.hex and scores.hex are exact. report.hex assumes that no resource "
                     "is lost: bits [53:0] and [63] of the beats of every resource that is "
                     "reported are exact, bits [61:54] and [62] hold only without loss"))
-    return [workload, iq, skew, short]
+
+    # A spacing of 4k + 2 input samples gives each window an odd number of
+    # stage-1 outputs, so the stage-2 phase holds only if every marker restarts
+    # it. DC_SHIFT 0 puts the tracker's mean on a whole count at every sample,
+    # where its rounding decides the output.
+    phase = replace(
+        workload, name="phase", seed=5, window=64, spacing=4 * 220 + 2, windows=4,
+        strobes=[1], dc_shift=0, tap_shift=4, rx_shift=7, rs_shift=6)
+    return [workload, iq, skew, short, phase]
 
 
 # ============================================================================
