@@ -6,10 +6,11 @@ BUILD        ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-include tools/tools.mk tools/equiv.mk tools/reset_sim.mk
+include tools/tools.mk tools/equiv.mk tools/reset_sim.mk tools/checks.mk
 
 .PHONY: all synth floorplan place ci-flow check-bme_top clean FORCE \
         synth-bme_chain floorplan-bme_chain place-bme_chain abstract-bme_chain \
+        cts-bme_chain route-bme_chain gds-bme_chain abstract-routed-bme_chain \
         synth-bme_top floorplan-bme_top place-bme_top
 
 all: place
@@ -19,7 +20,7 @@ all: place
 # ----------------------------------------------------------------------------
 WRAPPERS  := rtl/bme_sync.sv rtl/bme_clock_mux.sv rtl/bme_clock_gate.sv
 CHAIN_RTL := rtl/bme_pkg.sv $(WRAPPERS) $(sort $(wildcard rtl/chain_*.sv)) rtl/bme_chain.sv
-TOP_RTL   := rtl/bme_pkg.sv $(WRAPPERS) rtl/bme_sram_256x128.sv rtl/bme_sram_256x32.sv \
+TOP_RTL   := rtl/bme_pkg.sv $(WRAPPERS) rtl/bme_sync_phased.sv rtl/bme_sram_256x128.sv rtl/bme_sram_256x32.sv \
              $(sort $(wildcard rtl/top_*.sv)) rtl/bme_chain.sv rtl/bme_top.sv
 
 CHAIN_SDC := constraints/bme_chain.func.sdc
@@ -31,6 +32,29 @@ SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram
 
 SYNTH_TOOLS := tools/tools.mk tools/synth.tcl tools/clock_mux_cells.v
 FLOW_COMMON := tools/tools.mk flow/common/load.tcl flow/common/report.tcl $(wildcard tools/hooks/*.tcl)
+
+# ----------------------------------------------------------------------------
+# GDS merge in KLayout, by the flow's own stream script where it lies:
+# $(call stream_gds,LEVEL,DEF,GDS). The technology file is written beside the
+# DEF, because its LEF paths count from the DEF's folder.
+# ----------------------------------------------------------------------------
+KLAYOUT     ?= klayout
+CELL_LEFS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_TOOLS   := $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
+               $(FLOW_HOME)/util/generate_klayout_tech.py
+
+define stream_gds
+	@echo "gds: $(1)"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(realpath $(dir $(2)))/klayout.lyt --reference-dir $(realpath $(dir $(2))) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
+	@$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(realpath $(2)) -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$(abspath $(3)) \
+	  -rd tech_file=$(realpath $(dir $(2)))/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(BUILD)/$(1)/reports/gds.log 2>&1 || (grep -E 'ERROR' $(BUILD)/$(1)/reports/gds.log | head -5; exit 1)
+	@grep -hE '^\[(ERROR|WARNING)\]' $(BUILD)/$(1)/reports/gds.log | head -5 || true
+endef
 
 C := $(BUILD)/bme_chain
 T := $(BUILD)/bme_top
@@ -49,6 +73,8 @@ endef
 # ----------------------------------------------------------------------------
 # bme_chain
 # ----------------------------------------------------------------------------
+CHAIN_LATE_SETTINGS := flow/bme_chain/settings.tcl flow/bme_chain/settings_route.tcl
+
 synth-bme_chain: $(C)/synth.v
 floorplan-bme_chain: $(C)/floorplan.odb
 place-bme_chain: $(C)/placed.odb
@@ -70,10 +96,16 @@ $(S)/chain-global: $(C)/floorplan.odb FORCE
 $(C)/global.odb: $(S)/chain-global
 	$(call layout,bme_chain,flow/bme_chain/place_global.tcl,$(C)/floorplan.odb,$(CHAIN_SDC),,)
 
-$(S)/chain-resized: $(C)/global.odb FORCE
-	$(call stamp,$(C)/global.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) flow/bme_chain/settings.tcl flow/bme_chain/place_repair.tcl)
+$(S)/chain-stitched: $(C)/global.odb FORCE
+	$(call stamp,$(C)/global.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) $(CHAIN_LATE_SETTINGS) \
+	  flow/common/scan_stitch.tcl flow/bme_chain/scan.tcl)
+$(C)/stitched.odb: $(S)/chain-stitched
+	$(call layout,bme_chain,flow/bme_chain/scan.tcl,$(C)/global.odb,$(CHAIN_SDC),,)
+
+$(S)/chain-resized: $(C)/stitched.odb FORCE
+	$(call stamp,$(C)/stitched.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) flow/bme_chain/settings.tcl flow/bme_chain/place_repair.tcl)
 $(C)/resized.odb: $(S)/chain-resized
-	$(call layout,bme_chain,flow/bme_chain/place_repair.tcl,$(C)/global.odb,$(CHAIN_SDC),,)
+	$(call layout,bme_chain,flow/bme_chain/place_repair.tcl,$(C)/stitched.odb,$(CHAIN_SDC),,)
 
 $(S)/chain-placed: $(C)/resized.odb FORCE
 	$(call stamp,$(C)/resized.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) flow/bme_chain/settings.tcl flow/bme_chain/place_detail.tcl)
@@ -99,22 +131,86 @@ $(C)/bme_chain_TT.lib: private LOG_SUFFIX = _TT
 $(C)/bme_chain.lef $(C)/bme_chain_SS.lib $(C)/bme_chain_FF.lib $(C)/bme_chain_TT.lib: private SDC_TIMING_VIEWS = 1
 
 # ----------------------------------------------------------------------------
+# bme_chain from the placement to the routed database, GDS and views
+# ----------------------------------------------------------------------------
+# Stages behind the tree time both corners side by side, and the views of
+# the routed partition go to their own folder
+CHAIN_ROUTE_COMMON := $(CHAIN_SDC_FILES) $(FLOW_COMMON) $(CHAIN_LATE_SETTINGS) \
+                      flow/common/modes.tcl flow/common/clock_report.tcl
+CHAIN_ROUTED_VIEWS := $(C)/routed/bme_chain.lef $(addprefix $(C)/routed/bme_chain_,SS.lib FF.lib TT.lib)
+
+cts-bme_chain: $(C)/cts.odb
+route-bme_chain: $(C)/final.odb
+gds-bme_chain: $(C)/final.gds
+abstract-routed-bme_chain: $(CHAIN_ROUTED_VIEWS)
+
+$(S)/chain-cts: $(C)/placed.odb FORCE
+	$(call stamp,$(C)/placed.odb $(CHAIN_ROUTE_COMMON) flow/bme_chain/cts.tcl)
+$(C)/cts.odb: $(S)/chain-cts
+	$(call layout,bme_chain,flow/bme_chain/cts.tcl,$(C)/placed.odb,$(CHAIN_SDC),,,8)
+
+$(S)/chain-grouted: $(C)/cts.odb FORCE
+	$(call stamp,$(C)/cts.odb $(CHAIN_ROUTE_COMMON) flow/bme_chain/route_global.tcl)
+$(C)/grouted.odb: $(S)/chain-grouted
+	$(call layout,bme_chain,flow/bme_chain/route_global.tcl,$(C)/cts.odb,$(CHAIN_SDC),,,8)
+
+$(S)/chain-routed: $(C)/grouted.odb FORCE
+	$(call stamp,$(C)/grouted.odb $(CHAIN_ROUTE_COMMON) flow/bme_chain/route_detail.tcl)
+$(C)/routed.odb: $(S)/chain-routed
+	$(call layout,bme_chain,flow/bme_chain/route_detail.tcl,$(C)/grouted.odb,$(CHAIN_SDC),,,8)
+
+$(S)/chain-final: $(C)/routed.odb FORCE
+	$(call stamp,$(C)/routed.odb $(CHAIN_ROUTE_COMMON) flow/bme_chain/finish.tcl)
+$(C)/final.odb: $(S)/chain-final
+	$(call layout,bme_chain,flow/bme_chain/finish.tcl,$(C)/routed.odb,$(CHAIN_SDC),,,8)
+
+$(C)/cts.odb $(C)/grouted.odb $(C)/routed.odb $(C)/final.odb: private LIB_CORNERS = SS FF
+
+# GDS: the final DEF merged with the cells' layouts, cells kept as instances
+$(S)/chain-gds: $(C)/final.odb FORCE
+	$(call stamp,$(C)/final.def $(GDS_TOOLS))
+$(C)/final.gds: $(S)/chain-gds
+	$(call stream_gds,bme_chain,$(C)/final.def,$@)
+
+# Views of the routed partition, one corner a session
+$(S)/chain-abstract-routed: $(C)/final.odb FORCE
+	$(call stamp,$(C)/final.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) flow/common/abstract.tcl)
+$(C)/routed/bme_chain.lef $(C)/routed/bme_chain_SS.lib &: $(S)/chain-abstract-routed
+	$(call layout,bme_chain,flow/common/abstract.tcl,$(C)/final.odb,$(CHAIN_SDC),,)
+$(C)/routed/bme_chain_FF.lib: $(S)/chain-abstract-routed
+	$(call layout,bme_chain,flow/common/abstract.tcl,$(C)/final.odb,$(CHAIN_SDC),,)
+$(C)/routed/bme_chain_TT.lib: $(S)/chain-abstract-routed
+	$(call layout,bme_chain,flow/common/abstract.tcl,$(C)/final.odb,$(CHAIN_SDC),,)
+$(C)/routed/bme_chain.lef $(C)/routed/bme_chain_SS.lib: private LIB_CORNER = SS
+$(C)/routed/bme_chain.lef $(C)/routed/bme_chain_SS.lib: private LOG_SUFFIX = _routed_SS
+$(C)/routed/bme_chain_FF.lib: private LIB_CORNER = FF
+$(C)/routed/bme_chain_FF.lib: private LOG_SUFFIX = _routed_FF
+$(C)/routed/bme_chain_TT.lib: private LIB_CORNER = TT
+$(C)/routed/bme_chain_TT.lib: private LOG_SUFFIX = _routed_TT
+$(CHAIN_ROUTED_VIEWS): private SDC_TIMING_VIEWS = 1
+$(CHAIN_ROUTED_VIEWS): private VIEW_ROUTED = 1
+
+# ----------------------------------------------------------------------------
 # bme_top
 # ----------------------------------------------------------------------------
-TOP_MACRO_LIBS := $(SRAM_LIBS) $(C)/bme_chain_SS.lib
-TOP_MACRO_LEFS := $(SRAM_LEFS) $(C)/bme_chain.lef
+# The top takes the routed partition's views once they exist, else the
+# placed ones; CHAIN_VIEWS=$(C) on the command line keeps the placed ones
+CHAIN_VIEWS ?= $(if $(wildcard $(C)/routed/bme_chain.lef),$(C)/routed,$(C))
+TOP_MACRO_LIBS := $(SRAM_LIBS) $(CHAIN_VIEWS)/bme_chain_SS.lib
+TOP_MACRO_LEFS := $(SRAM_LEFS) $(CHAIN_VIEWS)/bme_chain.lef
+TOP_LATE_SETTINGS := flow/bme_top/settings.tcl flow/bme_top/settings_route.tcl
 
 synth-bme_top: $(T)/synth.v
 floorplan-bme_top: $(T)/floorplan.odb
 place-bme_top: $(T)/placed.odb
 
-$(S)/top-synth: $(C)/bme_chain_SS.lib $(C)/bme_chain.lef FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_TOOLS) $(C)/bme_chain_SS.lib $(C)/bme_chain.lef)
+$(S)/top-synth: $(CHAIN_VIEWS)/bme_chain_SS.lib $(CHAIN_VIEWS)/bme_chain.lef FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_TOOLS) $(CHAIN_VIEWS)/bme_chain_SS.lib $(CHAIN_VIEWS)/bme_chain.lef)
 $(T)/synth.v: $(S)/top-synth
 	$(call synthesize,bme_top,$(TOP_RTL),$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),bme_chain)
 
 $(S)/top-floorplan: $(T)/synth.v FORCE
-	$(call stamp,$^ $(TOP_SDC_FILES) $(FLOW_COMMON) $(C)/bme_chain_SS.lib $(C)/bme_chain.lef \
+	$(call stamp,$^ $(TOP_SDC_FILES) $(FLOW_COMMON) $(CHAIN_VIEWS)/bme_chain_SS.lib $(CHAIN_VIEWS)/bme_chain.lef \
 	  flow/common/scan_swap.tcl $(addprefix flow/bme_top/,settings.tcl floorplan.tcl macros.tcl grid.tcl))
 $(T)/floorplan.odb: $(S)/top-floorplan
 	$(call layout,bme_top,flow/bme_top/floorplan.tcl,netlist,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
@@ -124,15 +220,66 @@ $(S)/top-global: $(T)/floorplan.odb FORCE
 $(T)/global.odb: $(S)/top-global
 	$(call layout,bme_top,flow/bme_top/place_global.tcl,$(T)/floorplan.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
 
-$(S)/top-resized: $(T)/global.odb FORCE
-	$(call stamp,$(T)/global.odb $(TOP_SDC_FILES) $(FLOW_COMMON) flow/bme_top/settings.tcl flow/bme_top/place_repair.tcl)
+# Scan chains through the partitions and the top's own flops, stitched on
+# the first global placement
+$(S)/top-stitched: $(T)/global.odb FORCE
+	$(call stamp,$(T)/global.odb $(TOP_SDC_FILES) $(FLOW_COMMON) $(TOP_LATE_SETTINGS) \
+	  flow/bme_top/scan.tcl flow/bme_top/scan_stitch.tcl)
+$(T)/stitched.odb: $(S)/top-stitched
+	$(call layout,bme_top,flow/bme_top/scan.tcl,$(T)/global.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
+
+$(S)/top-resized: $(T)/stitched.odb FORCE
+	$(call stamp,$(T)/stitched.odb $(TOP_SDC_FILES) $(FLOW_COMMON) flow/bme_top/settings.tcl flow/bme_top/place_repair.tcl)
 $(T)/resized.odb: $(S)/top-resized
-	$(call layout,bme_top,flow/bme_top/place_repair.tcl,$(T)/global.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
+	$(call layout,bme_top,flow/bme_top/place_repair.tcl,$(T)/stitched.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
 
 $(S)/top-placed: $(T)/resized.odb FORCE
 	$(call stamp,$(T)/resized.odb $(TOP_SDC_FILES) $(FLOW_COMMON) flow/bme_top/settings.tcl flow/bme_top/place_detail.tcl)
 $(T)/placed.odb: $(S)/top-placed
 	$(call layout,bme_top,flow/bme_top/place_detail.tcl,$(T)/resized.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
+
+# ----------------------------------------------------------------------------
+# bme_top from the placement to the routed database and GDS
+# ----------------------------------------------------------------------------
+# Stages behind the tree time the slow and the fast corner side by side, each
+# with the partition's view of its own corner
+TOP_ROUTE_COMMON := $(TOP_SDC_FILES) $(FLOW_COMMON) $(TOP_LATE_SETTINGS) $(CHAIN_VIEWS)/bme_chain_FF.lib \
+                    flow/common/modes.tcl flow/common/clock_report.tcl flow/bme_top/corners.tcl
+
+.PHONY: cts-bme_top route-bme_top gds-bme_top
+cts-bme_top: $(T)/cts.odb
+route-bme_top: $(T)/final.odb
+gds-bme_top: $(T)/final.gds
+
+$(S)/top-cts: $(T)/placed.odb FORCE
+	$(call stamp,$(T)/placed.odb $(TOP_ROUTE_COMMON) flow/bme_top/cts.tcl flow/bme_top/clock_tree.tcl)
+$(T)/cts.odb: $(S)/top-cts
+	$(call layout,bme_top,flow/bme_top/cts.tcl,$(T)/placed.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
+
+$(S)/top-grouted: $(T)/cts.odb FORCE
+	$(call stamp,$(T)/cts.odb $(TOP_ROUTE_COMMON) flow/bme_top/route_global.tcl)
+$(T)/grouted.odb: $(S)/top-grouted
+	$(call layout,bme_top,flow/bme_top/route_global.tcl,$(T)/cts.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
+
+$(S)/top-routed: $(T)/grouted.odb FORCE
+	$(call stamp,$(T)/grouted.odb $(TOP_ROUTE_COMMON) flow/bme_top/route_detail.tcl)
+$(T)/routed.odb: $(S)/top-routed
+	$(call layout,bme_top,flow/bme_top/route_detail.tcl,$(T)/grouted.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
+
+$(S)/top-final: $(T)/routed.odb FORCE
+	$(call stamp,$(T)/routed.odb $(TOP_ROUTE_COMMON) flow/bme_top/finish.tcl)
+$(T)/final.odb: $(S)/top-final
+	$(call layout,bme_top,flow/bme_top/finish.tcl,$(T)/routed.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
+
+# GDS: the partition's layout merged in as instances of its own GDS. The kit
+# ships no layout of the SRAMs, so they stay empty cells.
+$(S)/top-gds: $(T)/final.odb FORCE
+	$(call stamp,$(T)/final.def $(GDS_TOOLS) $(C)/final.gds $(TOP_MACRO_LEFS))
+$(T)/final.gds: $(S)/top-gds
+	$(call stream_gds,bme_top,$(T)/final.def,$@)
+$(T)/final.gds: private CELL_GDS += $(C)/final.gds
+$(T)/final.gds: private CELL_LEFS += $(TOP_MACRO_LEFS)
+$(T)/final.gds: export GDS_ALLOW_EMPTY := fakeram.*
 
 # ----------------------------------------------------------------------------
 # Both levels

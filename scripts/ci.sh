@@ -5,59 +5,72 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
 
+# Each step writes its log and, at its end, a line passed or FAILED
 step() {
   local name=$1
   shift
-  echo "=== $name"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "--- $name passed in $((SECONDS - start)) s"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "--- $name passed in $((SECONDS - start)) s" >> "$logs/$name.log"
+    echo passed > "$logs/$name.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name FAILED in $((SECONDS - start)) s"
+    echo "--- $name FAILED in $((SECONDS - start)) s" >> "$logs/$name.log"
+    echo failed > "$logs/$name.result"
   fi
 }
 
 # ----------------------------------------------------------------------------
-# Reference model
+# First the model's tests, the chain through global placement with its flow
+# and floorplan checks, and the views that the top's checks read
 # ----------------------------------------------------------------------------
-step model python3 -m pytest model -q
+order=(model flow-bme_chain synth-bme_top equiv-bme_chain early-bme_chain early-bme_top reset-sim)
+step model          python3 -m pytest model -q
+step flow-bme_chain make ci-flow
+step synth-bme_top  make abstract-bme_chain synth-bme_top
 
 # ----------------------------------------------------------------------------
-# Lock, design description and bench on both levels
+# Lock, design description, bench and mutants of both levels, side by side
 # ----------------------------------------------------------------------------
-SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,mutants}
-step function-bme_chain signoff run signoff/bme_chain.toml --only "$SIGNOFF_FUNCTION" --out build/signoff/ci-bme_chain
-step function-bme_top   signoff run signoff/bme_top.toml   --only "$SIGNOFF_FUNCTION" --out build/signoff/ci-bme_top
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+FUNCTION_CORES=${FUNCTION_CORES:-6}
+step function-bme_top signoff run signoff/bme_top.toml --only "$FUNCTION_CHECKS" \
+  -D chain_views=build/flow/bme_chain -j "$FUNCTION_CORES" --out build/signoff/ci-bme_top &
+step function-bme_chain signoff run signoff/bme_chain.toml --only "$FUNCTION_CHECKS" \
+  -j "$FUNCTION_CORES" --out build/signoff/ci-bme_chain &
 
 # ----------------------------------------------------------------------------
-# Chain through global placement, its flow and floorplan checks, and its
-# equivalence with the RTL
+# Meanwhile: the chain's equivalence with its RTL, the early runs of both
+# levels and the four-state reset simulation
 # ----------------------------------------------------------------------------
-step flow-bme_chain  make ci-flow
 step equiv-bme_chain make equiv-bme_chain
+step early-bme_chain signoff run signoff/bme_chain.toml --early build/flow/bme_chain/global.def \
+  --out build/signoff/ci-bme_chain-early
+step early-bme_top   signoff run signoff/bme_top.toml --early build/flow/bme_top/synth.v \
+  -D chain_views=build/flow/bme_chain --out build/signoff/ci-bme_top-early
+step reset-sim       make reset-sim
+wait
 
 # ----------------------------------------------------------------------------
-# Constraints of every level before routing
+# Summary
 # ----------------------------------------------------------------------------
-step early-bme_chain signoff run signoff/bme_chain.toml --early build/flow/bme_chain/global.def --out build/signoff/ci-bme_chain-early
-step synth-bme_top   make abstract-bme_chain synth-bme_top
-step early-bme_top   signoff run signoff/bme_top.toml --early build/flow/bme_top/synth.v --out build/signoff/ci-bme_top-early
-
-# ----------------------------------------------------------------------------
-# Four-state reset simulation
-# ----------------------------------------------------------------------------
-step reset-sim make reset-sim
-
+passed=0
+failed=0
+for name in "${order[@]}" function-bme_top function-bme_chain; do
+  echo "=== $name"
+  cat "$logs/$name.log"
+  if [ "$(cat "$logs/$name.result" 2>/dev/null)" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
 echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+for name in "${order[@]}" function-bme_top function-bme_chain; do
+  [ "$(cat "$logs/$name.result" 2>/dev/null)" = passed ] || echo "failed: $name"
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

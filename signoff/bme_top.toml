@@ -6,9 +6,14 @@ include = "signoff/bme_top.limits.toml"
 design  = "designs/bme_top.json"
 patience = 3
 
+# The routed partition's views; a run before the partition is routed (CI)
+# takes the placed ones with -D chain_views=build/flow/bme_chain
+[vars]
+chain_views = "build/flow/bme_chain/routed"
+
 [files]
 synth = "build/flow/bme_top/synth.v"
-def   = "build/flow/bme_top/placed.def"
+def   = "build/flow/bme_top/final.def"
 gds   = "build/flow/bme_top/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -36,9 +41,9 @@ model = ["rtl/sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "bme_chain"
-lef  = "build/flow/bme_chain/bme_chain.lef"
+lef  = "$chain_views/bme_chain.lef"
 gds  = "build/flow/bme_chain/final.gds"
-lib  = { slow = "build/flow/bme_chain/bme_chain_SS.lib", fast = "build/flow/bme_chain/bme_chain_FF.lib", typical = "build/flow/bme_chain/bme_chain_TT.lib" }
+lib  = { slow = "$chain_views/bme_chain_SS.lib", fast = "$chain_views/bme_chain_FF.lib", typical = "$chain_views/bme_chain_TT.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan, added after synthesis
@@ -48,3 +53,60 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after the first placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_clkrst.u_core_rst_sync.meta"]
+reason = "core reset from the pin, asserted asynchronously and released through a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme   = "reset"
+from     = ["axi_rst_n"]
+to       = ["u_clkrst.u_axi_rst_sync.meta"]
+gated_by = ["u_clkrst.axi_div", "u_clkrst.divider_reset"]
+reason   = "AXI reset from the pin, released through a two-stage synchronizer on core_clk whose second stage loads only on core edges that do not raise axi_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["lane_rst_n*"]
+to     = ["u_chain*.lane_rst_n"]
+reason = "lane reset from the pin straight to its partition, which releases it through its own two-stage synchronizer on lane_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_chain*.scan_in"]
+reason = "scan data into the partition chains, which start on the lane capture flops; it moves only in shift, where the partitions clock those flops from core_clk"
+
+# ----------------------------------------------------------------------------
+# Inputs that the logic does not read
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "byte address bits below the word: every register and window is word-addressed, and bytes are chosen by wstrb"
+
+# ----------------------------------------------------------------------------
+# Power: the chip grid feeds each rail at points 40 um apart in both
+# directions on the M9 straps, VSS offset 20 um from VDD
+# ----------------------------------------------------------------------------
+[power]
+sources.VDD = [
+  ["M9", 11.08, 11.08], ["M9", 11.08, 51.08], ["M9", 11.08, 91.08], ["M9", 11.08, 131.08], ["M9", 11.08, 171.08], ["M9", 11.08, 211.08],
+  ["M9", 51.08, 11.08], ["M9", 51.08, 51.08], ["M9", 51.08, 91.08], ["M9", 51.08, 131.08], ["M9", 51.08, 171.08], ["M9", 51.08, 211.08],
+  ["M9", 91.08, 11.08], ["M9", 91.08, 51.08], ["M9", 91.08, 91.08], ["M9", 91.08, 131.08], ["M9", 91.08, 171.08], ["M9", 91.08, 211.08],
+  ["M9", 131.08, 11.08], ["M9", 131.08, 51.08], ["M9", 131.08, 91.08], ["M9", 131.08, 131.08], ["M9", 131.08, 171.08], ["M9", 131.08, 211.08],
+  ["M9", 171.08, 11.08], ["M9", 171.08, 51.08], ["M9", 171.08, 91.08], ["M9", 171.08, 131.08], ["M9", 171.08, 171.08], ["M9", 171.08, 211.08],
+  ["M9", 211.08, 11.08], ["M9", 211.08, 51.08], ["M9", 211.08, 91.08], ["M9", 211.08, 131.08], ["M9", 211.08, 171.08], ["M9", 211.08, 211.08],
+]
+sources.VSS = [
+  ["M9", 31.08, 31.08], ["M9", 31.08, 71.08], ["M9", 31.08, 111.08], ["M9", 31.08, 151.08], ["M9", 31.08, 191.08], ["M9", 31.08, 231.08],
+  ["M9", 71.08, 31.08], ["M9", 71.08, 71.08], ["M9", 71.08, 111.08], ["M9", 71.08, 151.08], ["M9", 71.08, 191.08], ["M9", 71.08, 231.08],
+  ["M9", 111.08, 31.08], ["M9", 111.08, 71.08], ["M9", 111.08, 111.08], ["M9", 111.08, 151.08], ["M9", 111.08, 191.08], ["M9", 111.08, 231.08],
+  ["M9", 151.08, 31.08], ["M9", 151.08, 71.08], ["M9", 151.08, 111.08], ["M9", 151.08, 151.08], ["M9", 151.08, 191.08], ["M9", 151.08, 231.08],
+  ["M9", 191.08, 31.08], ["M9", 191.08, 71.08], ["M9", 191.08, 111.08], ["M9", 191.08, 151.08], ["M9", 191.08, 191.08], ["M9", 191.08, 231.08],
+]

@@ -21,7 +21,7 @@ add_pdn_stripe -grid core -layer M9 -width $PDN_TOP_WIDTH -spacing [expr {$PDN_T
   -pitch $PDN_TOP_PITCH -offset [expr {$PDN_TOP_PITCH / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $PDN_STACK_CUT_PITCH
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $PDN_STACK_CUT_PITCH -max_rows $PDN_STACK_MAX_ROWS
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $PDN_TOP_CUT_PITCH
 
 # ----------------------------------------------------------------------------
@@ -32,11 +32,11 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_256x32} -volt
 add_pdn_stripe -grid sram -layer M5 -width $PDN_M5_WIDTH -spacing $PDN_M5_SPACING \
   -pitch $PDN_M5_PITCH -offset $PDN_M5_OFFSET
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $PDN_STACK_CUT_PITCH
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $PDN_STACK_CUT_PITCH -max_rows $PDN_STACK_MAX_ROWS
 
 # ----------------------------------------------------------------------------
 # Partitions: their M5 straps are their supply pins, reached from M8
 # ----------------------------------------------------------------------------
 define_pdn_grid -name chain -macro -cells {bme_chain} -voltage_domains CORE \
   -halo [list $MACRO_HALO $MACRO_HALO $MACRO_HALO $MACRO_HALO]
-add_pdn_connect -grid chain -layers {M5 M8} -cut_pitch $PDN_STACK_CUT_PITCH
+add_pdn_connect -grid chain -layers {M5 M8} -cut_pitch $PDN_STACK_CUT_PITCH -max_rows $PDN_STACK_MAX_ROWS

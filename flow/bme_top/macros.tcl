@@ -16,8 +16,10 @@ proc find_macro {pattern} {
   return [lindex $found 0]
 }
 
+# place_macro moves each macro by less than a track pitch, so that its pins
+# lie on the routing tracks
 proc place_at {inst x y orient} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 

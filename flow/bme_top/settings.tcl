@@ -71,6 +71,7 @@ set PDN_M5_OFFSET      1.5
 set PDN_TOP_WIDTH      1.6
 set PDN_TOP_PITCH      40.0           ;# VDD and VSS straps 20 um apart
 set PDN_STACK_CUT_PITCH 0.078         ;# V6 spacing in the M5 to M8 stacks
+set PDN_STACK_MAX_ROWS  7             ;# keeps the M6 landing of each stack under 0.64 um tall
 set PDN_TOP_CUT_PITCH  0.114          ;# M8 to M9
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,181 @@
+# ============================================================================
+# clock_tree.tcl : SRAM clock gates and the divider placed on the tree
+# ============================================================================
+
+set block [ord::get_db_block]
+
+proc instances_matching {patterns masters} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && [regexp $masters [[$inst getMaster] getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  if {![llength $found]} {
+    error "no instance of $masters matches $patterns"
+  }
+  return $found
+}
+
+# Clock latency at an instance pin, midway between early and late
+proc pin_arrival {inst pin clock} {
+  set sta_pin [get_pins -quiet "[string map {\\ ""} [$inst getName]]/$pin"]
+  set latency [clock_pin_latency $sta_pin $clock [lindex $::corners 0]]
+  if {$latency eq ""} {
+    error "no $clock arrival at [$inst getName]/$pin"
+  }
+  return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
+}
+
+# Nets of the tree below a clock port that pass near a place, each with the
+# arrival at its driver and the distance from the place to its nearest pin:
+# {net arrival distance}. Joining a net near its own pins adds little wire to
+# it, so the rest of its branch keeps its timing.
+proc tree_nets_near {port x y reach} {
+  set found {}
+  set nets [list [[$::block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set driver ""
+      set distance ""
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] pin_x pin_y
+        set gap [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance eq "" || $gap < $distance} {
+          set distance $gap
+        }
+        if {[$iterm isOutputSignal]} {
+          set driver $inst
+        } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+      if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]
+          && $distance <= [ord::microns_to_dbu $reach]} {
+        lappend found [list $net [pin_arrival $driver Y $port] $distance]
+      }
+    }
+    set nets $next
+  }
+  if {![llength $found]} {
+    error "no net of the $port tree within $reach um of ($x, $y)"
+  }
+  return $found
+}
+
+proc nearest_arrival {candidates target} {
+  set best ""
+  foreach item $candidates {
+    if {$best eq "" || abs([lindex $item 1] - $target) < abs([lindex $best 1] - $target)} {
+      set best $item
+    }
+  }
+  return $best
+}
+
+proc nearest_place {candidates} {
+  set best ""
+  foreach item $candidates {
+    if {$best eq "" || [lindex $item 2] < [lindex $best 2]} {
+      set best $item
+    }
+  }
+  return $best
+}
+
+# A tap of the tree for a few clock pins far from any branch of the right
+# arrival: the pins join the branch through a buffer set by its driver, so
+# that the branch takes no long wire. The buffer and its wire are reckoned at
+# DELAY when the branch is chosen; the arrival that results is measured.
+proc tap_tree {port iterms target delay reach cell name} {
+  lassign [[lindex $iterms 0] getInst] first
+  lassign [$first getLocation] x y
+  lassign [nearest_arrival [tree_nets_near $port $x $y $reach] [expr {$target - $delay}]] net arrival
+  set pins {}
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+    lappend pins [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+    -buffer_name $name -net_name ${name}_clk]
+  set_dont_touch $buffer
+  return [list $net $arrival]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock gates: sized for the macro pin and set beside it, off the net
+# while the tree is built
+# ----------------------------------------------------------------------------
+proc prepare_sram_gates {gates master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  foreach gate $gates {
+    [$gate findITerm CLK] disconnect
+    $gate swapMaster $master
+    set macro_pin ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro_pin $iterm
+      }
+    }
+    lassign [$macro_pin getAvgXY] - x y
+    set macro_box [[$macro_pin getInst] getBBox]
+    if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+      set x [expr {[$macro_box xMin] - [$master getWidth] - [ord::microns_to_dbu 2.5]}]
+    } else {
+      set x [expr {[$macro_box xMax] + [ord::microns_to_dbu 2.5]}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+}
+
+# Each gate taps the branch whose arrival puts the macro clock pin LEAD ahead
+# of the registers' mean. The gate's own delay is measured on the nearest
+# branch first.
+proc hang_sram_gates {gates port mean lead tap} {
+  lassign $tap delay reach cell
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    [$gate findITerm CLK] connect [lindex [nearest_place [tree_nets_near $port $x $y $reach]] 0]
+    set gate_delay [expr {[pin_arrival $gate GCLK $port] - [pin_arrival $gate CLK $port]}]
+    set name "[string map {. _} [string map {\\ ""} [$gate getName]]]_tap"
+    lassign [tap_tree $port [list [$gate findITerm CLK]] [expr {$mean - $lead - $gate_delay}] $delay $reach $cell $name] net arrival
+    puts [format "cts: %s taps %s at %.1f ps, gate %.1f ps, macro clock at %.1f ps against a mean of %.1f ps" \
+      [$gate getName] [$net getName] $arrival $gate_delay [pin_arrival $gate GCLK $port] $mean]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Divider: moved up the tree by the lag of its clock's registers behind the
+# core registers, and the scan select's core input with it
+# ----------------------------------------------------------------------------
+proc move_divider {divider mux port divided tap} {
+  lassign $tap delay reach cell
+  set core_mean [mean_clock_arrival $port [lindex $::corners 0]]
+  set divided_mean [mean_clock_arrival $divided [lindex $::corners 0]]
+  set now [pin_arrival $divider CLK $port]
+  set target [expr {$now - ($divided_mean - $core_mean)}]
+  set pins [list [$divider findITerm CLK] [$mux findITerm $::DIVIDER_MUX_TEST_PIN]]
+  lassign [tap_tree $port $pins $target $delay $reach $cell divider_tap] net arrival
+  puts [format "cts: %s taps %s at %.1f ps, clocked at %.1f ps from %.1f ps, %s mean %.1f ps, %s mean %.1f ps before the move" \
+    [$divider getName] [$net getName] $arrival [pin_arrival $divider CLK $port] $now \
+    $port $core_mean $divided $divided_mean]
+}

@@ -1,0 +1,35 @@
+# ============================================================================
+# route_global.tcl : global route and repair on its parasitics
+# ============================================================================
+
+set here [file dirname [info script]]
+source $here/settings.tcl
+source $here/settings_route.tcl
+source $here/../common/load.tcl
+source $here/../common/report.tcl
+source $here/../common/modes.tcl
+source $here/corners.tcl
+
+define_corner_scenes $LATE_CORNERS
+set ::clock_tree_built 1
+add_timing_modes $SECOND_MODES
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_wire_rc -clock -layers $CTS_WIRE_LAYERS
+
+global_route -verbose -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage grouted_before_repair keep
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics, then the routes of what moved
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $GRT_SETUP_MARGIN
+repair_timing -hold -hold_margin $GRT_HOLD_MARGIN
+detailed_placement
+check_placement -verbose
+global_route -verbose -congestion_report_file $reports/congestion.rpt
+
+save_stage grouted
+estimate_parasitics -global_routing
+report_stage grouted keep

@@ -1,0 +1,82 @@
+# ============================================================================
+# settings_route.tcl : top-level settings from scan stitch to GDS
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Scan stitch, after the first global placement
+# ----------------------------------------------------------------------------
+# Top chain k runs through chain (k mod 2) of partition k/2, then through a
+# segment of the top's own scan flops. The partition chain lengths are read
+# from the partition's stitch log.
+set SCAN_CHAINS          8
+set SCAN_PARTITIONS      {u_chain0 u_chain1 u_chain2 u_chain3}
+set SCAN_PARTITION_LOG   [file normalize $::env(RESULTS_DIR)/../bme_chain/reports/scan.log]
+set SCAN_COLUMN_WIDTH    6.0          ;# um, serpentine columns west to east
+set SCAN_OUT_GATE        AND2x2_ASAP7_75t_R
+set SCAN_OUT_BUFFER      BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+set CTS_WIRE_LAYERS      {M4 M5}      ;# clock wire estimate, as the tree is routed
+set CTS_ROOT_BUFFER      BUFx12f_ASAP7_75t_L
+set CTS_BUFFERS          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CTS_MAX_SKEW         30           ;# ps
+set CTS_CLUSTER_SIZE     24
+set CTS_CLUSTER_DIAMETER 20           ;# um
+
+# SRAM clock gates are sized for the macro pin, set beside it and kept off
+# the tree while it is built. Each is then hung on the branch of the
+# register tree nearest to it that clocks its macro this much ahead of the
+# registers' mean, to ease hold on the macro inputs.
+set SRAM_CLOCK_GATES     {u_cov_ram*.u_clock_gate.* u_codebook_ram.u_clock_gate.* u_score_ram.u_clock_gate.*}
+set SRAM_CLOCK_GATE_CELL ICGx4_ASAP7_75t_L
+set SRAM_CLOCK_LEAD      40           ;# ps
+
+# The divider and the scan select's core input move up the tree by the lag of
+# axi_clk behind core_clk, so that the two trees end together
+set DIVIDER_FLOP         {u_clkrst.axi_div$*}
+set DIVIDER_MUX          {u_clkrst.u_axi_clk_mux.u_mux}
+set DIVIDER_MUX_TEST_PIN A1
+
+# Both tap a branch of the tree through a buffer by the branch's driver:
+# {delay of the buffer and its wire in ps, reach in um, buffer}
+set CLOCK_TAP            {45 80.0 BUFx6f_ASAP7_75t_L}
+
+# Lane clocks: one buffer from the west pin straight to the partition pin
+set LANE_CLOCK_BUFFER    BUFx6f_ASAP7_75t_L
+set LANE_CLOCK_OFFSET    1.0          ;# um east of the pin
+
+set CLOCK_REPORT_GROUPS {
+  {all       core_clk {*/CLK}}
+  {bus       core_clk {u_bus_stage*/CLK}}
+  {report    core_clk {u_report.*/CLK}}
+  {sram      core_clk {*.u_macro/clk}}
+  {partition core_clk {u_chain*/core_clk}}
+  {all       axi_clk  {*/CLK}}
+}
+
+# ----------------------------------------------------------------------------
+# Repair behind the tree: both corners, scan shift beside the function
+# ----------------------------------------------------------------------------
+set LATE_CORNERS         {SS FF}
+set SECOND_MODES [dict create shift [file normalize [file dirname [info script]]/../../constraints/bme_top.shift.sdc]]
+set CTS_SETUP_MARGIN     10           ;# ps
+set CTS_HOLD_MARGIN      8            ;# ps
+
+# ----------------------------------------------------------------------------
+# Global route and repair on its parasitics
+# ----------------------------------------------------------------------------
+set GRT_SETUP_MARGIN     10           ;# ps
+set GRT_HOLD_MARGIN      8            ;# ps
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires after the detailed route
+# ----------------------------------------------------------------------------
+set ROUTED_SETUP_MARGIN  5            ;# ps
+set ROUTED_HOLD_MARGIN   5            ;# ps
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set FILL_CELLS           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
