@@ -91,7 +91,7 @@ module bme_tb;
   logic         slot_strobe = 1'b0;
 
   logic [3:0]   lane_clk = '0;
-  logic [23:0]  lane_data [4];
+  logic [23:0]  lane_data [4] = '{default: '0};
   logic [3:0]   lane_frame = '0;
   logic [3:0]   lane_rst_n = '0;
 
@@ -211,7 +211,7 @@ module bme_tb;
   logic [31:0] lane_mem1 [MAX_SAMPLES];
   logic [31:0] lane_mem2 [MAX_SAMPLES];
   logic [31:0] lane_mem3 [MAX_SAMPLES];
-  int          lane_len [4];
+  int          lane_len [4] = '{default: 0};
 
   bit          lane_streaming [4];
   int          lane_pos [4];
@@ -353,8 +353,8 @@ module bme_tb;
   // Pass-through bus: random traffic, checked every cycle
   // ==========================================================================
 
-  logic [511:0] bus_sent_data [2];
-  logic         bus_sent_valid [2];
+  logic [511:0] bus_sent_data [2] = '{default: '0};
+  logic         bus_sent_valid [2] = '{default: 1'b0};
   int           bus_history = 0;
   int           bus_errors = 0;
   longint       bus_checks = 0;
@@ -395,9 +395,39 @@ module bme_tb;
   real    axi_rise_time = -1.0;
   real    axi_fall_time = -1.0;
 
+  // Outputs are judged only once the resets have acted, because every flop
+  // may hold anything at power-up. The report stream is judged from the
+  // release of a core reset that has acted, axi_clk_out once that reset
+  // has stopped it, and the AXI slave from the 8th core_clk edge after the
+  // release, its own reset having been applied as well.
+  bit     core_reset_acted = 1'b0;
+  bit     axi_reset_applied = 1'b0;
+  bit     report_checks = 1'b0;
+  bit     clock_checks = 1'b0;
+  bit     axi_checks = 1'b0;
+
   always @(negedge core_clk) begin
     core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
     since_core_reset = core_rst_n ? since_core_reset + 1 : 0;
+
+    // start of judging
+    if (core_reset_cycles > RESET_SETTLE) begin
+      core_reset_acted = 1'b1;
+    end
+    if (core_reset_cycles > RESET_SETTLE + 2) begin
+      clock_checks = 1'b1;
+    end
+    if (!axi_rst_n) begin
+      axi_reset_applied = 1'b1;
+    end
+    if (core_reset_acted && core_rst_n) begin
+      report_checks = 1'b1;
+    end
+    if (report_checks && axi_reset_applied && axi_rst_n && since_core_reset > RESET_SETTLE) begin
+      axi_checks = 1'b1;
+    end
+
+    // ports during a reset
     if (core_reset_cycles > RESET_SETTLE) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
         fail($sformatf("AXI ready high %0d cycles into a core reset: aw %b w %b ar %b", core_reset_cycles,
@@ -410,7 +440,7 @@ module bme_tb;
         fail($sformatf("axi_clk_out high %0d cycles into a core reset", core_reset_cycles));
       end
     end
-    if (!axi_rst_n && axi_reset_edges >= AXI_RESET_EDGES) begin
+    if (axi_checks && !axi_rst_n && axi_reset_edges >= AXI_RESET_EDGES) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
           s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
         fail($sformatf("AXI slave output high %0d axi_clk_out edges into an AXI reset", axi_reset_edges));
@@ -420,8 +450,6 @@ module bme_tb;
 
   // axi_clk_out: a high phase of exactly one core period, no runt, once
   // the first core reset has acted
-  bit clock_checks = 1'b0;
-
   always @(axi_clk_out) begin
     if (!clock_checks) begin
       axi_rise_time = -1.0;
@@ -463,8 +491,8 @@ module bme_tb;
   longint      beat_cycle [$];
   longint      group_valid_cycle [$];
   int          group_position = 0;
-  logic [63:0] group_first;
-  logic [63:0] group_previous;
+  logic [63:0] group_first = '0;
+  logic [63:0] group_previous = '0;
   int          next_sequence = -1;
   logic [63:0] free_groups [$];
   int          subseq_group = 0;
@@ -501,7 +529,7 @@ module bme_tb;
   endfunction
 
   logic        shown_valid = 1'b0;
-  logic [63:0] shown_data;
+  logic [63:0] shown_data = '0;
   logic        shown_accepted = 1'b1;
 
   function automatic void beat_structure(input logic [63:0] beat);
@@ -532,7 +560,10 @@ module bme_tb;
   endfunction
 
   always @(negedge core_clk) begin
+    bit offered;
     bit accept;
+
+    offered = report_checks && (rpt_valid === 1'b1);
 
     // a beat shown and not taken stays until taken
     if (shown_valid && !shown_accepted && since_core_reset > RESET_SETTLE + 4) begin
@@ -546,19 +577,19 @@ module bme_tb;
       next_sequence = 0;
     end
 
-    if (rpt_valid === 1'b1 && group_position == 0 && rpt_hold_group >= 0 && group_valid_cycle.size() == rpt_hold_group) begin
+    if (offered && group_position == 0 && rpt_hold_group >= 0 && group_valid_cycle.size() == rpt_hold_group) begin
       rpt_hold = 1'b1;
       rpt_hold_group = -1;
     end
 
     rpt_ready = !rpt_hold && ($urandom_range(0, 99) < rpt_ready_percent);
-    accept = (rpt_valid === 1'b1) && rpt_ready;
+    accept = offered && rpt_ready;
 
-    if (rpt_valid === 1'b1 && group_position == 0 && (!shown_valid || shown_accepted)) begin
+    if (offered && group_position == 0 && (!shown_valid || shown_accepted)) begin
       group_valid_cycle.push_back(cycle);
     end
 
-    shown_valid = (rpt_valid === 1'b1);
+    shown_valid = offered;
     shown_data = rpt_data;
     shown_accepted = accept;
 
@@ -598,14 +629,14 @@ module bme_tb;
 
   // Outputs are sampled at the core falling edge in the low phase of
   // axi_clk_out, which is the last moment before its next rising edge.
-  logic        pre_awready;
-  logic        pre_wready;
-  logic        pre_arready;
-  logic        pre_bvalid;
-  logic [1:0]  pre_bresp;
-  logic        pre_rvalid;
-  logic [1:0]  pre_rresp;
-  logic [31:0] pre_rdata;
+  logic        pre_awready = 1'b0;
+  logic        pre_wready = 1'b0;
+  logic        pre_arready = 1'b0;
+  logic        pre_bvalid = 1'b0;
+  logic [1:0]  pre_bresp = '0;
+  logic        pre_rvalid = 1'b0;
+  logic [1:0]  pre_rresp = '0;
+  logic [31:0] pre_rdata = '0;
 
   always @(negedge core_clk) begin
     if (axi_clk_out === 1'b0) begin
@@ -625,10 +656,10 @@ module bme_tb;
 
   // slave rules: a response stays until taken, awready with wready
   logic        held_bvalid = 1'b0;
-  logic [1:0]  held_bresp;
+  logic [1:0]  held_bresp = '0;
   logic        held_rvalid = 1'b0;
-  logic [1:0]  held_rresp;
-  logic [31:0] held_rdata;
+  logic [1:0]  held_rresp = '0;
+  logic [31:0] held_rdata = '0;
 
   int edges_after_axi_reset = 0;
 
@@ -642,7 +673,7 @@ module bme_tb;
     if (axi_rst_n && edges_after_axi_reset < 1000) begin
       edges_after_axi_reset++;
     end
-    if (axi_rst_n && edges_after_axi_reset > 4) begin
+    if (axi_checks && axi_rst_n && edges_after_axi_reset > 4) begin
       if (held_bvalid && (pre_bvalid !== 1'b1 || pre_bresp !== held_bresp)) begin
         fail("write response withdrawn or changed before it was taken");
       end
@@ -653,14 +684,14 @@ module bme_tb;
         fail($sformatf("awready %b and wready %b differ", pre_awready, pre_wready));
       end
     end
-    held_bvalid = axi_rst_n && pre_bvalid === 1'b1 && !s_axi_bready;
+    held_bvalid = axi_checks && axi_rst_n && pre_bvalid === 1'b1 && !s_axi_bready;
     held_bresp = pre_bresp;
-    held_rvalid = axi_rst_n && pre_rvalid === 1'b1 && !s_axi_rready;
+    held_rvalid = axi_checks && axi_rst_n && pre_rvalid === 1'b1 && !s_axi_rready;
     held_rresp = pre_rresp;
     held_rdata = pre_rdata;
   end
   longint      axi_wait = 0;
-  logic [15:0] axi_address;
+  logic [15:0] axi_address = '0;
   longint      axi_edges = 0;
   int          bready_delay = 0;
   int          rready_delay = 0;
@@ -1096,10 +1127,10 @@ module bme_tb;
   logic [48:0] file_cov [MAX_COV];
   logic [32:0] file_scores [256];
 
-  int          regs_count;
-  int          strobes_count;
-  int          report_count;
-  int          cov_count;
+  int          regs_count = 0;
+  int          strobes_count = 0;
+  int          report_count = 0;
+  int          cov_count = 0;
   logic [31:0] codebook [256];
   int          marker_pos [4][$];
 
@@ -1329,13 +1360,13 @@ module bme_tb;
   // ==========================================================================
 
   // knobs of the next measurement
-  logic [31:0] ctrl_value;
+  logic [31:0] ctrl_value = '0;
   int          override_res_count = 0;
   int          override_mask = -1;
   bit          skip_codebook = 1'b0;
 
   // results of the last measurement
-  int          measure_start_beat;
+  int          measure_start_beat = 0;
 
   // knobs of the strobe schedule
   bit          strobe_every_window = 1'b0;
@@ -1388,11 +1419,11 @@ module bme_tb;
   int stored_windows [$];
   int bench_slot [int];
   int bench_resource [int];
-  bit bench_extra;
+  bit bench_extra = 1'b0;
   int case_stored [$];
   int case_slot [int];
   int case_resource [int];
-  bit case_extra;
+  bit case_extra = 1'b0;
 
   // An overlap window is followed by a window start 400 samples after its
   // marker, which aborts it and is aborted in turn by the next marker.
@@ -2921,7 +2952,6 @@ module bme_tb;
     lane_rst_n = '1;
     axi_rst_n = 1'b1;
     wait_cycles(CORE_RESET_CYCLES);
-    clock_checks = 1'b1;
     core_rst_n = 1'b1;
     wait_cycles(8);
     read_check(REG_ID, ID_VALUE);
