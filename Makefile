@@ -8,7 +8,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 include tools/tools.mk tools/equiv.mk tools/reset_sim.mk tools/checks.mk
 
-.PHONY: all synth floorplan place ci-flow check-bme_top clean FORCE \
+.PHONY: all synth floorplan place ci ci-flow signoff check-bme_top clean FORCE \
         synth-bme_chain floorplan-bme_chain place-bme_chain abstract-bme_chain \
         cts-bme_chain route-bme_chain gds-bme_chain abstract-routed-bme_chain \
         synth-bme_top floorplan-bme_top place-bme_top
@@ -297,6 +297,18 @@ ci-flow: $(C)/global.odb
 	python3 scripts/check_floorplan.py --level bme_chain --def $(C)/global.def \
 	  --settings flow/bme_chain/settings.tcl --platform $(PLATFORM_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/test_check_floorplan.py
+
+# Both levels to GDS, their whole sign-off runs one after the other, and the
+# project's own checks on sign-off's netlists and parasitics. Every step runs,
+# and the target fails if any of them failed.
+SIGNOFF_CORES ?= 8
+signoff: gds-bme_chain abstract-routed-bme_chain gds-bme_top
+	@status=0; \
+	signoff run signoff/bme_chain.toml -j $(SIGNOFF_CORES) --out build/signoff/bme_chain || status=1; \
+	signoff run signoff/bme_top.toml -j $(SIGNOFF_CORES) --out build/signoff/bme_top || status=1; \
+	$(MAKE) -k checks-flat checks-lanes checks-slvt checks-scan-bme_chain checks-scan-bme_top \
+	  CHECK_STAGE=routed || status=1; \
+	exit $$status
 
 # Every check of a landing; the README's test command
 ci:

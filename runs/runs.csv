@@ -7,3 +7,4 @@ r05,bme_chain,detailed placement,24,LAGS=24,22395,23924,66.0,+28.5,0,,,,3465,LAG
 r06,bme_top,detailed placement,24,f7a2cf3,37603,61453,,+42.7,0,,,,5504,bus fences kept through the scan swap; bus pins in bit order; port-buffer strips; AXI ready registered
 r07,bme_chain,routed,24,7054a83,22395,25714,70.0,+34.2,0,+7.0,0,0,4161,scan stitch; clock tree; routing M1-M5; GDS; sign-off layout and timing groups pass (s01)
 r08,bme_top,routed,24,49ce685,37603,61291,64,+9.1,0,+5.9,0,0,,scan stitch; clock trees on the routed partition views; routing to M7; GDS; IR and scan_out arcs open (s02)
+s03,bme_chain,signoff,24,0f46af4,22395,25714,70.0,+39.6,0,+7.0,0,0,4181,whole sign-off run with --record: SIGNOFF PASS
