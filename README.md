@@ -49,6 +49,7 @@ netlists and parasitics of s02 and s03.
 | score_cycles | <= 1,099 | 794 | bench |
 | lane_samples_per_kcycle | >= 799 | 800 | bench |
 | bus latency | exactly two core cycles | checked in every cycle of every bench run | bench |
+| scan shift through every chain | every chain | partition's 2 chains pass; the top's 8 are not yet traced through the partitions: open | f01 |
 | mutants | 26 of 30, 14 of 20 | top 30 and 18, chain 28 and 17 | bench |
 | coverage | 90% of lines and branches | 97.5% and 96.8% | bench |
 
