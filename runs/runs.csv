@@ -8,3 +8,6 @@ r06,bme_top,detailed placement,24,f7a2cf3,37603,61453,,+42.7,0,,,,5504,bus fence
 r07,bme_chain,routed,24,7054a83,22395,25714,70.0,+34.2,0,+7.0,0,0,4161,scan stitch; clock tree; routing M1-M5; GDS; sign-off layout and timing groups pass (s01)
 r08,bme_top,routed,24,49ce685,37603,61291,64,+9.1,0,+5.9,0,0,,scan stitch; clock trees on the routed partition views; routing to M7; GDS; IR and scan_out arcs open (s02)
 s03,bme_chain,signoff,24,0f46af4,22395,25714,70.0,+39.6,0,+7.0,0,0,4181,whole sign-off run with --record: SIGNOFF PASS
+s01,bme_chain,signoff,24,7054a83,22395,25714,70.0,+39.6,0,+7.0,0,0,4161,whole run then groups alone: layout and timing pass; bench, crossings and port buffers fixed after it
+s02,bme_top,signoff,24,49ce685,37603,61291,64,+7.1,0,+5.8,0,0,,whole run then groups alone on the final layout: IR drop and 8 unconstrained scan endpoints fail
+f01,flat,own checks,24,0f46af4,,164147,,-553.6,-4439.9,-119.7,,,,flat timing, lane report, SLVT and scan shift on the sign-off netlists and SPEF of s02 and s03
