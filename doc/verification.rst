@@ -158,33 +158,38 @@ on a bad input, and one that cannot run fails. They are listed below with their 
 +--------------------------+--------------------------------------------------------+--------------+
 | script                   | checks                                                 | state        |
 +==========================+========================================================+==============+
-| scan shift simulation    | shifts patterns through each of the eight chains in    | planned      |
-|                          | shift mode and compares them at scan_out               |              |
+| scan shift simulation    | shifts patterns through each chain in shift mode and   | partition    |
+|                          | compares them at scan_out                              | passes; top  |
+|                          |                                                        | open         |
 +--------------------------+--------------------------------------------------------+--------------+
-| four-state reset         | from an unknown state, no control output (AXI valid    | planned      |
+| four-state reset         | from an unknown state, no control output (AXI valid    | passes (CI)  |
 | simulation               | and ready, rpt_valid, axi_clk_out, scan_out) is        |              |
 |                          | unknown after each reset. bus_out_valid is known two   |              |
 |                          | cycles after bus_in_valid.                             |              |
 +--------------------------+--------------------------------------------------------+--------------+
-| flat timing              | setup and hold across the hierarchy in both modes at   | planned      |
-|                          | SS and FF, with parasitics and 5% OCV                  |              |
+| flat timing              | setup and hold across the hierarchy in both modes at   | fails, open  |
+|                          | SS and FF, with parasitics and 5% OCV, and the clock   |              |
+|                          | figures: core_clk insertion (595 ps) and skew (100     |              |
+|                          | ps), axi_clk insertion (700 ps)                        |              |
 +--------------------------+--------------------------------------------------------+--------------+
-| lane report              | per lane at SS and FF with OCV, clock insertion (350   | planned      |
-|                          | ps), skew at the capture flops (30 ps), data-arrival   |              |
+| lane report              | per lane at SS and FF with OCV, clock insertion (350   | spread fails |
+|                          | ps), skew at the capture flops (30 ps), data-arrival   | at SS, open  |
 |                          | spread (60 ps), and capture setup and hold against the |              |
 |                          | 330 ps valid window                                    |              |
 +--------------------------+--------------------------------------------------------+--------------+
-| clock report             | core_clk insertion (595 ps) and skew (100 ps), port    | planned      |
-|                          | registers within 35 ps, axi_clk insertion (700 ps)     |              |
+| floorplan and scan check | keep-outs, channels of at most 12 um, pin sides,       | passes (CI); |
+| (CI)                     | macro orientation, scan chains, routing layers, and    | utilization  |
+|                          | on request utilization at 58% and 53%                  | target open  |
 +--------------------------+--------------------------------------------------------+--------------+
-| floorplan and scan check | utilization (58% and 53%), keep-outs, channels of at   | planned      |
-| (CI)                     | most 12 um, pin sides, macro orientation, scan chains, |              |
-|                          | routing layers, SLVT share at most 32%                 |              |
+| SLVT share               | at most 32% of cells, per level and for the whole      | passes       |
 +--------------------------+--------------------------------------------------------+--------------+
+
+The figures of the last run of these scripts (run f01) are in the README, and each one that
+fails stands in the pending list of sign-off with its cause.
 
 7 State
 =======
 
-This plan is written ahead of the testbench, the model and the scripts. It claims no result.
-Each run and its outcome is recorded in the run records, and each target not yet met stands in
-the pending list of sign-off with its figure.
+This plan was written ahead of the testbench, the model and the scripts. Each run and its
+outcome is recorded in the run records, and each target not yet met stands in the pending list
+of sign-off with its figure.
