@@ -18,9 +18,14 @@ from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^SDF([HL])")
 INVERTING = re.compile(r"^(INV|NAND|NOR)")
-PASSING = re.compile(r"^(BUF|HB|AND|OR|INV|NAND|NOR)")
-CELL_INPUTS = {"A", "B", "C", "A1", "A2", "B1", "B2"}
-MAX_STITCH_CELLS = 8
+REPEATER = re.compile(r"^(BUF|HB|INV)")
+GATE = re.compile(r"^(AND|OR|NAND|NOR)\d")
+CELL_INPUTS = {"A", "B", "C", "D", "E", "A1", "A2", "B1", "B2"}
+
+# Repeaters are followed without a limit, because the router can leave a
+# dozen of them between a partition pin and a flop across the die. Gates are
+# capped, because a flop's QN also fans out into functional logic.
+MAX_STITCH_GATES = 2
 
 
 # ----------------------------------------------------------------------------
@@ -175,28 +180,36 @@ class Design:
 # Chains
 # ----------------------------------------------------------------------------
 def next_stage(design, loads, outputs, net):
-    """From a net, the one SI pin or scan_out bit that the stitch reaches,
-    through at most a few buffers, inverters and gates: (kind, what, net
-    path inversions)."""
+    """From a net, the SI pins and scan_out bits that the stitch reaches
+    through repeaters and a few gates: (kind, what, path inversions, path
+    cells)."""
     found = []
-    frontier = [(design.find(net), 0, 0)]
+    frontier = [(design.find(net), 0, 0, 0)]
     seen = set()
     while frontier:
-        root, depth, inversions = frontier.pop()
+        root, gates, inversions, cells = frontier.pop()
         if root in seen:
             continue
         seen.add(root)
         if root in outputs:
-            found.append(("out", outputs[root], inversions))
+            found.append(("out", outputs[root], inversions, cells))
         for index, pin in loads.get(root, []):
             master = design.cells[index][0]
             if pin == "SI" and SCAN_FLOP.match(master):
-                found.append(("flop", index, inversions))
-            elif pin in CELL_INPUTS and PASSING.match(master) and depth < MAX_STITCH_CELLS:
-                output = design.cells[index][2].get("Y")
-                if output:
-                    frontier.append((design.find(output[0]), depth + 1,
-                                     inversions + (1 if INVERTING.match(master) else 0)))
+                found.append(("flop", index, inversions, cells))
+                continue
+            if pin not in CELL_INPUTS:
+                continue
+            if REPEATER.match(master):
+                step = 0
+            elif GATE.match(master) and gates < MAX_STITCH_GATES:
+                step = 1
+            else:
+                continue
+            output = design.cells[index][2].get("Y")
+            if output:
+                frontier.append((design.find(output[0]), gates + step,
+                                 inversions + (1 if INVERTING.match(master) else 0), cells + 1))
     return found
 
 
@@ -211,7 +224,7 @@ def trace(design, clock_names):
     chains, problems = [], []
     for bit in reversed(scan_in):
         index = int(re.search(r"\[(\d+)\]", bit).group(1)) if "[" in bit else 0
-        net, flops, inversions, end = bit, [], 0, None
+        net, flops, inversions, end, longest = bit, [], 0, None, 0
         while end is None:
             found = next_stage(design, loads, outputs, net)
             flops_found = [f for f in found if f[0] == "flop"]
@@ -224,8 +237,9 @@ def trace(design, clock_names):
                 problems.append(f"chain from scan_in[{index}] is broken after {where}: "
                                 f"{'no' if not choice else len(choice)} SI pins or scan_out bits reached")
                 break
-            kind, what, path_inversions = choice[0]
+            kind, what, path_inversions, path_cells = choice[0]
             inversions += path_inversions
+            longest = max(longest, path_cells)
             if kind == "out":
                 end = what
                 break
@@ -237,7 +251,9 @@ def trace(design, clock_names):
             net = design.cells[what][2]["QN"][0]
         if end is not None:
             chains.append({"in": index, "out": end, "flops": flops, "invert": inversions % 2,
-                           "latency": latency([design.cells[f][0] for f in flops])})
+                           "latency": latency([design.cells[f][0] for f in flops]),
+                           "segments": segments([design.cells[f][1] for f in flops]),
+                           "longest_hop": longest})
 
     on_chains = {f for chain in chains for f in chain["flops"]}
     scan_flops = [i for i, cell in enumerate(design.cells) if SCAN_FLOP.match(cell[0])]
@@ -245,6 +261,19 @@ def trace(design, clock_names):
     if off and not problems:
         problems.append(f"{len(off)} scan flops are on no chain, such as {off[0]}")
     return chains, problems, len(scan_flops)
+
+
+def segments(paths):
+    """Flops of a chain by partition instance in chain order, the level's
+    own flops under "own"."""
+    counts = []
+    for path in paths:
+        owner = path.split("/")[0] if "/" in path else "own"
+        if counts and counts[-1][0] == owner:
+            counts[-1][1] += 1
+        else:
+            counts.append([owner, 1])
+    return counts
 
 
 def latency(masters):
@@ -285,6 +314,7 @@ def write_views(design, chains, folder, clock):
         if direction == "input":
             ties.append(f"    .{port}('0),")
     wrapper = ["// generated by tests/scan/scan_chains.py",
+               "`timescale 1ns/10ps",
                f"module scan_dut (input logic clock, input logic [{width - 1}:0] scan_in, "
                f"output logic [{width - 1}:0] scan_out);",
                f"  {design.top} u_level (",
@@ -320,10 +350,11 @@ def main():
     design.source = strip_comments(Path(args.netlists[0]).read_text())
     chains, problems, scan_flops = trace(design, [args.clock])
 
-    print(f"{'chain':<6} {'scan_out':>8} {'flops':>6} {'cycles':>7} {'inverts':>8}")
+    print(f"{'chain':<6} {'scan_out':>8} {'flops':>6} {'cycles':>7} {'inverts':>8} {'max hop':>8}  segments")
     for chain in sorted(chains, key=lambda c: c["in"]):
+        parts = " + ".join(f"{owner} {count}" for owner, count in chain["segments"])
         print(f"{chain['in']:<6} {chain['out']:>8} {len(chain['flops']):>6} {chain['latency']:>7} "
-              f"{'yes' if chain['invert'] else 'no':>8}")
+              f"{'yes' if chain['invert'] else 'no':>8} {chain['longest_hop']:>8}  {parts}")
     print(f"scan_chains: {scan_flops} scan flops, {sum(len(c['flops']) for c in chains)} on chains")
     for problem in problems:
         print(f"scan_chains: FAIL {problem}")
