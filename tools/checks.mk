@@ -119,6 +119,7 @@ checks-floorplan:
 # ----------------------------------------------------------------------------
 SCAN_BUILD  = $(CHECKS_BUILD)/scan
 SCAN_MODELS = $(SCAN_BUILD)/models
+SCAN_SRAMS  = rtl/sim/fakeram_256x128.sv rtl/sim/fakeram7_256x32.sv
 
 # $(call scan_sim,NAME,VIEWS,NETLISTS): passes on exit 0 with the pass line
 define scan_sim
@@ -127,7 +128,7 @@ define scan_sim
 	$(CHECK_SIM) sim --top scan_shift_tb --seed 1 -nospecify --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
 	  -I $(2) $(2)/scan_dut.sv $(3) $(SCAN_MODELS)/*.v tests/scan/scan_shift_tb.sv \
 	  > $(SCAN_BUILD)/$(1).log 2>&1 || status=$$?; \
-	grep -hE '^scan shift|ERROR' $(SCAN_BUILD)/$(1).log | head -12; \
+	grep -hE '^scan shift|ERROR|error:' $(SCAN_BUILD)/$(1).log | head -20; \
 	if [ $$status -ne 0 ] || ! grep -q '^scan shift passed' $(SCAN_BUILD)/$(1).log; then \
 	  echo "scan shift: $(1) failed, see $(SCAN_BUILD)/$(1).log"; exit 1; fi
 endef
@@ -147,7 +148,7 @@ checks-scan-bme_chain: checks-scan-models | $(CHECK_INPUTS)
 checks-scan-bme_top: checks-scan-models | $(CHECK_INPUTS)
 	python3 tests/scan/scan_chains.py $(call check_netlist,bme_top) $(call check_netlist,bme_chain) \
 	  --top bme_top --output $(SCAN_BUILD)/bme_top
-	$(call scan_sim,bme_top,$(SCAN_BUILD)/bme_top,$(call check_netlist,bme_top) $(call check_netlist,bme_chain))
+	$(call scan_sim,bme_top,$(SCAN_BUILD)/bme_top,$(call check_netlist,bme_top) $(call check_netlist,bme_chain) $(SCAN_SRAMS))
 
 # The harness on a small stitched netlist: it must pass, and a copy with one
 # scan connection cut must fail both the trace and the simulation
@@ -160,7 +161,7 @@ checks-scan-test: checks-scan-models
 	$(call scan_sim,test/good,$(SCAN_TEST)/good,$(SCAN_TEST)/good.v)
 	@if python3 tests/scan/scan_chains.py $(SCAN_TEST)/cut.v --top scan_level --output $(SCAN_TEST)/cut; then \
 	  echo "scan shift test: the cut chain was traced whole"; exit 1; fi
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f tools/checks.mk scan-test-cut-sim; then \
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-test-cut-sim; then \
 	  echo "scan shift test: the cut chain passed the simulation"; exit 1; fi
 	@echo "scan shift test: passed (the cut chain failed trace and simulation)"
 
@@ -168,3 +169,20 @@ checks-scan-test: checks-scan-models
 .PHONY: scan-test-cut-sim
 scan-test-cut-sim:
 	$(call scan_sim,test/cut,$(SCAN_TEST)/good,$(SCAN_TEST)/cut.v)
+
+# The routed top with the SI of one of its own flops moved onto the SI net of
+# a flop on another chain: the trace must fail, and so must the simulation
+# with the whole top's chain lengths
+SCAN_TEST_TOP = $(SCAN_BUILD)/test-bme_top
+.PHONY: checks-scan-test-bme_top scan-test-moved-sim
+checks-scan-test-bme_top: checks-scan-bme_top
+	python3 tests/scan/cut_scan.py $(call check_netlist,bme_top) $(SCAN_TEST_TOP)/moved.v --flop 100 --move-to 200
+	@if python3 tests/scan/scan_chains.py $(SCAN_TEST_TOP)/moved.v $(call check_netlist,bme_chain) \
+	  --top bme_top --output $(SCAN_TEST_TOP)/moved; then \
+	  echo "scan shift test: the top with a moved SI was traced whole"; exit 1; fi
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-test-moved-sim; then \
+	  echo "scan shift test: the top with a moved SI passed the simulation"; exit 1; fi
+	@echo "scan shift test: passed on the top (the moved SI failed trace and simulation)"
+
+scan-test-moved-sim:
+	$(call scan_sim,test-bme_top/moved,$(SCAN_BUILD)/bme_top,$(SCAN_TEST_TOP)/moved.v $(call check_netlist,bme_chain) $(SCAN_SRAMS))
