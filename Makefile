@@ -137,7 +137,9 @@ $(C)/bme_chain.lef $(C)/bme_chain_SS.lib $(C)/bme_chain_FF.lib $(C)/bme_chain_TT
 # the routed partition go to their own folder
 CHAIN_ROUTE_COMMON := $(CHAIN_SDC_FILES) $(FLOW_COMMON) $(CHAIN_LATE_SETTINGS) \
                       flow/common/modes.tcl flow/common/clock_report.tcl
-CHAIN_ROUTED_VIEWS := $(C)/routed/bme_chain.lef $(addprefix $(C)/routed/bme_chain_,SS.lib FF.lib TT.lib)
+CHAIN_FUNC_VIEWS   := $(foreach corner,SS FF TT,$(C)/routed/func/bme_chain_$(corner)_func.lib)
+CHAIN_SHIFT_VIEWS  := $(foreach corner,SS FF TT,$(C)/routed/shift/bme_chain_$(corner)_shift.lib)
+CHAIN_ROUTED_VIEWS := $(C)/routed/bme_chain.lef $(foreach corner,SS FF TT,$(C)/routed/bme_chain_$(corner).lib)
 
 cts-bme_chain: $(C)/cts.odb
 route-bme_chain: $(C)/final.odb
@@ -172,23 +174,29 @@ $(S)/chain-gds: $(C)/final.odb FORCE
 $(C)/final.gds: $(S)/chain-gds
 	$(call stream_gds,bme_chain,$(C)/final.def,$@)
 
-# Views of the routed partition, one corner a session
+# Views of the routed partition, one corner and one mode a session
 $(S)/chain-abstract-routed: $(C)/final.odb FORCE
 	$(call stamp,$(C)/final.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) flow/common/abstract.tcl)
-$(C)/routed/bme_chain.lef $(C)/routed/bme_chain_SS.lib &: $(S)/chain-abstract-routed
-	$(call layout,bme_chain,flow/common/abstract.tcl,$(C)/final.odb,$(CHAIN_SDC),,)
-$(C)/routed/bme_chain_FF.lib: $(S)/chain-abstract-routed
-	$(call layout,bme_chain,flow/common/abstract.tcl,$(C)/final.odb,$(CHAIN_SDC),,)
-$(C)/routed/bme_chain_TT.lib: $(S)/chain-abstract-routed
-	$(call layout,bme_chain,flow/common/abstract.tcl,$(C)/final.odb,$(CHAIN_SDC),,)
-$(C)/routed/bme_chain.lef $(C)/routed/bme_chain_SS.lib: private LIB_CORNER = SS
-$(C)/routed/bme_chain.lef $(C)/routed/bme_chain_SS.lib: private LOG_SUFFIX = _routed_SS
-$(C)/routed/bme_chain_FF.lib: private LIB_CORNER = FF
-$(C)/routed/bme_chain_FF.lib: private LOG_SUFFIX = _routed_FF
-$(C)/routed/bme_chain_TT.lib: private LIB_CORNER = TT
-$(C)/routed/bme_chain_TT.lib: private LOG_SUFFIX = _routed_TT
-$(CHAIN_ROUTED_VIEWS): private SDC_TIMING_VIEWS = 1
-$(CHAIN_ROUTED_VIEWS): private VIEW_ROUTED = 1
+$(C)/routed/bme_chain.lef $(C)/routed/func/bme_chain_SS_func.lib &: $(S)/chain-abstract-routed
+	$(call layout,bme_chain,flow/common/abstract.tcl,$(C)/final.odb,constraints/bme_chain.func.sdc,,)
+$(C)/routed/func/bme_chain_FF_func.lib $(C)/routed/func/bme_chain_TT_func.lib: $(S)/chain-abstract-routed
+	$(call layout,bme_chain,flow/common/abstract.tcl,$(C)/final.odb,constraints/bme_chain.func.sdc,,)
+$(CHAIN_SHIFT_VIEWS): $(S)/chain-abstract-routed
+	$(call layout,bme_chain,flow/common/abstract.tcl,$(C)/final.odb,constraints/bme_chain.shift.sdc,,)
+$(C)/routed/bme_chain.lef $(C)/routed/func/bme_chain_SS_func.lib $(C)/routed/shift/bme_chain_SS_shift.lib: private LIB_CORNER = SS
+$(C)/routed/func/bme_chain_FF_func.lib $(C)/routed/shift/bme_chain_FF_shift.lib: private LIB_CORNER = FF
+$(C)/routed/func/bme_chain_TT_func.lib $(C)/routed/shift/bme_chain_TT_shift.lib: private LIB_CORNER = TT
+$(C)/routed/bme_chain.lef $(CHAIN_FUNC_VIEWS): private export VIEW_MODE = func
+$(CHAIN_SHIFT_VIEWS): private export VIEW_MODE = shift
+$(C)/routed/bme_chain.lef $(CHAIN_FUNC_VIEWS) $(CHAIN_SHIFT_VIEWS): private LOG_SUFFIX = _routed_$(LIB_CORNER)_$(VIEW_MODE)
+$(C)/routed/bme_chain.lef $(CHAIN_FUNC_VIEWS) $(CHAIN_SHIFT_VIEWS): private SDC_TIMING_VIEWS = 1
+$(C)/routed/bme_chain.lef $(CHAIN_FUNC_VIEWS) $(CHAIN_SHIFT_VIEWS): private VIEW_ROUTED = 1
+
+# The top and sign-off take one view a corner for both modes: the functional
+# view with the scan ports' shift groups added
+$(filter %.lib,$(CHAIN_ROUTED_VIEWS)): $(C)/routed/bme_chain_%.lib: \
+  $(C)/routed/func/bme_chain_%_func.lib $(C)/routed/shift/bme_chain_%_shift.lib scripts/merge_views.py
+	python3 scripts/merge_views.py --func $(word 1,$^) --shift $(word 2,$^) --output $@ --library-name bme_chain_$*
 
 # ----------------------------------------------------------------------------
 # bme_top
