@@ -69,3 +69,9 @@ set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks core_clk]
 # Core to lane: Gray read pointer and core reset into their synchronizers
 set_max_delay -from [get_clocks core_clk] -to [get_clocks lane_clk] -ignore_clock_latency $core_period
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk]
+
+# scan_in reaches only the SI pins of the falling-edge capture flops that
+# head the chains, which this mode never selects. Its input delay already
+# counts from the mean core_clk arrival, so it keeps a bound of one lane
+# period rather than one core period.
+set_max_delay -from [get_ports {scan_in[*]}] -to [get_clocks lane_clk] -ignore_clock_latency $lane_period
