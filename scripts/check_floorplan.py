@@ -321,7 +321,9 @@ def check_top(layout, settings, sizes, findings, stitched):
             box = box_of(sram, sizes)
             edge = box[3] if row == "north" else box[1]
             wanted = core[3] if row == "north" else core[1]
-            if abs(edge - wanted) > 0.01:
+            # place_macro moves a macro by less than an M4 pitch to put its
+            # pins on the tracks, so flush means within that pitch
+            if abs(edge - wanted) > 0.048:
                 findings.fail(f"SRAM {name} stands {abs(edge - wanted):.2f} um off the {row} core edge")
 
     # Keep-outs: no cell on a macro or within its halo

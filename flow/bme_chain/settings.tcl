@@ -5,12 +5,12 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core = standard-cell area of the synthesized netlist / utilization. The
-# outline is derived from the netlist while CORE_SIZE is empty, and then
-# frozen here from the first synthesis.
+# The outline is the routed standard-cell area over 0.58, taps in and fill
+# out: 4,210 um2 (run s03 with the lane delay cells) in 131.8 x 55.1 um. An
+# empty CORE_SIZE derives the core from the netlist's area instead.
 set CORE_UTILIZATION   58
-set CORE_ASPECT_RATIO  0.418          ;# height over width, as 51 x 122 um
-set CORE_SIZE          {}             ;# {width height} in um once frozen
+set CORE_ASPECT_RATIO  0.418          ;# height over width
+set CORE_SIZE          {130.734 54.000}
 set CORE_MARGIN        0.54           ;# core to die, every side
 set PLACE_SITE         asap7sc7p5t
 set ROW_HEIGHT         0.270

@@ -39,10 +39,15 @@ set sram_height  [microns [$sram_master getHeight]]
 # ----------------------------------------------------------------------------
 # Height from the partition column, width from the top's own area, the
 # aspect bound and the east region, whichever is largest
+# The top's own area is the die less the partition outlines, sized from the
+# routed cell area once OWN_CELL_AREA is set
+if {$OWN_CELL_AREA ne ""} {
+  set cell_area $OWN_CELL_AREA
+}
 set core_height [snap [expr {2 * $BUS_STRIP + 4 * $chain_height + 3 * $CHAIN_CHANNEL}] $ROW_HEIGHT]
 set chains_area [expr {4 * $chain_width * $chain_height}]
 set own_area    [expr {($cell_area + $sram_area) / ($CORE_UTILIZATION / 100.0)}]
-set width_area  [expr {($chains_area + $own_area) / $core_height}]
+set width_area  [expr {($chains_area + $own_area) / ($core_height + 2 * $CORE_MARGIN) - 2 * $CORE_MARGIN}]
 set width_shape [expr {$core_height / $CORE_ASPECT_MAX}]
 set row_width   [expr {3 * $sram_width + 2 * $SRAM_CHANNEL + $SRAM_BACK_GAP}]
 set width_east  [expr {$LANE_STRIP + $chain_width + $COLUMN_GAP + $row_width + $EAST_MARGIN}]
@@ -55,7 +60,7 @@ initialize_floorplan -site $PLACE_SITE \
   -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$CORE_MARGIN + $core_width}] [expr {$CORE_MARGIN + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-set own_util [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height - $chains_area)}]
+set own_util [expr {100.0 * ($cell_area + $sram_area) / ($die_width * $die_height - $chains_area)}]
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, partitions %.3f x %.3f um, core %.3f x %.3f um, die %.3f x %.3f um, own utilization %.1f%%" \
   $cell_area $sram_area $chain_width $chain_height $core_width $core_height $die_width $die_height $own_util]
 

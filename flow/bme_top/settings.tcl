@@ -9,6 +9,7 @@
 # and SRAM area / utilization; the die is widened where the aspect bound or
 # the east region's SRAM rows need more.
 set CORE_UTILIZATION   53
+set OWN_CELL_AREA      8550           ;# um2, routed with taps and clock cells (run r08 and margin)
 set CORE_ASPECT_MAX    1.15
 set CORE_MARGIN        1.08
 set PLACE_SITE         asap7sc7p5t
