@@ -5,10 +5,14 @@
 include = "signoff/bme_chain.limits.toml"
 design  = "designs/bme_chain.json"
 
+# The layout build; -D flow=FOLDER reads another
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/bme_chain/synth.v"
-def   = "build/flow/bme_chain/final.def"
-gds   = "build/flow/bme_chain/final.gds"
+synth = "$flow/bme_chain/synth.v"
+def   = "$flow/bme_chain/final.def"
+gds   = "$flow/bme_chain/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -6,15 +6,17 @@ include = "signoff/bme_top.limits.toml"
 design  = "designs/bme_top.json"
 patience = 3
 
-# The routed partition's views; a run before the partition is routed (CI)
-# takes the placed ones with -D chain_views=build/flow/bme_chain
+# The layout build (-D flow=FOLDER reads another) and the routed partition's
+# views; a run before the partition is routed (CI) takes the placed ones with
+# -D chain_views=build/flow/bme_chain
 [vars]
-chain_views = "build/flow/bme_chain/routed"
+flow        = "build/flow"
+chain_views = "$flow/bme_chain/routed"
 
 [files]
-synth = "build/flow/bme_top/synth.v"
-def   = "build/flow/bme_top/final.def"
-gds   = "build/flow/bme_top/final.gds"
+synth = "$flow/bme_top/synth.v"
+def   = "$flow/bme_top/final.def"
+gds   = "$flow/bme_top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -42,7 +44,7 @@ model = ["rtl/sim/fakeram7_256x32.sv"]
 [[macro]]
 name = "bme_chain"
 lef  = "$chain_views/bme_chain.lef"
-gds  = "build/flow/bme_chain/final.gds"
+gds  = "$flow/bme_chain/final.gds"
 lib  = { slow = "$chain_views/bme_chain_SS.lib", fast = "$chain_views/bme_chain_FF.lib", typical = "$chain_views/bme_chain_TT.lib" }
 
 # ----------------------------------------------------------------------------
