@@ -27,15 +27,16 @@ step() {
 # First the model's tests, the chain through global placement with its flow
 # and floorplan checks, and the views that the top's checks read
 # ----------------------------------------------------------------------------
-order=(model flow-bme_chain synth-bme_top equiv-bme_chain early-bme_chain early-bme_top reset-sim)
+order=(model flow-bme_chain synth-bme_top equiv-bme_chain early-bme_chain early-bme_top reset-sim scan-test)
 step model          python3 -m pytest model -q
 step flow-bme_chain make ci-flow
 step synth-bme_top  make abstract-bme_chain synth-bme_top
 
 # ----------------------------------------------------------------------------
-# Lock, design description, bench and mutants of both levels, side by side
+# Lock, design description, bench, coverage and mutants of both levels, side
+# by side
 # ----------------------------------------------------------------------------
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 FUNCTION_CORES=${FUNCTION_CORES:-6}
 step function-bme_top signoff run signoff/bme_top.toml --only "$FUNCTION_CHECKS" \
   -D chain_views=build/flow/bme_chain -j "$FUNCTION_CORES" --out build/signoff/ci-bme_top &
@@ -44,7 +45,7 @@ step function-bme_chain signoff run signoff/bme_chain.toml --only "$FUNCTION_CHE
 
 # ----------------------------------------------------------------------------
 # Meanwhile: the chain's equivalence with its RTL, the early runs of both
-# levels and the four-state reset simulation
+# levels, the four-state reset simulation and the scan harness's own test
 # ----------------------------------------------------------------------------
 step equiv-bme_chain make equiv-bme_chain
 step early-bme_chain signoff run signoff/bme_chain.toml --early build/flow/bme_chain/global.def \
@@ -52,6 +53,7 @@ step early-bme_chain signoff run signoff/bme_chain.toml --early build/flow/bme_c
 step early-bme_top   signoff run signoff/bme_top.toml --early build/flow/bme_top/synth.v \
   -D chain_views=build/flow/bme_chain --out build/signoff/ci-bme_top-early
 step reset-sim       make reset-sim
+step scan-test       make checks-scan-test
 wait
 
 # ----------------------------------------------------------------------------
