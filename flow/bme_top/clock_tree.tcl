@@ -164,18 +164,23 @@ proc hang_sram_gates {gates port mean lead tap} {
 }
 
 # ----------------------------------------------------------------------------
-# Divider: moved up the tree by the lag of its clock's registers behind the
-# core registers, and the scan select's core input with it
+# Divider: its clock pin is a core_clk sink and counts in the skew over every
+# sink, so it taps the branch that clocks it LEAD ahead of the registers' mean,
+# with the scan select's core input. A faster flop then shortens axi_clk's
+# own insertion behind it.
 # ----------------------------------------------------------------------------
-proc move_divider {divider mux port divided tap} {
-  lassign $tap delay reach cell
+proc move_divider {divider mux port divided lead cell tap} {
+  lassign $tap delay reach buffer
+  set old_mean [mean_clock_arrival $divided [lindex $::corners 0]]
+  set old_arrival [pin_arrival $divider CLK $port]
+  $divider swapMaster [[ord::get_db] findMaster $cell]
   set core_mean [mean_clock_arrival $port [lindex $::corners 0]]
-  set divided_mean [mean_clock_arrival $divided [lindex $::corners 0]]
-  set now [pin_arrival $divider CLK $port]
-  set target [expr {$now - ($divided_mean - $core_mean)}]
   set pins [list [$divider findITerm CLK] [$mux findITerm $::DIVIDER_MUX_TEST_PIN]]
-  lassign [tap_tree $port $pins $target $delay $reach $cell divider_tap] net arrival
-  puts [format "cts: %s taps %s at %.1f ps, clocked at %.1f ps from %.1f ps, %s mean %.1f ps, %s mean %.1f ps before the move" \
-    [$divider getName] [$net getName] $arrival [pin_arrival $divider CLK $port] $now \
-    $port $core_mean $divided $divided_mean]
+  lassign [tap_tree $port $pins [expr {$core_mean - $lead}] $delay $reach $buffer divider_tap] net arrival
+  # Kept from repair, which would size the flop down on its ample data slack
+  set_dont_touch $divider
+  estimate_parasitics -placement
+  puts [format "cts: %s taps %s at %.1f ps, clocked at %.1f ps from %.1f ps, %s mean %.1f ps, %s mean %.1f ps from %.1f ps" \
+    [$divider getName] [$net getName] $arrival [pin_arrival $divider CLK $port] $old_arrival \
+    $port $core_mean $divided [mean_clock_arrival $divided [lindex $::corners 0]] $old_mean]
 }

@@ -50,8 +50,7 @@ estimate_parasitics -placement
 # Divider up the tree, SRAM clock gates back on it
 set divider [instances_matching [list $DIVIDER_FLOP] {^DFF}]
 set mux [instances_matching [list $DIVIDER_MUX] {^AO22}]
-move_divider $divider $mux core_clk axi_clk $CLOCK_TAP
-estimate_parasitics -placement
+move_divider $divider $mux core_clk axi_clk $DIVIDER_CLOCK_LEAD $DIVIDER_CELL $CLOCK_TAP
 hang_sram_gates $sram_gates core_clk [mean_clock_arrival core_clk [lindex $::corners 0]] $SRAM_CLOCK_LEAD $CLOCK_TAP
 estimate_parasitics -placement
 

@@ -33,9 +33,13 @@ set SRAM_CLOCK_GATES     {u_cov_ram*.u_clock_gate.* u_codebook_ram.u_clock_gate.
 set SRAM_CLOCK_GATE_CELL ICGx4_ASAP7_75t_L
 set SRAM_CLOCK_LEAD      40           ;# ps
 
-# The divider and the scan select's core input move up the tree by the lag of
-# axi_clk behind core_clk, so that the two trees end together
+# The divider and the scan select's core input tap the tree a set lead ahead
+# of the core registers' mean. Its clock pin is a core_clk sink, so moving it
+# up by the whole lag of axi_clk opened the flat skew to 184 ps. A faster flop
+# takes back part of that lag.
 set DIVIDER_FLOP         {u_clkrst.axi_div$*}
+set DIVIDER_CELL         DFFHQNx3_ASAP7_75t_L
+set DIVIDER_CLOCK_LEAD   40           ;# ps, as SRAM_CLOCK_LEAD
 set DIVIDER_MUX          {u_clkrst.u_axi_clk_mux.u_mux}
 set DIVIDER_MUX_TEST_PIN A1
 
