@@ -27,6 +27,7 @@ repair_timing -hold -hold_margin $GRT_HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 global_route -verbose -congestion_report_file $reports/congestion.rpt
+source $here/lane_balance.tcl
 
 save_stage grouted
 estimate_parasitics -global_routing

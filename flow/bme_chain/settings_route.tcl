@@ -43,6 +43,12 @@ set SECOND_MODES [dict create \
 set GRT_SETUP_MARGIN   10             ;# ps
 set GRT_HOLD_MARGIN    8              ;# ps
 
+# Lane data: delay on the early capture flops' D pins until every bit lies
+# within the target of the latest, leaving room for the top's own spread
+set LANE_SPREAD_TARGET   25           ;# ps
+set LANE_BALANCE_PASSES  6
+set LANE_DELAY_CELLS     {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}  ;# fastest first
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
