@@ -2,7 +2,7 @@
 # bme_top.toml : sign-off configuration of the top
 # ============================================================================
 
-include = "signoff/bme_top.limits.toml"
+include = ["signoff/bme_top.limits.toml", "signoff/bme_top.power.toml"]
 design  = "designs/bme_top.json"
 patience = 3
 
@@ -91,24 +91,3 @@ reason = "scan data into the partition chains, which start on the lane capture f
 what   = "unread_input"
 names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "byte address bits below the word: every register and window is word-addressed, and bytes are chosen by wstrb"
-
-# ----------------------------------------------------------------------------
-# Power: the chip grid feeds each rail at points 40 um apart in both
-# directions on the M9 straps, VSS offset 20 um from VDD
-# ----------------------------------------------------------------------------
-[power]
-sources.VDD = [
-  ["M9", 11.08, 11.08], ["M9", 11.08, 51.08], ["M9", 11.08, 91.08], ["M9", 11.08, 131.08], ["M9", 11.08, 171.08], ["M9", 11.08, 211.08],
-  ["M9", 51.08, 11.08], ["M9", 51.08, 51.08], ["M9", 51.08, 91.08], ["M9", 51.08, 131.08], ["M9", 51.08, 171.08], ["M9", 51.08, 211.08],
-  ["M9", 91.08, 11.08], ["M9", 91.08, 51.08], ["M9", 91.08, 91.08], ["M9", 91.08, 131.08], ["M9", 91.08, 171.08], ["M9", 91.08, 211.08],
-  ["M9", 131.08, 11.08], ["M9", 131.08, 51.08], ["M9", 131.08, 91.08], ["M9", 131.08, 131.08], ["M9", 131.08, 171.08], ["M9", 131.08, 211.08],
-  ["M9", 171.08, 11.08], ["M9", 171.08, 51.08], ["M9", 171.08, 91.08], ["M9", 171.08, 131.08], ["M9", 171.08, 171.08], ["M9", 171.08, 211.08],
-  ["M9", 211.08, 11.08], ["M9", 211.08, 51.08], ["M9", 211.08, 91.08], ["M9", 211.08, 131.08], ["M9", 211.08, 171.08], ["M9", 211.08, 211.08],
-]
-sources.VSS = [
-  ["M9", 31.08, 31.08], ["M9", 31.08, 71.08], ["M9", 31.08, 111.08], ["M9", 31.08, 151.08], ["M9", 31.08, 191.08], ["M9", 31.08, 231.08],
-  ["M9", 71.08, 31.08], ["M9", 71.08, 71.08], ["M9", 71.08, 111.08], ["M9", 71.08, 151.08], ["M9", 71.08, 191.08], ["M9", 71.08, 231.08],
-  ["M9", 111.08, 31.08], ["M9", 111.08, 71.08], ["M9", 111.08, 111.08], ["M9", 111.08, 151.08], ["M9", 111.08, 191.08], ["M9", 111.08, 231.08],
-  ["M9", 151.08, 31.08], ["M9", 151.08, 71.08], ["M9", 151.08, 111.08], ["M9", 151.08, 151.08], ["M9", 151.08, 191.08], ["M9", 151.08, 231.08],
-  ["M9", 191.08, 31.08], ["M9", 191.08, 71.08], ["M9", 191.08, 111.08], ["M9", 191.08, 151.08], ["M9", 191.08, 191.08], ["M9", 191.08, 231.08],
-]

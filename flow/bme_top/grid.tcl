@@ -15,10 +15,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $PDN_M5_WIDTH -spacing $PDN_M5_SPACING \
   -pitch $PDN_M5_PITCH -offset $PDN_M5_OFFSET
-add_pdn_stripe -grid core -layer M8 -width $PDN_TOP_WIDTH -spacing [expr {$PDN_TOP_PITCH / 2 - $PDN_TOP_WIDTH}] \
-  -pitch $PDN_TOP_PITCH -offset [expr {$PDN_TOP_PITCH / 4}]
-add_pdn_stripe -grid core -layer M9 -width $PDN_TOP_WIDTH -spacing [expr {$PDN_TOP_PITCH / 2 - $PDN_TOP_WIDTH}] \
-  -pitch $PDN_TOP_PITCH -offset [expr {$PDN_TOP_PITCH / 4}]
+add_pdn_stripe -grid core -layer M8 -width $PDN_M8_WIDTH -spacing [expr {$PDN_M8_PITCH / 2 - $PDN_M8_WIDTH}] \
+  -pitch $PDN_M8_PITCH -offset $PDN_M8_OFFSET
+add_pdn_stripe -grid core -layer M9 -width $PDN_M9_WIDTH -spacing [expr {$PDN_M9_PITCH / 2 - $PDN_M9_WIDTH}] \
+  -pitch $PDN_M9_PITCH -offset $PDN_M9_OFFSET
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $PDN_STACK_CUT_PITCH -max_rows $PDN_STACK_MAX_ROWS

@@ -69,8 +69,17 @@ set PDN_M5_WIDTH       0.12
 set PDN_M5_SPACING     0.072
 set PDN_M5_PITCH       2.976
 set PDN_M5_OFFSET      1.5
-set PDN_TOP_WIDTH      1.6
-set PDN_TOP_PITCH      40.0           ;# VDD and VSS straps 20 um apart
+# M8 and M9 straps 5 um apart, VDD and VSS alternating, so that every 16 um
+# pad of the chip's grid lands on M9 straps of its net whatever the outline.
+# The M8 offset keeps the regular straps off the north and south bus strips,
+# where pdngen then adds narrow straps of both nets. With a strap of one net
+# over a strip, the other net's cells there hang on the rails alone.
+set PDN_M8_WIDTH       1.6
+set PDN_M8_PITCH       10.0
+set PDN_M8_OFFSET      3.75
+set PDN_M9_WIDTH       1.6            ;# the width that has passed the deck
+set PDN_M9_PITCH       10.0
+set PDN_M9_OFFSET      2.5
 set PDN_STACK_CUT_PITCH 0.078         ;# V6 spacing in the M5 to M8 stacks
 set PDN_STACK_MAX_ROWS  7             ;# keeps the M6 landing of each stack under 0.64 um tall
 set PDN_TOP_CUT_PITCH  0.114          ;# M8 to M9
