@@ -47,3 +47,158 @@ read_sdc $::env(SDC_FILE)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+
+# ----------------------------------------------------------------------------
+# Partition exceptions, one copy per instance
+# ----------------------------------------------------------------------------
+# The top's SDC carries none of the partition's own exceptions, so the
+# partition's SDC of the mode is read here in an interpreter of its own. It
+# keeps the clocks and the exceptions, with objects as {kind name} pairs,
+# and drops the rest. A command it does not know stops the session.
+proc read_partition_sdc {sdc} {
+  set reader [interp create]
+  $reader eval {
+    set ::clocks {}
+    set ::exceptions {}
+
+    foreach kind {ports pins cells nets clocks} {
+      proc get_$kind {args} [format {
+        if {[llength $args] != 1} {
+          error "get_%1$s $args: only plain names are carried into the flat design"
+        }
+        lmap name [lindex $args 0] { list %1$s $name }
+      } $kind]
+    }
+    foreach command {all_inputs all_outputs all_registers all_clocks} {
+      proc $command {args} [list list [list $command {}]]
+    }
+
+    proc create_clock {args} {
+      set name [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
+      foreach object [lindex $args end] {
+        lassign $object kind port
+        if {$kind ne "ports"} {
+          error "create_clock $args: only clocks on ports are carried into the flat design"
+        }
+        dict set ::clocks $name $port
+      }
+    }
+    foreach command {set_clock_uncertainty set_case_analysis set_driving_cell set_load
+                     set_timing_derate set_input_delay set_output_delay} {
+      proc $command {args} {}
+    }
+    foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+      proc $command {args} [format {
+        set frame [info frame -1]
+        set where [expr {[dict exists $frame file]
+                         ? "[file tail [dict get $frame file]]:[dict get $frame line]" : "?"}]
+        lappend ::exceptions [list $where %s $args]
+      } $command]
+    }
+
+    # Port budgets are dropped, so they may count from the clock edge
+    rename source source_file
+    proc source {file} {
+      if {$file eq "/opt/signoff/sdc.tcl"} {
+        proc at_mean_arrival {clock} { list -clock $clock }
+        proc mean_clock_arrival {args} { return 0.0 }
+        return
+      }
+      uplevel #0 [list source_file $file]
+    }
+  }
+  try {
+    $reader eval [list source $sdc]
+    return [$reader eval {list $::clocks $::exceptions}]
+  } on error message {
+    error "[file tail $sdc] in the flat design: $message"
+  } finally {
+    interp delete $reader
+  }
+}
+
+# Names as one SDC word
+proc sdc_names {names} {
+  expr {[llength $names] == 1 && [regexp {^[\w./]+$} [lindex $names 0]] ? [lindex $names 0] : "{[join $names]}"}
+}
+
+# One partition exception as a line of the flat design's SDC. A clock
+# becomes the flat clock in clock_map. A port becomes a -through on the
+# instance's pin, because a hierarchical pin is neither a startpoint nor an
+# endpoint. Pins, cells and nets take the instance's name in front.
+proc flat_exception {instance clock_map command options} {
+  set words [list $command]
+  set from_ports {}
+  set points {}
+  set to_ports {}
+  set values {}
+  for {set index 0} {$index < [llength $options]} {incr index} {
+    set option [lindex $options $index]
+    if {![regexp {^-(rise_|fall_)?(from|to|through)$} $option -> edge point]} {
+      if {[regexp {^-[a-z]} $option]} {
+        lappend words $option
+      } else {
+        lappend values $option
+      }
+      continue
+    }
+    set objects [lindex $options [incr index]]
+    set kinds [lsort -unique [lmap object $objects { lindex $object 0 }]]
+    set names [lmap object $objects { lindex $object 1 }]
+    if {[llength $kinds] != 1} {
+      error "$command $options: a list of mixed objects is not carried into the flat design"
+    }
+    switch -- $kinds {
+      clocks {
+        set flat [lmap name $names {
+          if {![dict exists $clock_map $name]} {
+            error "$command $options: clock $name has no counterpart at $instance"
+          }
+          dict get $clock_map $name
+        }]
+        lappend points "-$edge$point \[get_clocks [sdc_names $flat]\]"
+      }
+      ports {
+        set pins [lmap name $names { string cat $instance/ $name }]
+        if {![llength [get_pins -quiet $pins]]} {
+          error "$command $options: no pin $pins in the flat design"
+        }
+        set through "-${edge}through \[get_pins [sdc_names $pins]\]"
+        if {$point eq "to"} {
+          lappend to_ports $through
+        } else {
+          lappend from_ports $through
+        }
+      }
+      pins - cells - nets {
+        set flat [lmap name $names { string cat $instance/ $name }]
+        lappend points "-$edge$point \[get_$kinds [sdc_names $flat]\]"
+      }
+      default {
+        error "$command $options: $kinds is not carried into the flat design"
+      }
+    }
+  }
+  join [concat $words $from_ports $points $to_ports $values]
+}
+
+# The partition's clocks map to the one flat clock at each instance's pin
+set partition_sdc [file join [file dirname $::env(SDC_FILE)] bme_chain.$mode.sdc]
+lassign [read_partition_sdc $partition_sdc] partition_clocks partition_exceptions
+set ::flat_exceptions {}
+foreach instance $partitions {
+  set clock_map {}
+  dict for {name port} $partition_clocks {
+    set flat [get_property [get_pins $instance/$port] clocks]
+    if {[llength $flat] != 1} {
+      error "$instance/$port carries [llength $flat] clocks in place of the partition's $name"
+    }
+    dict set clock_map $name [get_name $flat]
+  }
+  foreach exception $partition_exceptions {
+    lassign $exception where command options
+    set line [flat_exception $instance $clock_map $command $options]
+    uplevel #0 $line
+    lappend ::flat_exceptions $where $line
+  }
+}

@@ -117,6 +117,95 @@ proc insertion_table {clock found} {
   return [list $low $high [llength $all]]
 }
 
+# core_clk sinks of the top level by the first level of their instance
+# name, the SRAM clock pins apart, earliest group first
+proc top_sink_table {found} {
+  set by_group {}
+  set top {}
+  foreach {pin latency} $found {
+    if {[level_of $pin] ne "top"} {
+      continue
+    }
+    set cell [get_property $pin instance]
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+      set group "SRAM clk pins"
+    } else {
+      regexp {^[^./]+} [get_full_name $cell] group
+    }
+    dict lappend by_group $group $latency
+    lappend top [list $latency [get_full_name $pin]]
+  }
+  set rows {}
+  dict for {group values} $by_group {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend rows [list $group [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+  }
+  line [format "%-16s %8s %10s %10s %10s" group sinks min mean max]
+  foreach row [lsort -real -index 3 $rows] {
+    line [format "%-16s %8d %10.1f %10.1f %10.1f" {*}$row]
+  }
+  line ""
+  line "Earliest top sinks:"
+  foreach sink [lrange [lsort -real -index 0 $top] 0 9] {
+    line [format "%10.1f  %s" {*}$sink]
+  }
+}
+
+# The worst paths of the whole design, one per endpoint, from the timer's
+# JSON report: {slack start end launch capture}, slack in ps, worst first.
+# Only the keys of each check are read, not its points.
+proc worst_paths {delay count} {
+  set text [capture [list report_checks -path_delay $delay -group_path_count $count -sort_by_slack -format json]]
+  set checks {}
+  set check {}
+  foreach row [split $text "\n"] {
+    if {![regexp {^  "(\w+)": "?([^",]*)"?,?$} $row -> key value]} {
+      continue
+    }
+    if {$key eq "type" && [dict size $check]} {
+      lappend checks $check
+      set check {}
+    }
+    dict set check $key $value
+  }
+  if {[dict size $check]} {
+    lappend checks $check
+  }
+
+  set paths {}
+  foreach check $checks {
+    foreach key {startpoint endpoint slack} {
+      if {![dict exists $check $key]} {
+        error "report_checks -format json gave a check without $key: $check"
+      }
+    }
+    set clocks {}
+    foreach side {source target} {
+      if {[dict exists $check ${side}_clock]} {
+        set edge [expr {[dict get $check ${side}_clock_edge] eq "rise" ? "^" : "v"}]
+        lappend clocks "[dict get $check ${side}_clock] $edge"
+      } else {
+        lappend clocks none
+      }
+    }
+    lappend paths [list [expr {[dict get $check slack] * 1e12}] \
+                        [dict get $check startpoint] [dict get $check endpoint] {*}$clocks]
+  }
+  if {![llength $paths]} {
+    error "no $delay path in the output of report_checks -format json"
+  }
+  lrange [lsort -real -index 0 $paths] 0 [expr {$count - 1}]
+}
+
+proc worst_path_table {paths} {
+  set width [tcl::mathfunc::max 10 {*}[lmap path $paths { string length [lindex $path 1] }]]
+  line [format "%8s  %-26s  %-*s  %s" slack "launch > capture" $width startpoint endpoint]
+  foreach path $paths {
+    lassign $path slack start end launch capture
+    line [format "%8.1f  %-26s  %-*s  %s" $slack "$launch > $capture" $width $start $end]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Header
 # ----------------------------------------------------------------------------
@@ -129,10 +218,19 @@ line [format "%-16s %s" "top SPEF" $::env(TOP_SPEF)]
 line [format "%-16s %s" "chain SPEF" "$::env(CHAIN_SPEF) (-path u_chain0 to u_chain3)"]
 line [format "%-16s %s" parasitics $::env(PARASITICS)]
 line [format "%-16s %s" constraints $::env(SDC_FILE)]
+line [format "%-16s %s" "" "$partition_sdc (exceptions, per instance)"]
 line [format "%-16s %s" "clock tree" [expr {$::clock_tree_built ? "built, clocks propagated" : "not built, clocks ideal"}]]
 line [format "%-16s %s" "cells" [llength [get_cells -hierarchical *]]]
 foreach text [split [string trim [capture report_parasitic_annotation]] "\n"] {
   line [format "%-16s %s" "annotation" [string trim $text]]
+}
+
+# ----------------------------------------------------------------------------
+# Partition exceptions
+# ----------------------------------------------------------------------------
+section "Partition exceptions as applied to the flat design"
+foreach {where exception} $::flat_exceptions {
+  line [format "%-24s %s" $where $exception]
 }
 
 # ----------------------------------------------------------------------------
@@ -161,12 +259,23 @@ line "Skew between related registers, with CRPR, as the timer gives it:"
 set core_skew_related [figure {report_clock_skew -setup -clock core_clk -digits 3}]
 line [format "%-44s %10.1f" "core_clk setup skew (report_clock_skew)" $core_skew_related]
 
+section "core_clk insertion at the top's sinks by first-level instance (ps)"
+top_sink_table $core_found
+
 set axi {}
 if {$mode eq "func"} {
   section "axi_clk insertion at every sink, from the core_clk pin (ps)"
   lassign [insertion axi_clk] axi_found axi_missed
   set axi [insertion_table axi_clk $axi_found]
 }
+
+# ----------------------------------------------------------------------------
+# Worst paths of the whole design
+# ----------------------------------------------------------------------------
+section "Worst 20 setup paths of the whole design (ps)"
+worst_path_table [worst_paths max 20]
+section "Worst 20 hold paths of the whole design (ps)"
+worst_path_table [worst_paths min 20]
 
 # ----------------------------------------------------------------------------
 # Paths across the partition boundaries
