@@ -5,7 +5,11 @@
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without input drivers, because the model would
+# otherwise count the clock port's driver into every arc.
+if {![info exists ::env(SDC_TIMING_VIEWS)] || !$::env(SDC_TIMING_VIEWS)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ----------------------------------------------------------------------------

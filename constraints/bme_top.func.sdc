@@ -96,9 +96,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # Partition scan inputs
 # ----------------------------------------------------------------------------
 # Each partition chain starts on its falling-edge lane capture flops, so its
-# timing view checks scan_in against lane_clk. The path starts on core_clk
-# and is only used in shift, where the partition runs on core_clk, so here it
-# gets a bound of one core period without hold.
+# timing view checks scan_in against lane_clk and, for shift, core_clk. The
+# path starts on core_clk and is used only in shift, so here it gets a bound
+# without hold. The scan_in ports' input delay already counts from the mean
+# core_clk arrival, so the bound is one lane period, as in the partition.
 set chain_scan_inputs [get_pins {u_chain*/scan_in[*]}]
-set_max_delay -from [get_clocks core_clk] -to $chain_scan_inputs -ignore_clock_latency $core_period
+set_max_delay -from [get_clocks core_clk] -to $chain_scan_inputs -ignore_clock_latency $lane_period
 set_false_path -hold -from [get_clocks core_clk] -to $chain_scan_inputs
