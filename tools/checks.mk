@@ -112,7 +112,7 @@ checks-floorplan:
 	python3 scripts/check_floorplan.py --level bme_top --def $(CHECK_TOP_DEF) \
 	  --settings flow/bme_top/settings.tcl --platform $(PLATFORM_DIR) --utilization-target 53 \
 	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
-	  --lef $(BUILD)/bme_chain/bme_chain.lef
+	  --lef $(CHAIN_VIEWS)/bme_chain.lef
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation through every chain
