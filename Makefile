@@ -328,6 +328,16 @@ handoff-bme_chain: private export HANDOFF_DIR = $(abspath $(H)/bme_chain)
 handoff-bme_top: private export HANDOFF_DIR = $(abspath $(H)/bme_top)
 
 # ----------------------------------------------------------------------------
+# Pictures of both routed levels, drawn from the GDS as it stands, so the
+# target never starts a layout run
+# ----------------------------------------------------------------------------
+.PHONY: images
+images:
+	python3 scripts/layout_image.py $(C)/final.gds doc/images/bme_chain_routed.png 1200 --threads 4
+	python3 scripts/layout_image.py $(T)/final.gds doc/images/bme_top_routed.png 1000 --threads 4 \
+	  --lef $(SRAM_LEFS)
+
+# ----------------------------------------------------------------------------
 # Both levels
 # ----------------------------------------------------------------------------
 synth: synth-bme_chain synth-bme_top
