@@ -186,3 +186,17 @@ checks-scan-test-bme_top: checks-scan-bme_top
 
 scan-test-moved-sim:
 	$(call scan_sim,test-bme_top/moved,$(SCAN_BUILD)/bme_top,$(SCAN_TEST_TOP)/moved.v $(call check_netlist,bme_chain) $(SCAN_SRAMS))
+
+# ----------------------------------------------------------------------------
+# Static IR estimate of the routed top at the feed points of the power
+# sources, on the instance power of the top's last sign-off run
+# ----------------------------------------------------------------------------
+IR_POWER_TABLE ?= $(SIGNOFF_BUILD)/bme_top/power/instances.tsv
+.PHONY: ir-estimate-bme_top
+ir-estimate-bme_top:
+	@test -s $(IR_POWER_TABLE) || (echo "ir estimate: $(IR_POWER_TABLE) is missing"; exit 1)
+	$(call layout,bme_top,flow/bme_top/ir_estimate.tcl,$(T)/final.odb,$(TOP_SDC),$(SRAM_LIBS) $(CHAIN_VIEWS)/bme_chain_TT.lib,$(TOP_MACRO_LEFS),4)
+	@grep -h '^ir:' $(T)/reports/ir_estimate.log
+ir-estimate-bme_top: private LIB_CORNER = TT
+ir-estimate-bme_top: private export IR_POWER = $(abspath $(IR_POWER_TABLE))
+ir-estimate-bme_top: private export IR_MACRO_MW = fakeram_256x128 3.5 fakeram7_256x32 1.2
