@@ -644,11 +644,26 @@ top utilization at the estimate                 12,219 / 24,296                 
 ==============================================  ======================================  ============
 
 The drawn die leaves 1,241 um2 over the 53% target at the estimate, room for about 4,400 more
-top cells. The width is brought to 53% from the first synthesis. With the first synthesis at 24
-lags the partition core is 119.6 x 50.2 um (die 120.6 x 51.3 um), and the top die is
-222.8 x 239.5 um, an aspect of 1.075, with channels of 8 um between the partitions. The narrowest die that keeps
-the aspect ratio within 1.15 at this height is 202 um wide, and the east region must stay at
-least 72 um wide for the SRAM rows, which the 207 um width keeps.
+top cells. The outlines are fixed from the routed cell areas, scan flops, taps, clock tree and
+repair included, as the table below gives them (runs r09 and r10).
+
+==============================================  ======================================  ============
+item                                            derivation                              value
+==============================================  ======================================  ============
+partition cell area, routed                     taps in, fill out                       4,187 um2
+partition outline                               4,210 / 0.58 = 7,259 um2                131.8 x 55.1 um
+top cell area, routed                           taps and clock cells in, fill out       8,663 um2
+top SRAM area                                   8 macros                                9,129 um2
+top own area needed at 53%                      (8,550 + 9,129) / 0.53                  33,357 um2
+partition column height                         4 x 55.1 + 3 x 8 + 2 x 4 (strips)       252.3 um
+die                                             (4 x 7,260 + 33,357) / 254.6            245.1 x 254.6 um
+outline aspect                                  254.6 / 245.1                           1.04
+==============================================  ======================================  ============
+
+The partition is sized at 4,210 um2 and the top at 8,550 um2, a little over the routed areas, so
+the outlines come out at 57.7% and 53.3% as routed. A square of the same area would be 85.2 um
+for the partition; the partition keeps the long outline of the column, 131.8 um wide with its
+lane pins on the 55.1 um west edge.
 
 7.2 Placement
 -------------
@@ -717,7 +732,10 @@ total         3.00%     21.00
 
 The chip's grid above M9 feeds each rail of the top at points 40 um apart in both directions,
 VSS offset 20 um from VDD, each a 16 um pad on the M9 straps. These points are the top's power
-sources.
+sources. The M8 and M9 straps are 1.6 um wide with VDD and VSS alternating every 5 um, so that
+every pad lands on M9 straps of its own net wherever the lattice falls on the die. The lattice is
+centred on the die. Sign-off takes as sources the points every 2 um on the M9 straps under each
+pad (288 for VDD and 576 for VSS on the 245.1 x 254.6 um die).
 
 8 Clock trees and boundaries
 ============================
