@@ -345,9 +345,10 @@ floorplan: floorplan-bme_chain floorplan-bme_top
 place: place-bme_chain place-bme_top
 
 # ----------------------------------------------------------------------------
-# CI: the partition through global placement, then the flow checks
+# CI: the partition through global placement and its scan stitch, then the
+# flow checks
 # ----------------------------------------------------------------------------
-ci-flow: $(C)/global.odb
+ci-flow: $(C)/global.odb $(C)/stitched.odb
 	$(call layout,bme_chain,scripts/check_flow.tcl,$(C)/global.odb,$(CHAIN_SDC),,)
 	$(call sdc_matches_all,$(C)/reports/check_flow.log)
 	python3 scripts/check_floorplan.py --level bme_chain --def $(C)/global.def \

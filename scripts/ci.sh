@@ -48,7 +48,7 @@ step function-bme_chain signoff run signoff/bme_chain.toml --only "$FUNCTION_CHE
 # levels, the four-state reset simulation and the scan harness's own test
 # ----------------------------------------------------------------------------
 step equiv-bme_chain make equiv-bme_chain
-step early-bme_chain signoff run signoff/bme_chain.toml --early build/flow/bme_chain/global.def \
+step early-bme_chain signoff run signoff/bme_chain.toml --early build/flow/bme_chain/stitched.def \
   --out build/signoff/ci-bme_chain-early
 step early-bme_top   signoff run signoff/bme_top.toml --early build/flow/bme_top/synth.v \
   -D chain_views=build/flow/bme_chain --out build/signoff/ci-bme_top-early
