@@ -223,6 +223,20 @@ module bme_tb;
   int          lane_extra_marker [4];
   bit          lane_garbage [4];
 
+  // Requests carried out by the driver on its own edges: a stream start
+  // on a rising-edge sample, a lane reset, a marker on a given rising
+  // edge, and a clock held after rising edge lane_stop_edge or before file
+  // sample lane_hold_index until the bench clears them
+  longint      lane_edges [4];
+  bit          lane_start_pending [4];
+  int          lane_reset_left [4];
+  longint      lane_release_edge [4];
+  longint      lane_marker_edge [4];
+  longint      lane_stop_edge [4];
+  int          lane_hold_index [4];
+  bit          lane_held [4];
+  bit          lane_word_start = 1'b0;
+
   int          strobe_at [$];
   int          strobe_next = 0;
   int          strobe_pending = 0;
@@ -270,10 +284,19 @@ module bme_tb;
     return sample;
   endfunction
 
+  function automatic bit lane_hold_due(input int lane);
+    if (lane_stop_edge[lane] >= 0 && lane_edges[lane] >= lane_stop_edge[lane]) begin
+      return 1'b1;
+    end
+    return lane_hold_index[lane] >= 0 && lane_streaming[lane] && lane_lead[lane] == 0 &&
+           lane_pos[lane] >= lane_hold_index[lane];
+  endfunction
+
   // Center-aligned DDR: data changes a quarter period before each edge.
   task automatic lane_run(input int lane);
-    real    next_time;
-    longint step;
+    real         next_time;
+    longint      step;
+    logic [24:0] sample;
     next_time = lane_phase[lane];
     step = 0;
     lane_data[lane] = '0;
@@ -285,11 +308,40 @@ module bme_tb;
         repeat (int'(lane_pause_ns[lane] / (lane_period[lane] / 2.0))) void'(lane_next(lane));
         lane_pause_ns[lane] = 0.0;
       end
+
+      // A hold stops the clock low and loses no sample. The clock then
+      // resumes on its own grid.
+      if (step % 4 == 0 && lane_hold_due(lane)) begin
+        lane_held[lane] = 1'b1;
+        while (lane_hold_due(lane)) #(lane_period[lane] / 4.0);
+        lane_held[lane] = 1'b0;
+        while (next_time < $realtime) next_time += lane_period[lane];
+      end
+
       #(next_time - $realtime);
       case (step % 4)
-        0, 2: {lane_frame[lane], lane_data[lane]} = lane_next(lane);
-        1:    lane_clk[lane] = 1'b1;
-        3:    lane_clk[lane] = 1'b0;
+        0: begin
+          if (lane_start_pending[lane]) begin
+            lane_streaming[lane] = 1'b1;
+            lane_start_pending[lane] = 1'b0;
+          end
+          sample = lane_next(lane);
+          if (lane_edges[lane] + 1 == lane_marker_edge[lane]) sample[24] = 1'b1;
+          {lane_frame[lane], lane_data[lane]} = sample;
+        end
+        1: begin
+          lane_clk[lane] = 1'b1;
+          lane_edges[lane]++;
+        end
+        2: {lane_frame[lane], lane_data[lane]} = lane_next(lane);
+        3: begin
+          lane_clk[lane] = 1'b0;
+          if (lane_reset_left[lane] > 0) begin
+            lane_reset_left[lane]--;
+            lane_rst_n[lane] = (lane_reset_left[lane] == 0);
+            lane_release_edge[lane] = lane_edges[lane];
+          end
+        end
       endcase
       next_time += lane_period[lane] / 4.0;
       step++;
@@ -307,6 +359,14 @@ module bme_tb;
       lane_period[lane] = LANE_PERIOD_NS;
       lane_extra_marker[lane] = -10;
       lane_garbage[lane] = 1'b0;
+      lane_edges[lane] = 0;
+      lane_start_pending[lane] = 1'b0;
+      lane_reset_left[lane] = 0;
+      lane_release_edge[lane] = 0;
+      lane_marker_edge[lane] = -1;
+      lane_stop_edge[lane] = -1;
+      lane_hold_index[lane] = -1;
+      lane_held[lane] = 1'b0;
     end
     fork
       lane_run(0);
@@ -1502,13 +1562,19 @@ module bme_tb;
     end
   endtask
 
+  // With lane_word_start each driver starts its stream on a rising edge,
+  // so that even file samples open a word.
   task automatic start_streams();
     @(negedge core_clk);
     for (int lane = 0; lane < 4; lane++) begin
       lane_extra_marker[lane] = (overlap_window >= 0) ? marker_pos[lane][overlap_window] + 400 : -10;
       lane_pos[lane] = 0;
       lane_lead[lane] = lane_extra_lead[lane];
-      lane_streaming[lane] = 1'b1;
+      if (lane_word_start) lane_start_pending[lane] = 1'b1;
+      else lane_streaming[lane] = 1'b1;
+    end
+    while (lane_start_pending[0] || lane_start_pending[1] || lane_start_pending[2] || lane_start_pending[3]) begin
+      @(negedge core_clk);
     end
   endtask
 
@@ -1804,6 +1870,60 @@ module bme_tb;
     // The phase case moves the decimation phase at every marker and runs the
     // DC tracker at a shift of 0, from a core reset of its own.
     run_case_exact("phase");
+
+    run_runt_case();
+  endtask
+
+  // The runt case opens with a window of two input samples, which gives
+  // one stage-1 output ahead of window 1, so after the core reset window 1
+  // starts with the stage-2 history one output off its phase. The lane
+  // clocks are held once the runt's word is written, and a strobe in the
+  // hold arms the engine, far from both markers.
+  task automatic run_runt_case();
+    logic [31:0] state;
+    longint      stop;
+    load_case("runt");
+    for (int lane = 0; lane < 4; lane++) begin
+      if (marker_pos[lane].size() < 2 || marker_pos[lane][0] % 2 != 0 ||
+          marker_pos[lane][1] != marker_pos[lane][0] + 2) begin
+        fail($sformatf("case runt: lane %0d does not open with a two-sample window at an even sample", lane));
+      end
+      lane_hold_index[lane] = marker_pos[lane][1] + 4;
+    end
+    lane_word_start = 1'b1;
+    strobe_mute = 1'b1;
+    begin_case(RPT_EXACT);
+
+    activity = "lanes held after the runt window";
+    stop = cycle + 4000;
+    while (!(lane_held[0] && lane_held[1] && lane_held[2] && lane_held[3]) && cycle < stop) @(negedge core_clk);
+    if (!(lane_held[0] && lane_held[1] && lane_held[2] && lane_held[3])) begin
+      fail("case runt: the lanes never reached their hold");
+    end
+    wait_cycles(120);
+    read_value(REG_STATE, state);
+    if (!state[0] || state[1]) begin
+      fail($sformatf("case runt: STATE %08h in the hold, ALIGNED and not ARMED expected", state));
+    end
+    strobe_target = cycle + 2;
+    wait_cycles(120);
+    read_value(REG_STATE, state);
+    if (!state[0] || !state[1] || state[3:2] != 2'd0) begin
+      fail($sformatf("case runt: STATE %08h after the strobe, ALIGNED, ARMED and slot 0 expected", state));
+    end
+    strobe_target = -1;
+    strobe_mute = 1'b0;
+    lane_word_start = 1'b0;
+    for (int lane = 0; lane < 4; lane++) lane_hold_index[lane] = -1;
+
+    activity = "streaming case runt";
+    finish_case(report_count);
+    if (expect_index != report_count) begin
+      fail($sformatf("case runt: %0d of %0d beats matched", expect_index, report_count));
+    end
+    check_case_status();
+    check_cov_window();
+    rpt_mode = RPT_NONE;
   endtask
 
   // ==========================================================================
@@ -2260,6 +2380,8 @@ module bme_tb;
   // skew
   // ==========================================================================
 
+  int fill_words [4];
+
   task automatic test_skew();
     logic [31:0] state;
     logic [31:0] status;
@@ -2324,7 +2446,67 @@ module bme_tb;
       fail($sformatf("STATUS %08h: a realignment with a marker skew of 29 samples", status));
     end
     lane_extra_lead[0] = 0;
+
+    // With ENABLE clear an enabled lane stops at a marker and keeps the 16
+    // words from the marker's word on, and a 17th word overflows. Each
+    // marker comes a set number of rising edges after a lane reset, or one
+    // edge later, which puts the head word at both parities of the read
+    // pointer. Every lane takes the four rounds in its own order.
+    activity = "buffer depth";
+    write_check(REG_CTRL, 32'h0000_00F0);
+    for (int round = 0; round < 4; round++) begin
+      logic [3:0] expected;
+      longint     stop;
+      reset_lanes();
+      for (int lane = 0; lane < 4; lane++) fill_lane(lane, round);
+      clear_status();
+      expected = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        expected[lane] = (fill_words[lane] > 16);
+        if (lane_edges[lane] + 20 > lane_marker_edge[lane]) begin
+          fail($sformatf("buffer depth: STATUS cleared %0d edges of lane %0d before its marker",
+                         lane_marker_edge[lane] - lane_edges[lane], lane));
+        end
+      end
+      stop = cycle + 2000;
+      while (!(lane_held[0] && lane_held[1] && lane_held[2] && lane_held[3]) && cycle < stop) @(negedge core_clk);
+      if (!(lane_held[0] && lane_held[1] && lane_held[2] && lane_held[3])) begin
+        fail($sformatf("buffer depth round %0d: the lane clocks never stopped", round));
+      end
+      wait_cycles(40);
+      read_status(status);
+      if (status[8:0] != {5'b0, expected}) begin
+        fail($sformatf("buffer depth round %0d: STATUS %08h, OVERFLOW %b and nothing else expected (%0d %0d %0d %0d words)",
+                       round, status, expected, fill_words[0], fill_words[1], fill_words[2], fill_words[3]));
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_marker_edge[lane] = -1;
+        lane_stop_edge[lane] = -1;
+      end
+    end
+    reset_lanes();
+    clear_status();
   endtask
+
+  // every lane reset by its driver, from a falling edge for the minimum length
+  task automatic reset_lanes();
+    for (int lane = 0; lane < 4; lane++) lane_reset_left[lane] = LANE_RESET_CYCLES + 1;
+    while (lane_reset_left[0] || lane_reset_left[1] || lane_reset_left[2] || lane_reset_left[3]) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // One round of the buffer depth test on one lane: 16 or 17 words from
+  // the marker's word on, the marker 100 or 101 rising edges after the
+  // release of its lane reset. The word of edge k is written on edge k + 2,
+  // so the clock stops after the edge that writes the last word.
+  function automatic void fill_lane(input int lane, input int round);
+    int variant;
+    variant = (round + lane) % 4;
+    fill_words[lane] = 16 + variant % 2;
+    lane_marker_edge[lane] = lane_release_edge[lane] + 100 + variant / 2;
+    lane_stop_edge[lane] = lane_marker_edge[lane] + fill_words[lane] + 1;
+  endfunction
 
   // ==========================================================================
   // pause

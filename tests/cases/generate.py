@@ -10,7 +10,8 @@ first comment line that names this generator.
   lane0.hex .. lane3.hex  one 25-bit sample a line in time order, 7 digits
                           {frame, Q[11:0], I[11:0]}. A file starts with its
                           lane's skew in non-marker samples, then the marker
-                          of window 0. Every lane has the same number of
+                          of window 0, or of a runt window of a few samples
+                          ahead of it. Every lane has the same number of
                           samples from its first marker on, so files whose
                           skews differ in parity also differ in parity.
   regs.hex                one register write a line, in order, 12 digits
@@ -83,6 +84,7 @@ class CaseSpec:
     iq_errors: list = field(default_factory=lambda: [(0.98, 1.0), (1.01, -0.8), (0.985, 0.5), (1.02, 1.5)])
     correct_iq: bool = True
     tone: tuple = None             # (cycles per 2048 input samples, amplitude, angle)
+    runt: int = 0                  # input samples of a window ahead of window 0
     exact_note: str = "all expected files are exact"
 
 
@@ -119,7 +121,17 @@ def case_specs():
     phase = replace(
         workload, name="phase", seed=5, window=64, spacing=4 * 220 + 2, windows=4,
         strobes=[1], dc_shift=0, tap_shift=4, rx_shift=7, rs_shift=6)
-    return [workload, iq, skew, short, phase]
+
+    # A runt window of two input samples makes one stage-1 output and no
+    # decimated sample, so the window after it starts with the stage-2
+    # history one output past the phase that a reset leaves. The marker after
+    # the runt comes far sooner than the spacing allows, which the engine
+    # handles as any early marker. Even skews keep both markers on the first
+    # sample of a lane word.
+    runt = replace(
+        workload, name="runt", seed=6, window=64, spacing=640, windows=2,
+        skews=[0, 2, 4, 2], strobes=[1], runt=2, tap_shift=4, rx_shift=8, rs_shift=8)
+    return [workload, iq, skew, short, phase, runt]
 
 
 # ============================================================================
@@ -163,7 +175,7 @@ def symbol_streams(spec, rng, first, last):
 
 def synthesize(spec, rng):
     """The four lane files of a case as lists of 25-bit samples."""
-    first = -max(spec.skews)
+    first = -max(spec.skews) - spec.runt
     last = spec.windows * spec.spacing
     streams = symbol_streams(spec, rng, first, last)
     lanes = []
@@ -189,8 +201,8 @@ def synthesize(spec, rng):
             q_code = model.saturate(round(q), 12)
             clipped += (i_code != round(i)) + (q_code != round(q))
 
-            if s >= -spec.skews[k]:
-                frame = int(s >= 0 and s % spec.spacing == 0)
+            if s >= -spec.skews[k] - spec.runt:
+                frame = int((s >= 0 and s % spec.spacing == 0) or (spec.runt > 0 and s == -spec.runt))
                 samples.append(model.pack_sample(frame, i_code, q_code))
         lanes.append(samples)
     return lanes, clipped
@@ -332,6 +344,8 @@ def write_info(folder, spec, lanes, result, notes):
              f"best_codewords {best}",
              f"arrival_steering_beams {steering_beams}",
              f"exact {spec.exact_note}"] + notes
+    if spec.runt:
+        lines.insert(7, f"runt_samples {spec.runt}")
     (folder / "info.txt").write_text("\n".join(lines) + "\n")
 
 
