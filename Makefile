@@ -201,9 +201,9 @@ $(filter %.lib,$(CHAIN_ROUTED_VIEWS)): $(C)/routed/bme_chain_%.lib: \
 # ----------------------------------------------------------------------------
 # bme_top
 # ----------------------------------------------------------------------------
-# The top takes the routed partition's views once they exist, else the
-# placed ones; CHAIN_VIEWS=$(C) on the command line keeps the placed ones
-CHAIN_VIEWS ?= $(if $(wildcard $(C)/routed/bme_chain.lef),$(C)/routed,$(C))
+# The top takes the routed partition's views, which make builds first;
+# CHAIN_VIEWS=$(C) on the command line takes the placed ones (CI)
+CHAIN_VIEWS ?= $(C)/routed
 TOP_MACRO_LIBS := $(SRAM_LIBS) $(CHAIN_VIEWS)/bme_chain_SS.lib
 TOP_MACRO_LEFS := $(SRAM_LEFS) $(CHAIN_VIEWS)/bme_chain.lef
 TOP_LATE_SETTINGS := flow/bme_top/settings.tcl flow/bme_top/settings_route.tcl

@@ -30,7 +30,7 @@ step() {
 order=(model flow-bme_chain synth-bme_top equiv-bme_chain early-bme_chain early-bme_top reset-sim scan-test)
 step model          python3 -m pytest model -q
 step flow-bme_chain make ci-flow
-step synth-bme_top  make abstract-bme_chain synth-bme_top
+step synth-bme_top  make abstract-bme_chain synth-bme_top CHAIN_VIEWS=build/flow/bme_chain
 
 # ----------------------------------------------------------------------------
 # Lock, design description, bench, coverage and mutants of both levels, side
