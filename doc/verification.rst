@@ -197,7 +197,45 @@ partition's own exceptions into the flat design, and the core_clk spread over ev
 judged in the functional mode. In shift mode the spread is reported only (109.1 ps at SS in run
 f02), since the shift clock's 10 ns period leaves it no bearing.
 
-7 State
+7 Surviving mutants
+===================
+
+Sign-off draws the same mutants in every run. The bench catches all but those in the table below,
+each of which was traced by hand through the RTL and argued to leave every port unchanged. None
+of the arguments is a proof.
+
++-------+----------------------------------------+--------------------------------------------------+
+| level | mutant                                 | why no port can see it                           |
++=======+========================================+==================================================+
+| chain | u_decim.reset stuck at 0 for valid_2   | Inside a reset it carries at most one pulse,     |
+|       | (chain_decim.sv, line 70)              | gone within three cycles, which loads only data  |
+|       |                                        | registers that the 16-cycle reset holds invalid  |
+|       |                                        | and reloads in order before their next use.      |
++-------+----------------------------------------+--------------------------------------------------+
+| chain | out_valid reset to 1                   | One extra decimated sample in the first cycle    |
+|       | (chain_decim.sv, line 208)             | after reset, while window control is idle. It    |
+|       |                                        | can step only registers that the next window     |
+|       |                                        | start reloads before use.                        |
++-------+----------------------------------------+--------------------------------------------------+
+| chain | u_corr.dec_first stuck at 1 in the     | The extra accumulator updates fall after the     |
+|       | accumulate condition                   | correlation ends or before a window, where every |
+|       | (chain_ctrl.sv, line 27)               | lag symbol is zero, so they add zero.            |
++-------+----------------------------------------+--------------------------------------------------+
+| top   | picked_valid stuck at 1 (u_chain1)     | It rewrites tap 0 only between a window start    |
+|       |                                        | and that window's conversion, and a tap read     |
+|       |                                        | after a window start belongs to an entry that    |
+|       |                                        | the covariance array has already aborted.        |
++-------+----------------------------------------+--------------------------------------------------+
+| top   | pair_b loaded in cycles without a      | The value used is loaded one cycle before the    |
+|       | compute (u_chain2)                     | compute, and the history cannot change in that   |
+|       |                                        | cycle, since stage-1 outputs are at least two    |
+|       |                                        | cycles apart at one input sample a cycle.        |
++-------+----------------------------------------+--------------------------------------------------+
+
+The read-pointer synchronizer bit and the stage-2 history write address, which survived the
+earlier bench, are caught by the skew run's buffer-depth check and by the iq run's runt case.
+
+8 State
 =======
 
 This plan was written ahead of the testbench, the model and the scripts. Each run and its

@@ -11,3 +11,8 @@ s03,bme_chain,signoff,24,0f46af4,22395,25714,70.0,+39.6,0,+7.0,0,0,4181,whole si
 s01,bme_chain,signoff,24,7054a83,22395,25714,70.0,+39.6,0,+7.0,0,0,4161,whole run then groups alone: layout and timing pass; bench, crossings and port buffers fixed after it
 s02,bme_top,signoff,24,49ce685,37603,61291,64,+7.1,0,+5.8,0,0,,whole run then groups alone on the final layout: IR drop and 8 unconstrained scan endpoints fail
 f01,flat,own checks,24,0f46af4,,164147,,-553.6,-4439.9,-119.7,,,,flat timing, lane report, SLVT and scan shift on the sign-off netlists and SPEF of s02 and s03
+r09,bme_chain,routed,24,b8bf007,22395,26464,57.7,+24.1,0,+5.8,0,0,4187,outline fixed at 131.8 x 55.1 um (58%); scan_in bound of a lane period; lane data balanced after global route (24.7 ps); views per mode and merged
+r10,bme_top,routed,24,b8bf007,38022,70310,53.3,+15.4,0,+6.7,0,0,8663,die 245.1 x 254.6 um (53% own area); M8/M9 straps every 5 um; divider clocked 40 ps ahead of the mean; scan_in bound of a lane period
+s04,bme_chain,signoff,24,7ce9fc6,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,whole run with --record on r09 and the earlier bench: SIGNOFF PASS
+s05,bme_top,signoff,24,bb6eb99,38010,70310,53.3,+25.1,0,+6.5,0,0,8435,whole run with --record on r10: every check passes and the run fails only on the three pending rows it closed (IR 1.70%)
+f02,flat,own checks,24,ba866b2,,164717,,+23.8,0,+6.5,,,,flat timing in both modes at SS and FF, lane report, SLVT, scan shift of all ten chains on the netlists and SPEF of s04 and s05: all pass
