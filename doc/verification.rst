@@ -191,11 +191,11 @@ on a bad input, and one that cannot run fails. They are listed below with their 
 | SLVT share               | at most 32% of cells, per level and for the whole      | passes       |
 +--------------------------+--------------------------------------------------------+--------------+
 
-The figures of the last run of these scripts (run f02) are in the README, and each one that
+The figures of the last run of these scripts (run f03) are in the README, and each one that
 fails stands in the pending list of sign-off with its cause. The flat run carries each
 partition's own exceptions into the flat design, and the core_clk spread over every sink is
 judged in the functional mode. In shift mode the spread is reported only (109.1 ps at SS in run
-f02), since the shift clock's 10 ns period leaves it no bearing.
+f03), since the shift clock's 10 ns period leaves it no bearing.
 
 7 Surviving mutants
 ===================

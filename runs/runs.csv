@@ -16,3 +16,10 @@ r10,bme_top,routed,24,b8bf007,38022,70310,53.3,+15.4,0,+6.7,0,0,8663,die 245.1 x
 s04,bme_chain,signoff,24,7ce9fc6,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,whole run with --record on r09 and the earlier bench: SIGNOFF PASS
 s05,bme_top,signoff,24,bb6eb99,38010,70310,53.3,+25.1,0,+6.5,0,0,8435,whole run with --record on r10: every check passes and the run fails only on the three pending rows it closed (IR 1.70%)
 f02,flat,own checks,24,ba866b2,,164717,,+23.8,0,+6.5,,,,flat timing in both modes at SS and FF, lane report, SLVT, scan shift of all ten chains on the netlists and SPEF of s04 and s05: all pass
+s06,bme_chain,signoff,24,26a3feb,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,whole run with --record on r09 and the bench that catches two more survivors: SIGNOFF PASS; its build was lost with the machine
+r11,bme_chain,routed,24,5daadd7,22395,26464,57.7,+24.1,0,+5.8,0,0,,r09 rebuilt from an empty build folder on a replaced machine: same slack and instance count
+r12,bme_top,routed,24,5daadd7,38022,70310,53.3,+15.4,0,+6.7,0,0,,r10 rebuilt from an empty build folder on a replaced machine: same slack and instance count
+s07,bme_top,signoff,24,5daadd7,38010,70310,53.3,+25.1,0,+6.5,0,0,8435,whole run on r12: every check passes but levels, which found no run of the partition on this GDS; partitions' power left out (64.8 mW)
+s08,bme_chain,signoff,24,e4b203a,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,whole run with --record on r11: SIGNOFF PASS
+s09,bme_top,signoff,24,e4b203a,38010,70310,53.3,+25.1,0,+6.5,0,0,8435,whole run with --record on r12 after s08: SIGNOFF PASS (IR 1.70%, 98.7 mW)
+f03,flat,own checks,24,e4b203a,,164717,,+23.8,0,+6.5,,,,own checks of f02 repeated on the netlists and SPEF of s08 and s09: all pass with the same figures
