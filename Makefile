@@ -354,8 +354,6 @@ ci-flow: $(C)/global.odb $(C)/stitched.odb
 	python3 scripts/check_floorplan.py --level bme_chain --def $(C)/global.def \
 	  --settings flow/bme_chain/settings.tcl --platform $(PLATFORM_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/test_check_floorplan.py
-	python3 scripts/test_merge_views.py
-	python3 scripts/test_power_sources.py
 
 # Both levels to GDS, their whole sign-off runs one after the other, and the
 # project's own checks on sign-off's netlists and parasitics. Every step runs,

@@ -28,3 +28,8 @@ name = ["lane_clk*"]
 modes = ["func"]
 period_ns = 2.0345
 uncertainty_ns = [0.010, 0.040]
+
+# Outline at RTL freeze: 4,210 um2 of routed cells at 58%, in the partition column
+[[goal]]
+figure = "die_area_um2"
+max = 7300

@@ -93,3 +93,8 @@ max = 1099
 [[goal]]
 figure = "bench_lane_samples_per_kcycle"
 min = 799
+
+# Outline at RTL freeze: the top's own cells and SRAMs at 53% of the die less the partitions
+[[goal]]
+figure = "die_area_um2"
+max = 62700
