@@ -294,8 +294,8 @@ section "Worst hold path through a partition boundary"
 puts $report [capture {report_checks -path_delay min -through $::boundary -format full_clock_expanded -digits $::digits}]
 
 # ----------------------------------------------------------------------------
-# Targets: insertion is judged at the slow corner, skew at every corner, both
-# in functional mode; slack everywhere
+# Targets: core_clk insertion and skew in both modes at every corner, since
+# scan shift runs on the core_clk pin; axi_clk insertion in functional mode
 # ----------------------------------------------------------------------------
 section "Targets"
 judge "setup WNS" $setup_wns 0 min
@@ -303,22 +303,22 @@ judge "hold WNS" $hold_wns 0 min
 if {!$::clock_tree_built} {
   line "clock insertion and skew: no clock tree to measure  FAIL"
   lappend failures "clock insertion and skew"
-} elseif {$mode eq "func"} {
+} else {
   if {![llength $core] || [llength $core_missed]} {
     line "core_clk insertion: not measured at every sink  FAIL"
     lappend failures "core_clk insertion"
   } else {
     lassign $core core_min core_max
-    if {$corner eq "SS"} {
-      judge "core_clk insertion, latest sink" $core_max 595 max
-    }
+    judge "core_clk insertion, latest sink" $core_max 595 max
     judge "core_clk skew, spread over every sink" [expr {$core_max - $core_min}] 100 max
   }
-  if {![llength $axi] || [llength $axi_missed]} {
-    line "axi_clk insertion: not measured at every sink  FAIL"
-    lappend failures "axi_clk insertion"
-  } elseif {$corner eq "SS"} {
-    judge "axi_clk insertion, latest sink" [lindex $axi 1] 700 max
+  if {$mode eq "func"} {
+    if {![llength $axi] || [llength $axi_missed]} {
+      line "axi_clk insertion: not measured at every sink  FAIL"
+      lappend failures "axi_clk insertion"
+    } else {
+      judge "axi_clk insertion, latest sink" [lindex $axi 1] 700 max
+    }
   }
 }
 

@@ -165,9 +165,8 @@ proc hang_sram_gates {gates port mean lead tap} {
 
 # ----------------------------------------------------------------------------
 # Divider: its clock pin is a core_clk sink and counts in the skew over every
-# sink, so it taps the branch that clocks it LEAD ahead of the registers' mean,
-# with the scan select's core input. A faster flop then shortens axi_clk's
-# own insertion behind it.
+# sink, so it taps the branch that clocks it LEAD ahead of the registers' mean.
+# A faster flop then shortens axi_clk's own insertion behind it.
 # ----------------------------------------------------------------------------
 proc move_divider {divider mux port divided lead cell tap} {
   lassign $tap delay reach buffer
@@ -175,7 +174,7 @@ proc move_divider {divider mux port divided lead cell tap} {
   set old_arrival [pin_arrival $divider CLK $port]
   $divider swapMaster [[ord::get_db] findMaster $cell]
   set core_mean [mean_clock_arrival $port [lindex $::corners 0]]
-  set pins [list [$divider findITerm CLK] [$mux findITerm $::DIVIDER_MUX_TEST_PIN]]
+  set pins [list [$divider findITerm CLK]]
   lassign [tap_tree $port $pins [expr {$core_mean - $lead}] $delay $reach $buffer divider_tap] net arrival
   # Kept from repair, which would size the flop down on its ample data slack
   set_dont_touch $divider
@@ -183,4 +182,39 @@ proc move_divider {divider mux port divided lead cell tap} {
   puts [format "cts: %s taps %s at %.1f ps, clocked at %.1f ps from %.1f ps, %s mean %.1f ps, %s mean %.1f ps from %.1f ps" \
     [$divider getName] [$net getName] $arrival [pin_arrival $divider CLK $port] $old_arrival \
     $port $core_mean $divided [mean_clock_arrival $divided [lindex $::corners 0]] $old_mean]
+}
+
+# ----------------------------------------------------------------------------
+# Scan clock of the AXI registers: in shift mode core_clk reaches them through
+# the clock select and the axi_clk tree, so the select's core input taps the
+# branch that puts them at the core registers' mean. Sharing the divider's tap
+# clocked them 80 ps late, past the skew target.
+# ----------------------------------------------------------------------------
+proc mean_pin_latency {pins clock scene} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set latency [clock_pin_latency $pin $clock $scene]
+    if {$latency ne ""} {
+      set total [expr {$total + ([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no $clock arrival at the pins in scene $scene"
+  }
+  return [expr {$total / $count}]
+}
+
+proc tap_scan_clock {mux pin port sinks scene tap} {
+  lassign $tap delay reach buffer
+  set input [$mux findITerm $pin]
+  set input_pin [get_pins "[string map {\\ ""} [$mux getName]]/$pin"]
+  set core_mean [mean_clock_arrival $port [lindex $::corners 0]]
+  set old_mean [mean_pin_latency $sinks $port $scene]
+  set below [expr {$old_mean - [lindex [clock_pin_latency $input_pin $port $scene] 1]}]
+  lassign [tap_tree $port [list $input] [expr {$core_mean - $below}] $delay $reach $buffer scan_clock_tap] net arrival
+  estimate_parasitics -placement
+  puts [format "cts: %s/%s taps %s at %.1f ps, %.1f ps above its registers, which move from %.1f to %.1f ps in %s against a core_clk mean of %.1f ps" \
+    [$mux getName] $pin [$net getName] $arrival $below $old_mean [mean_pin_latency $sinks $port $scene] $scene $core_mean]
 }

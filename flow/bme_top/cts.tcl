@@ -58,6 +58,7 @@ estimate_parasitics -placement
 # functional one, so that the chains get hold repair at the shift clock's tree.
 add_timing_modes $SECOND_MODES
 estimate_parasitics -placement
+tap_scan_clock $mux $DIVIDER_MUX_TEST_PIN core_clk [get_pins $SCAN_CLOCK_SINKS] shift_[lindex $::corners 0] $CLOCK_TAP
 report_clock_trees cts_tree
 
 # ----------------------------------------------------------------------------
