@@ -10,7 +10,7 @@ include tools/tools.mk tools/equiv.mk tools/reset_sim.mk tools/checks.mk
 
 .PHONY: all synth floorplan place ci ci-flow signoff check-bme_top clean FORCE \
         synth-bme_chain floorplan-bme_chain place-bme_chain abstract-bme_chain \
-        cts-bme_chain route-bme_chain gds-bme_chain abstract-routed-bme_chain \
+        cts-bme_chain route-bme_chain eco-bme_chain gds-bme_chain abstract-routed-bme_chain \
         synth-bme_top floorplan-bme_top place-bme_top
 
 all: place
@@ -143,6 +143,7 @@ CHAIN_ROUTED_VIEWS := $(C)/routed/bme_chain.lef $(foreach corner,SS FF TT,$(C)/r
 
 cts-bme_chain: $(C)/cts.odb
 route-bme_chain: $(C)/final.odb
+eco-bme_chain: $(C)/eco.odb
 gds-bme_chain: $(C)/final.gds
 abstract-routed-bme_chain: $(CHAIN_ROUTED_VIEWS)
 
@@ -161,12 +162,18 @@ $(S)/chain-routed: $(C)/grouted.odb FORCE
 $(C)/routed.odb: $(S)/chain-routed
 	$(call layout,bme_chain,flow/bme_chain/route_detail.tcl,$(C)/grouted.odb,$(CHAIN_SDC),,,8)
 
-$(S)/chain-final: $(C)/routed.odb FORCE
-	$(call stamp,$(C)/routed.odb $(CHAIN_ROUTE_COMMON) flow/bme_chain/finish.tcl)
-$(C)/final.odb: $(S)/chain-final
-	$(call layout,bme_chain,flow/bme_chain/finish.tcl,$(C)/routed.odb,$(CHAIN_SDC),,,8)
+# ECO: repair in place on the extracted wires, touched nets routed again
+$(S)/chain-eco: $(C)/routed.odb FORCE
+	$(call stamp,$(C)/routed.odb $(CHAIN_ROUTE_COMMON) flow/bme_chain/eco.tcl flow/common/eco.tcl)
+$(C)/eco.odb: $(S)/chain-eco
+	$(call layout,bme_chain,flow/bme_chain/eco.tcl,$(C)/routed.odb,$(CHAIN_SDC),,,8)
 
-$(C)/cts.odb $(C)/grouted.odb $(C)/routed.odb $(C)/final.odb: private LIB_CORNERS = SS FF
+$(S)/chain-final: $(C)/eco.odb FORCE
+	$(call stamp,$(C)/eco.odb $(CHAIN_ROUTE_COMMON) flow/bme_chain/finish.tcl)
+$(C)/final.odb: $(S)/chain-final
+	$(call layout,bme_chain,flow/bme_chain/finish.tcl,$(C)/eco.odb,$(CHAIN_SDC),,,8)
+
+$(C)/cts.odb $(C)/grouted.odb $(C)/routed.odb $(C)/eco.odb $(C)/final.odb: private LIB_CORNERS = SS FF
 
 # GDS: the final DEF merged with the cells' layouts, cells kept as instances
 $(S)/chain-gds: $(C)/final.odb FORCE
@@ -254,8 +261,9 @@ $(T)/placed.odb: $(S)/top-placed
 TOP_ROUTE_COMMON := $(TOP_SDC_FILES) $(FLOW_COMMON) $(TOP_LATE_SETTINGS) $(CHAIN_VIEWS)/bme_chain_FF.lib \
                     flow/common/modes.tcl flow/common/clock_report.tcl flow/bme_top/corners.tcl
 
-.PHONY: cts-bme_top route-bme_top gds-bme_top
+.PHONY: cts-bme_top route-bme_top eco-bme_top gds-bme_top
 cts-bme_top: $(T)/cts.odb
+eco-bme_top: $(T)/eco.odb
 route-bme_top: $(T)/final.odb
 gds-bme_top: $(T)/final.gds
 
@@ -274,10 +282,15 @@ $(S)/top-routed: $(T)/grouted.odb FORCE
 $(T)/routed.odb: $(S)/top-routed
 	$(call layout,bme_top,flow/bme_top/route_detail.tcl,$(T)/grouted.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
 
-$(S)/top-final: $(T)/routed.odb FORCE
-	$(call stamp,$(T)/routed.odb $(TOP_ROUTE_COMMON) flow/bme_top/finish.tcl)
+$(S)/top-eco: $(T)/routed.odb FORCE
+	$(call stamp,$(T)/routed.odb $(TOP_ROUTE_COMMON) flow/bme_top/eco.tcl flow/common/eco.tcl)
+$(T)/eco.odb: $(S)/top-eco
+	$(call layout,bme_top,flow/bme_top/eco.tcl,$(T)/routed.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
+
+$(S)/top-final: $(T)/eco.odb FORCE
+	$(call stamp,$(T)/eco.odb $(TOP_ROUTE_COMMON) flow/bme_top/finish.tcl)
 $(T)/final.odb: $(S)/top-final
-	$(call layout,bme_top,flow/bme_top/finish.tcl,$(T)/routed.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
+	$(call layout,bme_top,flow/bme_top/finish.tcl,$(T)/eco.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
 
 # GDS: the partition's layout merged in as instances of its own GDS. The kit
 # ships no layout of the SRAMs, so they stay empty cells.
@@ -319,16 +332,21 @@ ci-flow: $(C)/global.odb $(C)/stitched.odb
 	  --settings flow/bme_chain/settings.tcl --platform $(PLATFORM_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/test_check_floorplan.py
 
-# Both levels to GDS, their whole sign-off runs one after the other, and the
-# project's own checks on sign-off's netlists and parasitics. Every step runs,
-# and the target fails if any of them failed.
-SIGNOFF_CORES ?= 8
-signoff: gds-bme_chain abstract-routed-bme_chain gds-bme_top handoff
+# Both levels to GDS, their whole sign-off runs one after the other with the
+# figures recorded, the project's own checks on sign-off's netlists and
+# parasitics, the hand-off views and their check, then the release runs on the
+# same layout. Every step runs, and the target fails if any of them failed.
+SIGNOFF_CORES ?= 14
+OWN_CHECKS    := checks-flat checks-lanes checks-slvt checks-scan-bme_chain checks-scan-bme_top checks-floorplan
+signoff: gds-bme_chain abstract-routed-bme_chain gds-bme_top
 	@status=0; \
-	signoff run signoff/bme_chain.toml -j $(SIGNOFF_CORES) --out build/signoff/bme_chain || status=1; \
-	signoff run signoff/bme_top.toml -j $(SIGNOFF_CORES) --out build/signoff/bme_top || status=1; \
-	$(MAKE) -k checks-flat checks-lanes checks-slvt checks-scan-bme_chain checks-scan-bme_top \
-	  CHECK_STAGE=routed || status=1; \
+	signoff run signoff/bme_chain.toml -j $(SIGNOFF_CORES) --record --out build/signoff/bme_chain || status=1; \
+	signoff run signoff/bme_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/bme_top || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) CHECK_STAGE=routed \
+	  CHECK_CHAIN_DEF=$(C)/final.def CHECK_TOP_DEF=$(T)/final.def || status=1; \
+	$(MAKE) handoff checks-handoff || status=1; \
+	signoff run signoff/bme_chain.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release-bme_chain || status=1; \
+	signoff run signoff/bme_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release-bme_top || status=1; \
 	exit $$status
 
 # Every check of a landing; the README's test command

@@ -43,6 +43,12 @@ set SECOND_MODES [dict create \
 set GRT_SETUP_MARGIN   10             ;# ps
 set GRT_HOLD_MARGIN    8              ;# ps
 
+# ----------------------------------------------------------------------------
+# ECO on the routed database: only misses on the extracted wires are repaired
+# ----------------------------------------------------------------------------
+set ECO_SETUP_MARGIN   0              ;# ps
+set ECO_HOLD_MARGIN    0              ;# ps
+
 # Lane data: delay on the early capture flops' D pins until every bit lies
 # within the target of the latest, leaving room for the top's own spread
 set LANE_SPREAD_TARGET   25           ;# ps

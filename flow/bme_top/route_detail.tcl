@@ -18,8 +18,4 @@ global_route
 detailed_route -output_drc $reports/route_drc.rpt \
   -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
 
-# Repair on extracted wires; what it changes is routed again
-repair_routed_timing -setup_margin $ROUTED_SETUP_MARGIN -hold_margin $ROUTED_HOLD_MARGIN \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-
 save_stage routed

@@ -33,15 +33,17 @@ set SRAM_CLOCK_GATES     {u_cov_ram*.u_clock_gate.* u_codebook_ram.u_clock_gate.
 set SRAM_CLOCK_GATE_CELL ICGx4_ASAP7_75t_L
 set SRAM_CLOCK_LEAD      40           ;# ps
 
-# The divider and the scan select's core input tap the tree a set lead ahead
-# of the core registers' mean. Its clock pin is a core_clk sink, so moving it
-# up by the whole lag of axi_clk opened the flat skew to 184 ps. A faster flop
-# takes back part of that lag.
+# The divider taps the tree a set lead ahead of the core registers' mean. Its
+# clock pin is a core_clk sink, so moving it up by the whole lag of axi_clk
+# opened the flat skew to 184 ps. A faster flop takes back part of that lag.
+# The clock select's core input taps the tree on its own, so that the AXI
+# registers sit at the core mean in scan shift.
 set DIVIDER_FLOP         {u_clkrst.axi_div$*}
 set DIVIDER_CELL         DFFHQNx3_ASAP7_75t_L
 set DIVIDER_CLOCK_LEAD   40           ;# ps, as SRAM_CLOCK_LEAD
 set DIVIDER_MUX          {u_clkrst.u_axi_clk_mux.u_mux}
 set DIVIDER_MUX_TEST_PIN A1
+set SCAN_CLOCK_SINKS     {u_axi.*/CLK}
 
 # Both tap a branch of the tree through a buffer by the branch's driver:
 # {delay of the buffer and its wire in ps, reach in um, buffer}
@@ -75,10 +77,10 @@ set GRT_SETUP_MARGIN     10           ;# ps
 set GRT_HOLD_MARGIN      8            ;# ps
 
 # ----------------------------------------------------------------------------
-# Repair on extracted wires after the detailed route
+# ECO on the routed database: repair on extracted wires
 # ----------------------------------------------------------------------------
-set ROUTED_SETUP_MARGIN  5            ;# ps
-set ROUTED_HOLD_MARGIN   5            ;# ps
+set ECO_SETUP_MARGIN     5            ;# ps
+set ECO_HOLD_MARGIN      5            ;# ps
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -1,0 +1,184 @@
+# ============================================================================
+# eco.tcl : repair in place on the routed database
+# ============================================================================
+
+# Sourced by each level's eco.tcl once its corners and modes are loaded.
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN come from the level's settings.
+
+set change_file $reports/eco_changes.rpt
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+
+proc eco_masters {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+  return $found
+}
+
+proc eco_figures {} {
+  list [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+}
+
+proc eco_line {channel label figures} {
+  lassign $figures setup hold slew capacitance fanout
+  puts $channel [format "%-8s setup %8.1f ps   hold %8.1f ps   slew %4d   capacitance %4d   fanout %4d" \
+    $label $setup $hold $slew $capacitance $fanout]
+}
+
+# ----------------------------------------------------------------------------
+# Timing on the extracted wires, as sign-off sees it
+# ----------------------------------------------------------------------------
+proc eco_extract {file} {
+  extract_parasitics {*}$::extraction
+  write_spef $file
+  read_spef $file
+}
+
+proc eco_scenes {label} {
+  set lines {}
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    lappend lines [format "%-8s %-10s setup %8.1f ps   hold %8.1f ps" $label $name \
+      [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
+  }
+  return [join $lines \n]
+}
+
+eco_extract $reports/eco_before.spef
+set before [eco_figures]
+set scenes_before [eco_scenes before]
+set masters_before [eco_masters]
+
+# ----------------------------------------------------------------------------
+# Repair: slew, capacitance and fanout, then setup and hold, each only where
+# it misses. A repair pass also takes the wires off nets it tries and takes
+# back, so it never runs on a design that meets its margins.
+# ----------------------------------------------------------------------------
+lassign $before setup hold slew capacitance fanout
+global_route -start_incremental
+if {$slew + $capacitance + $fanout > 0} {
+  repair_design
+}
+if {$setup < $ECO_SETUP_MARGIN} {
+  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+}
+if {$hold < $ECO_HOLD_MARGIN} {
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+}
+
+# ----------------------------------------------------------------------------
+# Changes against the routed database
+# ----------------------------------------------------------------------------
+set masters_after [eco_masters]
+set added {}
+set resized {}
+set removed {}
+dict for {name master} $masters_after {
+  if {![dict exists $masters_before $name]} {
+    lappend added [list $name $master]
+  } elseif {[dict get $masters_before $name] ne $master} {
+    lappend resized [list $name [dict get $masters_before $name] $master]
+  }
+}
+dict for {name master} $masters_before {
+  if {![dict exists $masters_after $name]} {
+    lappend removed [list $name $master]
+  }
+}
+set changed [expr {[llength $added] + [llength $resized] + [llength $removed]}]
+
+# New and resized cells are legalized with the rest held where they stand
+if {$changed} {
+  set moved {}
+  foreach item [concat $added $resized] {
+    lappend moved [lindex $item 0]
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Touched nets lose their wires and are routed again
+set touched {}
+foreach item [concat $added $resized] {
+  foreach iterm [[[ord::get_db_block] findInst [lindex $item 0]] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched [$net getName]] < 0} {
+      lappend touched [$net getName]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [lsearch -exact $touched [$net getName]] < 0} {
+    lappend touched [$net getName]
+  }
+}
+global_route -end_incremental
+if {[llength $touched]} {
+  detailed_route -output_drc $reports/eco_drc.rpt \
+    -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
+}
+
+eco_extract $reports/eco_after.spef
+set after [eco_figures]
+
+# ----------------------------------------------------------------------------
+# Change list
+# ----------------------------------------------------------------------------
+set channel [open $change_file w]
+puts $channel "ECO on the routed $::env(DESIGN), every mode and corner loaded"
+puts $channel "margins  setup $ECO_SETUP_MARGIN ps, hold $ECO_HOLD_MARGIN ps"
+eco_line $channel before $before
+eco_line $channel after $after
+puts $channel $scenes_before
+puts $channel [eco_scenes after]
+puts $channel [format "changes  %d added, %d resized, %d removed, %d nets routed again" \
+  [llength $added] [llength $resized] [llength $removed] [llength $touched]]
+foreach item $added {
+  puts $channel "added    [lindex $item 0] [lindex $item 1]"
+}
+foreach item $resized {
+  puts $channel "resized  [lindex $item 0] [lindex $item 1] -> [lindex $item 2]"
+}
+foreach item $removed {
+  puts $channel "removed  [lindex $item 0] [lindex $item 1]"
+}
+foreach name $touched {
+  puts $channel "rerouted $name"
+}
+close $channel
+puts [format "eco: %d added, %d resized, %d removed, %d nets routed again; setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+  [llength $added] [llength $resized] [llength $removed] [llength $touched] \
+  [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
+
+# A repair that leaves a miss worse than it found it stops the flow
+foreach index {0 1} kind {setup hold} {
+  set old [lindex $before $index]
+  set new [lindex $after $index]
+  if {$new < 0 && $new < $old} {
+    error "eco: $kind slack fell from $old to $new ps"
+  }
+}
+foreach index {2 3 4} kind {slew capacitance fanout} {
+  if {[lindex $after $index] > [lindex $before $index]} {
+    error "eco: $kind violations rose from [lindex $before $index] to [lindex $after $index]"
+  }
+}
+
+save_stage eco
