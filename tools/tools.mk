@@ -45,7 +45,7 @@ define layout
 	$(LAYOUT_TOOL) -threads $(or $(7),$(THREADS)) -exit -no_splash \
 	  -log $(BUILD)/$(1)/reports/$(basename $(notdir $(2)))$(LOG_SUFFIX).log $(2) > /dev/null 2>&1 \
 	  || (grep -E 'ERROR|Error' $(BUILD)/$(1)/reports/$(basename $(notdir $(2)))$(LOG_SUFFIX).log | tail -5; exit 1)
-	@grep -hE '^(floorplan|scan swap|scan stitch|global|resized|placed|cts|grouted|routed|final|abstract|check):' \
+	@grep -hE '^(floorplan|scan swap|scan stitch|global|resized|placed|cts|grouted|routed|eco|final|abstract|check):' \
 	  $(BUILD)/$(1)/reports/$(basename $(notdir $(2)))$(LOG_SUFFIX).log || true
 endef
 
