@@ -8,7 +8,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 include tools/tools.mk tools/equiv.mk tools/reset_sim.mk tools/checks.mk
 
-.PHONY: all synth floorplan place ci ci-flow signoff check-bme_top clean FORCE \
+.PHONY: all synth floorplan place ci ci-flow signoff eco-tree check-bme_top clean FORCE \
         synth-bme_chain floorplan-bme_chain place-bme_chain abstract-bme_chain \
         cts-bme_chain route-bme_chain eco-bme_chain gds-bme_chain abstract-routed-bme_chain \
         synth-bme_top floorplan-bme_top place-bme_top
@@ -313,6 +313,21 @@ images:
 	python3 scripts/layout_image.py $(C)/final.gds doc/images/bme_chain_routed.png 1200 --threads 4
 	python3 scripts/layout_image.py $(T)/final.gds doc/images/bme_top_routed.png 1000 --threads 4 \
 	  --lef $(SRAM_LEFS)
+
+# ----------------------------------------------------------------------------
+# Functional ECO: the patches in eco/ applied to a copy of the committed tree
+# ----------------------------------------------------------------------------
+ECO_TREE    ?= build/eco/tree
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-tree
+eco-tree:
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	git archive HEAD | tar -x -C $(ECO_TREE)
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: $$patch"; patch -p1 --forward --batch -d $(ECO_TREE) < $$patch || exit 1; done
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_TREE)"
 
 # ----------------------------------------------------------------------------
 # Both levels
