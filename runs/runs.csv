@@ -23,3 +23,9 @@ s07,bme_top,signoff,24,5daadd7,38010,70310,53.3,+25.1,0,+6.5,0,0,8435,whole run 
 s08,bme_chain,signoff,24,e4b203a,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,whole run with --record on r11: SIGNOFF PASS
 s09,bme_top,signoff,24,e4b203a,38010,70310,53.3,+25.1,0,+6.5,0,0,8435,whole run with --record on r12 after s08: SIGNOFF PASS (IR 1.70%, 98.7 mW)
 f03,flat,own checks,24,e4b203a,,164717,,+23.8,0,+6.5,,,,own checks of f02 repeated on the netlists and SPEF of s08 and s09: all pass with the same figures
+f04,flat,own checks,24,00b1693,,164717,,+23.8,0,+6.5,,,,flat check judging core_clk insertion and spread in both modes at SS and FF on the netlists and SPEF of s08 and s09: fails shift SS at 109.1 ps as it should; the other three pass
+r13,bme_chain,routed,24,00b1693,22395,26464,57.7,+24.1,0,+5.8,0,0,4187,first build with the ECO stage: no change needed; final DEF identical to r11's
+r14,bme_top,routed,24,00b1693,38022,69684,53.2,+17.5,0,+7.1,0,0,8627,scan clock of the AXI registers tapped on its own; ECO stage in place of the routed repair: no change needed; 626 fewer instances than r12
+s10,bme_top,signoff,24,00b1693,,69684,,+26.3,0,+6.6,,,,partial run (slack clocks electrical constrained sdc exceptions) on r14: all six pass
+f05,flat,own checks,24,00b1693,,,,+25.1,0,+6.6,,,,flat timing in both modes at SS and FF on s10's top and s08's partition: all pass; core_clk spread 86.4 ps in both modes at SS
+e01,bme_chain,eco trial,24,00b1693,,,,+24.1,0,+11.9,,0,,ECO stage on r13 with a hold margin of 12 ps outside the build: 979 buffers added, 28 resized, 2025 nets routed again without violations
