@@ -200,37 +200,70 @@ f03), since the shift clock's 10 ns period leaves it no bearing.
 7 Surviving mutants
 ===================
 
-Sign-off draws the same mutants in every run. The bench catches all but those in the table below,
-each of which was traced by hand through the RTL and argued to leave every port unchanged. None
-of the arguments is a proof.
+Sign-off draws the same mutants in every run. The bench catches all but the five in the table
+below. Each was applied by hand to a copy of the RTL (``tests/equiv/mutants.py``, with a top
+mutant in its own chain only), and every bench run passed on each copy in the simulator (seed 1,
+two-state random start), as on the original RTL. By the arguments in the table, no stimulus
+within the Specification shows any of them at the top's ports, so no bench run was added.
 
-+-------+----------------------------------------+--------------------------------------------------+
-| level | mutant                                 | why no port can see it                           |
-+=======+========================================+==================================================+
-| chain | u_decim.reset stuck at 0 for valid_2   | Inside a reset it carries at most one pulse,     |
-|       | (chain_decim.sv, line 70)              | gone within three cycles, which loads only data  |
-|       |                                        | registers that the 16-cycle reset holds invalid  |
-|       |                                        | and reloads in order before their next use.      |
-+-------+----------------------------------------+--------------------------------------------------+
-| chain | out_valid reset to 1                   | One extra decimated sample in the first cycle    |
-|       | (chain_decim.sv, line 208)             | after reset, while window control is idle. It    |
-|       |                                        | can step only registers that the next window     |
-|       |                                        | start reloads before use.                        |
-+-------+----------------------------------------+--------------------------------------------------+
-| chain | u_corr.dec_first stuck at 1 in the     | The extra accumulator updates fall after the     |
-|       | accumulate condition                   | correlation ends or before a window, where every |
-|       | (chain_ctrl.sv, line 27)               | lag symbol is zero, so they add zero.            |
-+-------+----------------------------------------+--------------------------------------------------+
-| top   | picked_valid stuck at 1 (u_chain1)     | It rewrites tap 0 only between a window start    |
-|       |                                        | and that window's conversion, and a tap read     |
-|       |                                        | after a window start belongs to an entry that    |
-|       |                                        | the covariance array has already aborted.        |
-+-------+----------------------------------------+--------------------------------------------------+
-| top   | pair_b loaded in cycles without a      | The value used is loaded one cycle before the    |
-|       | compute (u_chain2)                     | compute, and the history cannot change in that   |
-|       |                                        | cycle, since stage-1 outputs are at least two    |
-|       |                                        | cycles apart at one input sample a cycle.        |
-+-------+----------------------------------------+--------------------------------------------------+
+Each mutated unit was then compared with the original RTL by the equivalence checker, from a
+reset held for 20 cycles and with every input free after it. The commands are in
+``tools/mutant_proofs.mk``. Where the unit's ports differ, a wrapper in ``tests/equiv/`` limits
+the comparison to what the top can see, and such a result narrows the difference but is not a
+proof. A check that gave no answer is counted as not proved, and no open formal tool has yet
+been run in its place.
+
++-------+-----------------------------+-----------------+-------------------------------------------------+
+| level | mutant                      | result          | evidence                                        |
++=======+=============================+=================+=================================================+
+| top   | pair_b loaded in cycles     | proved          | The mutated decimator equals the original at    |
+|       | without a compute (u_chain2,| equivalent      | every port (``proof-top95``). Stage-1 outputs   |
+|       | chain_decim.sv, line 163)   |                 | are never in consecutive cycles, so the history |
+|       |                             |                 | read one cycle early is the same.               |
++-------+-----------------------------+-----------------+-------------------------------------------------+
+| chain | valid_2 without reset       | survivor, not   | The decimator differs at dec_valid after a      |
+|       | (chain_decim.sv, line 70)   | proved          | reset shorter than three cycles                 |
+|       |                             |                 | (``proof-chain94``). With every reset held for  |
+|       |                             |                 | 16 cycles and the data compared only under its  |
+|       |                             |                 | valid, it equals the original                   |
+|       |                             |                 | (``proof-chain94-valid-data``). What is left is |
+|       |                             |                 | dec_i and dec_q while dec_valid is low, after a |
+|       |                             |                 | reset that meets a pending sample. The top      |
+|       |                             |                 | reads an enabled lane's dec_i only when an      |
+|       |                             |                 | enabled lane has dec_valid, and all enabled     |
+|       |                             |                 | chains give dec_valid in the same cycle         |
+|       |                             |                 | (Interface, section 2).                         |
++-------+-----------------------------+-----------------+-------------------------------------------------+
+| chain | out_valid reset to 1        | survivor, not   | The decimator with the window control,          |
+|       | (chain_decim.sv, line 208)  | proved          | reference and correlator                        |
+|       |                             |                 | (``tests/equiv/chain_core.sv``) gave no answer  |
+|       |                             |                 | in 1,679 s (``proof-chain104``). The extra      |
+|       |                             |                 | sample comes in the first cycle after reset,    |
+|       |                             |                 | while window control is idle. It steps only the |
+|       |                             |                 | reference's x1, which the next window start     |
+|       |                             |                 | reloads, and the correlator's product           |
+|       |                             |                 | registers, which every accumulated sample       |
+|       |                             |                 | reloads first.                                  |
++-------+-----------------------------+-----------------+-------------------------------------------------+
+| chain | accumulate stuck at 1       | survivor, not   | Not run (``proof-chain107``, with WINDOW held   |
+|       | (chain_ctrl.sv, line 27)    | proved          | in 64 to 2048). The extra accumulator updates   |
+|       |                             |                 | fall after the correlation ends or before a     |
+|       |                             |                 | window, where every lag symbol is zero. This    |
+|       |                             |                 | needs a window of at least one sample, because  |
+|       |                             |                 | at N = 0 the first symbol is still in lag 23    |
+|       |                             |                 | after the end. The top's register clamps        |
+|       |                             |                 | WINDOW to 64 or more.                           |
++-------+-----------------------------+-----------------+-------------------------------------------------+
+| top   | picked_valid stuck at 1     | survivor, not   | The correlator differs at tap_data when tap 0   |
+|       | (u_chain1, chain_corr.sv,   | proved          | is read between a window start and its          |
+|       | line 142)                   |                 | conversion (``proof-top90``). With reads passed |
+|       |                             |                 | only while tap_ready is high, it gave no answer |
+|       |                             |                 | in 556 s (``proof-top90-ready-read``).          |
+|       |                             |                 | The top reads taps only once tap_ready is high  |
+|       |                             |                 | on every enabled lane, and a window start       |
+|       |                             |                 | aborts the entry in the cycle after dec_first,  |
+|       |                             |                 | before the first rewrite of tap 0.              |
++-------+-----------------------------+-----------------+-------------------------------------------------+
 
 The read-pointer synchronizer bit and the stage-2 history write address, which survived the
 earlier bench, are caught by the skew run's buffer-depth check and by the iq run's runt case.
