@@ -122,9 +122,9 @@ the stage log shows 2,000 hold cells (and 820 resized cells) going to 242
 endpoints that missed the margin by at most 14.2 ps, which ended with a worst
 hold slack of 8.7 ps.
 
-The settings that we believe add the surplus are the hold repair in
-``flow/bme_top/cts.tcl`` ahead of any routing, and the 8 ps margins, which
-are paid on top of sign-off's own uncertainty. No flow file was changed.
+The settings behind the surplus are the hold repair in ``flow/bme_top/cts.tcl``
+ahead of any routing, and the 8 ps margins, which are paid on top of
+sign-off's own uncertainty. Section 5 gives the fix of the first.
 
 3.2 Port buffers
 ~~~~~~~~~~~~~~~~
@@ -134,9 +134,10 @@ non-clock port (175 inputs, 620 outputs). With all port buffers removed and
 the design timed on the placement estimate, 794 of the 795 ports keep over
 81.4 ps of setup slack at FF (a tenth of the period) and 788 at SS. The one
 port that has no timed data path is axi_clk_out, the forwarded clock. The
-port buffers are therefore not needed for setup. Note that the floorplan
-reserves the bus strips (``BUS_STRIP``) and the lane strip (``LANE_STRIP``)
-for them.
+port buffers are therefore not needed for setup, but sign-off's electrical
+check asks for a buffer or pad at every digital port, so they stay. The
+floorplan reserves the bus strips (``BUS_STRIP``) and the lane strip
+(``LANE_STRIP``) for them.
 
 3.3 Limit repair
 ~~~~~~~~~~~~~~~~
@@ -173,9 +174,36 @@ synthesis cells.
   was not measured.
 * No hold path in shift mode is timed to the partitions' lane data pins in
   this session. Why the flow put hold cells in front of them was not traced.
-* Whether sign-off's own checks ask for a buffer on each port was not
-  examined.
 * Stage of first appearance is read from the stage DEFs of r12. A cell named
   ``rebuffer`` is counted as setup repair when it first appears at placement
   repair or the clock tree stage, because global route's setup repair added
   no buffers in this run.
+
+5 Fix and starting point of area recovery
+-----------------------------------------
+
+The top's clock tree stage no longer repairs hold. Hold is repaired first on
+the global route's parasitics, and what extraction still finds is repaired
+by the ECO stage. Layout run r15 is the top rebuilt so. Its global route
+left 1.3 ps of hold at FF, and its ECO stage found setup at -19.1 ps on the
+extracted wires and mended it with four resized cells. The count was made
+again on r15 with the same script. The table compares the two layouts.
+
+=========================================  ========  ========
+figure                                     r12       r15
+=========================================  ========  ========
+Cells added by the layout                  25,464    24,367
+Hold cells                                 3,861     3,286
+Hold cells whose endpoints all meet (FF)   2,145     1,864
+Worst setup, top alone, SS                 +25.1 ps  +23.5 ps
+Worst hold, top alone, FF                  +6.5 ps   +5.5 ps
+=========================================  ========  ========
+
+The sign-off figures of r15 come from its partial run s11 (slack and
+electrical), and flat timing (f06) passes in both modes at both corners.
+The hold cells that still stand before endpoints meeting without them are
+placed by the repair at global route, whose estimate misses the extracted
+hold by a few picoseconds, and by the 8 ps margin there. Trading them needs
+a routed trial per change and was left for area and power recovery after
+release 1.0, together with the limit buffers on the bus nets and the
+rebuffering of the timing-driven global placement.

@@ -118,6 +118,7 @@ proc cause_of {name master stage} {
     {^clkinv_}                     { return clock_tree }
     {^lane_clock_buffer\d+$}       { return clock_lane }
     {^divider_tap\d*$}             { return clock_tap }
+    {^scan_clock_tap\d*$}          { return clock_tap }
     {_u_clock_gate_u_icg_tap\d*$}  { return clock_tap }
     {^scan_out_(gate|buffer)_\d+$} { return scan_out }
     {^hold\d+$}                    { return hold }
@@ -146,7 +147,7 @@ set causes {
   port_output         "Port buffers, outputs"
   clock_tree          "Clock tree buffers"
   clock_lane          "Lane clock buffers (flow)"
-  clock_tap           "Clock taps, SRAM gates and divider (flow)"
+  clock_tap           "Clock taps, SRAM gates, divider, scan clock (flow)"
   placement_rebuffer  "Timing-driven placement, rebuffering"
   setup_rebuffer      "Setup repair, rebuffering"
   setup_remap         "Setup repair, rebuilt logic"

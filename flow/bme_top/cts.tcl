@@ -64,9 +64,11 @@ report_clock_trees cts_tree
 # ----------------------------------------------------------------------------
 # Repair at the slow and the fast corner, both modes
 # ----------------------------------------------------------------------------
+# Hold waits for the global route: on placement estimates the tree reads 30 ps
+# late, and hold cells placed here stood mostly before endpoints that met
+# hold without them
 repair_design
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
-repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 

@@ -68,7 +68,6 @@ set CLOCK_REPORT_GROUPS {
 set LATE_CORNERS         {SS FF}
 set SECOND_MODES [dict create shift [file normalize [file dirname [info script]]/../../constraints/bme_top.shift.sdc]]
 set CTS_SETUP_MARGIN     10           ;# ps
-set CTS_HOLD_MARGIN      8            ;# ps
 
 # ----------------------------------------------------------------------------
 # Global route and repair on its parasitics
