@@ -29,3 +29,6 @@ r14,bme_top,routed,24,00b1693,38022,69684,53.2,+17.5,0,+7.1,0,0,8627,scan clock 
 s10,bme_top,signoff,24,00b1693,,69684,,+26.3,0,+6.6,,,,partial run (slack clocks electrical constrained sdc exceptions) on r14: all six pass
 f05,flat,own checks,24,00b1693,,,,+25.1,0,+6.6,,,,flat timing in both modes at SS and FF on s10's top and s08's partition: all pass; core_clk spread 86.4 ps in both modes at SS
 e01,bme_chain,eco trial,24,00b1693,,,,+24.1,0,+11.9,,0,,ECO stage on r13 with a hold margin of 12 ps outside the build: 979 buffers added, 28 resized, 2025 nets routed again without violations
+r15,bme_top,routed,24,1e6eef6,38022,69532,53.2,+17.4,0,+5.6,0,0,,no hold repair at the clock tree stage; ECO stage mended -19.1 ps of setup on extracted wires with 4 resized cells; 1097 fewer added cells than r12
+s11,bme_top,signoff,24,1e6eef6,,69532,,+23.5,0,+5.5,,,,partial run (slack electrical) on r15: both pass
+f06,flat,own checks,24,1e6eef6,,,,+23.1,0,+5.5,,,,flat timing in both modes at SS and FF on s11's top and s08's partition: all pass; core_clk spread 85.6 ps at SS
