@@ -193,9 +193,10 @@ on a bad input, and one that cannot run fails. They are listed below with their 
 
 The figures of the last run of these scripts (run f03) are in the README, and each one that
 fails stands in the pending list of sign-off with its cause. The flat run carries each
-partition's own exceptions into the flat design, and the core_clk spread over every sink is
-judged in the functional mode. In shift mode the spread is reported only (109.1 ps at SS in run
-f03), since the shift clock's 10 ns period leaves it no bearing.
+partition's own exceptions into the flat design. The core_clk insertion and the spread over
+every sink are judged in both modes at SS and FF, since scan shift is driven on the core_clk
+pin. The check failed the shift mode at SS on the layout from before the scan clock's own tap
+(109.1 ps in run f04).
 
 7 Surviving mutants
 ===================
