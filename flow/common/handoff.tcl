@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.tcl : netlist and parasitics of a routed level
+# handoff.tcl : netlist of a routed level for the hand-off
 # ============================================================================
 
 set here [file dirname [info script]]
@@ -17,8 +17,4 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst 
   }
 }
 write_verilog -remove_cells $physical $handoff/$::env(DESIGN).v
-
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/$::env(DESIGN).spef
-puts "handoff: $::env(DESIGN) netlist and parasitics written to $handoff"
+puts "handoff: $::env(DESIGN) netlist written to $handoff"
