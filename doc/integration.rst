@@ -1,0 +1,594 @@
+========================
+Urubamba-BME Integration
+========================
+
+1 Design
+========
+
+Urubamba-BME is the multi-beam receive measurement engine of the modem, in ASAP7 at 1228.8 MHz
+(813.8 ps). The top ``bme_top`` holds four placements of the chain partition ``bme_chain``
+(``u_chain0`` to ``u_chain3``, lane k in ``u_chaink``) and eight SRAMs. It is closed at SS
+(0.63 V, 100 C) with hold also at FF. Release 1.0 was built from an empty build folder in run
+z01: the partition (layout r16) gave SIGNOFF PASS in the whole sign-off run s12 and the top
+(layout r17) in the whole run s13. Their final DEF files are identical to those of layouts r11
+and r15, so figures of runs on those layouts hold for the release too. The top is delivered as a hardened block, and its
+functions, registers and port behaviour are given in the Interface.
+
+1.1 Hand-off views
+------------------
+
+``make handoff`` writes one folder for each level, ``build/handoff/bme_chain`` and
+``build/handoff/bme_top``, from the final layout and the parasitics of its sign-off run. ``make
+signoff`` builds and checks both folders after the whole sign-off runs and the own checks. The
+files are listed below.
+
+==================================  =========  ================================================
+file                                level      contents
+==================================  =========  ================================================
+``<level>.gds``                     both       layout, the top's with the four partitions
+                                               merged in. The kit has no SRAM layout, so
+                                               ``fakeram_256x128`` and ``fakeram7_256x32`` are
+                                               empty cells for the owner to fill.
+``<level>.lef``                     both       abstract
+``<level>.v``                       both       netlist without fill, taps or supply pins
+``<level>.spef``                    both       parasitics extracted by sign-off
+``<level>.func.sdc``                both       constraints of functional mode as numbers
+``<level>.shift.sdc``               both       constraints of shift mode as numbers
+``<level>_{SS,FF,TT}_func.lib``     both       timing views of functional mode
+``<level>_{SS,FF,TT}_shift.lib``    both       timing views of shift mode
+``bme_chain_{SS,FF,TT}.lib``        bme_chain  functional view with the shift view's scan port
+                                               arcs added
+``cells/``                          both       the platform's nine sequential Liberty files
+                                               (R, L and SL cells at SS, FF and TT) with the
+                                               clock gate arc condition removed
+``lanes_SS.rpt``, ``lanes_FF.rpt``  bme_top    lane reports, per-lane clock and capture figures
+                                               of the flat design
+``MANIFEST.txt``                    bme_top    every file of both folders with its size,
+                                               SHA-256, make stage, layout run and commit
+==================================  =========  ================================================
+
+The netlist of the top instantiates ``bme_chain`` and the two SRAMs, whose LEF and Liberty come
+from the ASAP7 platform of the open flow. One SPEF serves every corner, since the kit has one
+set of extraction rules. It is sign-off's own extraction, which carries less wire capacitance
+than the router's (14.8 pF against 16.6 pF on the partition), so the receiver's timer reads the
+same delays as sign-off.
+
+Each SDC is written by OpenSTA, the receiver's timer, from the routed DEF and sign-off's
+parasitics. Every budget, uncertainty, derate, driver and load stands in it as a number (ps and
+fF), and it reads no other file. The port budgets name their reference register themselves (section 4.3). The Liberty views
+were written without input drivers, so a driver must be given at the next level.
+
+The receiver must read the sequential Liberty files from ``cells/`` in place of the platform's.
+In the platform's files the CLK to GCLK fall arc of the clock gates carries a ``when``
+condition. With it, OpenSTA passes no edge through a gate whose SE is held at 1, so in shift
+mode every flop behind a clock gate is left untimed (3,050 endpoints of the partition in the
+first runs of the hand-off check). Only that condition is removed, and ``make handoff`` fails
+if no arc was changed. The SDCs were written and checked with these files.
+
+At the top, functional mode is timed with the partition's ``bme_chain_<corner>.lib`` and shift
+mode with ``bme_chain_<corner>_shift.lib``. The first checks the lane pins against lane_clk,
+which carries no clock in shift mode, so it would leave the partitions' lane pins untimed there.
+
+``make handoff`` fails on a missing or empty file, on an SDC that sources a file or names a path
+outside its folder, on sign-off parasitics of another layout than the current ``final.def``, and
+on lane reports older than the top's sign-off run.
+
+``make checks-handoff`` times each level, mode and corner from the folders alone, in a fresh
+OpenSTA session, and compares the worst setup at SS and the worst hold at FF with those of
+sign-off. It fails on any unconstrained endpoint, on a port without a delay (except the
+forwarded clock axi_clk_out), on a loaded net that the SPEF does not annotate, or on a slack more
+than 1 ps from sign-off's. On the release folders, made from layouts r16 and r17 with the
+parasitics of s12 and s13 (run h02), all eight checks pass with no unconstrained endpoint. The
+results are listed below, with slacks in ps.
+
+=========  =====  ===========  ===========  ===========  ===========
+level      mode   setup at SS  sign-off     hold at FF   sign-off
+=========  =====  ===========  ===========  ===========  ===========
+bme_chain  func   27.865       27.865       6.796        6.796
+bme_chain  shift  750.110      749.576      6.796        6.306
+bme_top    func   23.527       23.527       5.456        5.456
+bme_top    shift  550.085      549.165      5.456        5.456
+=========  =====  ===========  ===========  ===========  ===========
+
+The largest gap, 0.920 ps, comes from the reference register, which the hand-off SDC names once
+for all three corners where sign-off picks one at each corner.
+
+2 Outlines and pins
+===================
+
+2.1 Outlines and placement
+--------------------------
+
+The outlines below are taken from the routed DEF files.
+
+=========  ===============================  ===============================  =================
+level      die (um)                         core (um)                        run
+=========  ===============================  ===============================  =================
+bme_chain  131.814 x 55.080, 7,260.3 um2    130.734 x 54.000, 0.54 margin    r11
+bme_top    245.106 x 254.610, 62,406.4 um2  242.946 x 252.450, 1.08 margin   r12
+=========  ===============================  ===============================  =================
+
+The blocks inside the top are placed as in the table below, by their lower left corners (run
+r12). The partitions stand in a column on the west with channels of 8.09 um. The covariance SRAMs
+stand in rows on the north and south core edges, and the codebook and score SRAMs in the middle
+band.
+
+==================  ===============  ==================  ===========
+instance            cell             origin (um)         orientation
+==================  ===============  ==================  ===========
+``u_chain0``        bme_chain        (5.130, 194.400)    R0
+``u_chain1``        bme_chain        (5.130, 131.232)    R0
+``u_chain2``        bme_chain        (5.130, 68.064)     MX
+``u_chain3``        bme_chain        (5.130, 4.896)      MX
+``u_cov_ram0``      fakeram_256x128  (154.980, 169.536)  R0
+``u_cov_ram1``      fakeram_256x128  (172.746, 169.536)  MY
+``u_cov_ram2``      fakeram_256x128  (199.476, 169.536)  R0
+``u_cov_ram3``      fakeram_256x128  (154.980, 1.104)    R0
+``u_cov_ram4``      fakeram_256x128  (172.746, 1.104)    MY
+``u_cov_ram5``      fakeram_256x128  (199.476, 1.104)    R0
+``u_codebook_ram``  fakeram7_256x32  (211.302, 106.128)  R0
+``u_score_ram``     fakeram7_256x32  (225.666, 106.128)  R0
+==================  ===============  ==================  ===========
+
+2.2 Pins of the top
+-------------------
+
+Every signal pin of the top is a shape on the die edge, 0.084 x 0.024 um on M4 or
+0.024 x 0.084 um on M5, at a pitch of 0.096 um within a group. The groups are listed below by
+edge (coordinates of pin centres in um, run r12).
+
+==========  =====  ============================  ==================================================
+edge        layer  pins                          position
+==========  =====  ============================  ==================================================
+west        M4     lane 0, 27 pins               y 216.828 to 219.324, lane_clk0 at 218.076
+west        M4     lane 1, 27 pins               y 153.660 to 156.156, lane_clk1 at 154.908
+west        M4     lane 2, 27 pins               y 98.268 to 100.764, lane_clk2 at 99.516
+west        M4     lane 3, 27 pins               y 35.100 to 37.596, lane_clk3 at 36.348
+north       M5     bus_in_valid, bus_in_data     x 46.908 (valid), data bits 0 to 511 in order
+                                                 at x 47.004 to 96.060
+south       M5     bus_out_valid, bus_out_data   x 48.636 (valid), data bits 0 to 511 in order
+                                                 at x 48.732 to 97.788
+east        M4     203 pins                      y 85.116 to 169.500, listed below
+==========  =====  ============================  ==================================================
+
+In each lane group the order from south to north is lane_rst_nk, lane_datak[0] to [11],
+lane_clkk, lane_datak[12] to [23] and lane_framek. Each lane group lies opposite the lane pins
+of its partition. The east pins lie along the middle band between the SRAM rows, with core_clk
+at its centre. Their positions are listed below.
+
+==================================  ==========================
+east pins                           y (um)
+==================================  ==========================
+core_clk, axi_clk_out               127.308, 117.276
+core_rst_n, axi_rst_n               104.220, 110.844
+slot_strobe, rpt_valid, rpt_ready   120.732, 104.700, 104.796
+rpt_data[63:0]                      97.116 to 153.468
+s_axi_* (117 pins)                  85.308 to 138.588
+scan_en, scan_mode                  151.164, 123.612
+scan_in[7:0], scan_out[7:0]         85.116 to 169.500, 147.708 to 148.956
+==================================  ==========================
+
+2.3 Pins of the partition
+-------------------------
+
+In its own frame the partition has its 27 lane pins on the west edge on M4 at y 22.428 to
+24.924 (lane_clk at 23.676), in the same order as the top's lane groups. Its 171 core-side pins
+lie on the east edge on M4 at y 2.844 to 32.988 (run r11). Its supply pins are its M5 straps
+(section 3.2).
+
+3 Layers and supply
+===================
+
+3.1 Layers
+----------
+
+The layers each level uses, and what its abstract leaves free, are given below. Both abstracts
+obstruct their whole outline on every layer they use (run r11 and r12 hand-off views).
+
+=========  ==============  ========================  ==============  ===========================
+level      signal routing  supply                    obstructed      may run over the level
+=========  ==============  ========================  ==============  ===========================
+bme_chain  M2 to M5        M1 and M2 rails, M5       M1 to M5        M6 and above, which the top
+                           straps                                    uses for its bus and nets
+bme_top    M2 to M7        M1 and M2 rails, M5, M8   M1 to M9        nothing on M1 to M9. The
+                           and M9 straps                             chip's grid lands on the M9
+                                                                     straps through V9 and Pad.
+=========  ==============  ========================  ==============  ===========================
+
+M6 and M7 of the top carry no straps, only the landings of the M5 to M8 via stacks, so their
+tracks stay free for the bus and the wide buses of the covariance array.
+
+3.2 Supply grid
+---------------
+
+The straps of both levels are listed below, as drawn in the DEF files of runs r11 and r12. VDD
+and VSS are the only supplies.
+
+=========  =====  ===========  ===========  ==================================================
+level      layer  width (um)   pitch (um)   placement
+=========  =====  ===========  ===========  ==================================================
+both       M1     0.018        0.54         rails along the cell rows, VDD and VSS alternating
+both       M2     0.018        0.54         over the M1 rails
+bme_chain  M5     0.120        2.976        44 vertical straps a net, VDD at x 2.232 + 2.976k,
+                                            VSS 0.192 um to its west. They are the supply pins.
+bme_top    M5     0.120        2.976        over the top's own rows, and a macro grid over each
+                                            SRAM joined to its M4 pins
+bme_top    M8     1.6          10 a net     horizontal, VDD at y 4.83 + 10k, VSS at
+                                            y 9.83 + 10k, 25 straps each
+bme_top    M9     1.6          10 a net     vertical, VDD at x 3.58 + 10k (25 straps), VSS at
+                                            x 8.58 + 10k (24 straps). They are the supply pins.
+=========  =====  ===========  ===========  ==================================================
+
+Via stacks join M8 to the M5 straps of the top, of the SRAM grids and of the partitions, with
+cuts at a 0.078 um pitch and at most seven rows. M8 joins M9 with cuts at a 0.114 um pitch.
+
+3.3 Feed points and static drop
+-------------------------------
+
+The IR figures assume that the chip's grid above M9 feeds each rail through 16 um pads on a
+square lattice with a 40 um pitch, VSS offset 20 um from VDD in x and y, and the lattice centred
+on the die (``signoff/bme_top.power.toml``). On the 245.1 x 254.6 um die each rail has 36 pads,
+at the centres given below.
+
+=====  ========================  ========================  ==============================
+rail   pad centre x (um)         pad centre y (um)         source points
+=====  ========================  ========================  ==============================
+VDD    12.55 + 40i, i = 0 to 5   17.30 + 40j, j = 0 to 5   288, on one M9 strap a pad
+VSS    32.55 + 40i, i = 0 to 5   37.30 + 40j, j = 0 to 5   576, on two M9 straps a pad
+=====  ========================  ========================  ==============================
+
+Sign-off takes a source point every 2 um along each M9 strap of the pad's net under the pad,
+with ideal supplies there. The M9 straps of each net are 10 um apart, so any 16 um pad covers
+at least one of them. A chip grid with other pad positions needs new feed points and the drop
+judged again. The static drop of
+the two levels adds, and the 3% budget per rail of the 0.7 V typical supply is shared as in the
+table below.
+
+=========  ===================  ================================  ================================
+level      limit per rail       VDD, worst point                  VSS, worst point
+=========  ===================  ================================  ================================
+bme_chain  0.75% (5.25 mV)      0.117%, 0.82 mV (s08)             0.108%, 0.75 mV (s08)
+bme_top    2.25% (15.75 mV)     1.543%, 10.8 mV at (69.3, 252.5)  1.654%, 11.6 mV at (1.7, 191.2)
+                                (s13)                             (s13)
+=========  ===================  ================================  ================================
+
+The partition's figure is taken with ideal supplies on its 44 M5 pin straps of each net. Both
+figures are static and use the power of the workload run at TT, 8.46 mW for a partition (s12)
+and 98.4 mW for the whole top with its partitions and SRAMs (s13).
+
+4 Clocks
+========
+
+4.1 Sources and targets
+-----------------------
+
+The clocks, where each comes from and its targets are listed below. The targets are those of
+the Specification, section 6.1 and section 8.
+
+==============  ================================  ==========  ==========================================
+clock           expected source                   period      targets
+==============  ================================  ==========  ==========================================
+core_clk        modem clock at the east pin       813.8 ps    insertion 595 ps to every sink of every
+                (100 MHz in shift mode)                       level, spread 100 ps flat, port registers
+                                                              within 35 ps of their level's mean
+axi_clk         divide-by-two flop next to the    1,627.6 ps  insertion 700 ps from the core_clk pin
+                core_clk root, inside the top
+axi_clk_out     axi_clk forwarded on its own      1,627.6 ps  near the axi_clk sinks at its pin. It
+                east pin to the AXI master                    clocks the AXI master.
+lane_clk0 to 3  front end, forwarded with the     2,034.5 ps  insertion 350 ps from the top's lane pin
+                lane's data to the west pin       duty 47 to  to the capture flops, skew 30 ps, data
+                                                  53%         arrival spread 60 ps
+==============  ================================  ==========  ==========================================
+
+Setup uncertainty is 25 ps on core_clk and 40 ps on the AXI and lane clocks, and hold
+uncertainty is 10 ps. On half-cycle lane paths a duty-cycle error of 61 ps is added. In shift
+mode the lane clocks and axi_clk are replaced by core_clk through clock muxes, and axi_clk_out
+is held low. It is also held low during a core reset. The core input of the axi_clk select taps
+the core_clk tree on its own branch, apart from the divider (section 4.2).
+
+4.2 Insertion as built
+----------------------
+
+The measured insertion at each level is listed below. The f07 figures come from the flat design
+of the top's layout r17 and the partition's layout r16 with sign-off's parasitics (s13, s12).
+The f03 figures come from the same check on layouts r12 and r11, and the r11 and r12 figures
+from the layout's own reports.
+
+=============================================  ===========================  ===========================
+figure                                         SS                           FF
+=============================================  ===========================  ===========================
+core_clk, top's sinks from the pin             328.1 to 413.7 ps (f07)      191.2 to 246.3 ps (f07)
+core_clk, partition sinks from the top's pin   381.1 to 407.9 ps (f07)      228.5 to 246.3 ps (f07)
+core_clk, spread over every sink, func         85.6 ps (f07)                55.1 ps (f07)
+core_clk, spread over every sink, shift        85.6 ps (f07)                56.5 ps (f07)
+core_clk at the partition pins                 119.7 to 145.2 ps (r12)      73.3 to 88.3 ps (r12)
+core_clk, partition sinks from its own pin     211.7 to 272.2 ps (r11)      126.8 to 160.0 ps (r11)
+core_clk, SRAM clock pins                      328.1 to 347.4 ps (f07)      191.2 to 204.0 ps (f07)
+core_clk, AXI registers in shift mode          405.9 to 407.4 ps (f07)      240.5 to 242.2 ps (f07)
+top port registers against the top's mean      20.8 ps (s13)                9.6 ps (s13)
+chain port registers against the chain's mean  6.2 ps (s08)                 4.2 ps (s08)
+axi_clk sinks from the core_clk pin            549.1 to 550.7 ps (f07)      310.9 to 312.6 ps (f07)
+axi_clk_out at its pin, early and late         484.1 and 557.0 ps (s09)     268.2 ps early (s09)
+lane clocks, capture flops from the lane pin   240.6 to 263.5 ps (f07)      137.6 to 144.5 ps (f07)
+lane capture skew, per lane                    22.2 ps (f07)                6.5 ps (f07)
+lane data-arrival spread, per lane             30.6 to 32.0 ps (f07)        14.1 to 14.7 ps (f07)
+lane capture slack, setup and hold             +220.4 and +159.1 ps (f07)   +249.1 and +228.8 ps (f07)
+=============================================  ===========================  ===========================
+
+The SRAM clock pins hang on the register tree ahead of the registers to ease hold on their
+inputs. The timer's own ``report_clock_skew`` reads 179.5 ps at SS in func (f07), because its
+worst pair ends on the clock pin of an SRAM clock gate, which taps the tree early and is not a
+sink.
+
+In shift mode core_clk reaches the 96 AXI registers through the axi_clk select. Its core input
+taps the branch that puts these registers at the core registers' mean, chosen with the shift
+mode loaded after the tree is built. The flat check judges the core_clk insertion and spread in
+both modes at SS and FF against the targets of section 4.1. The spread in shift mode at SS is
+listed below for the layouts that were checked.
+
+==========  ======  ==================================================  ===============
+layout      run     scan clock of the AXI registers                     shift spread SS
+==========  ======  ==================================================  ===============
+r12         f03     shares the divider's tap, 40 ps ahead of the mean   109.1 ps
+r14         f05     own tap                                             86.4 ps
+r15         f06     own tap                                             85.6 ps
+r17         f07     own tap                                             85.6 ps
+==========  ======  ==================================================  ===============
+
+4.3 Reference of the port budgets
+---------------------------------
+
+The core-side budgets of both levels count from the arrival of core_clk at one reference
+register of the level, the one nearest the mean arrival over the level's registers, not from
+the pin. The hand-off SDC names that register with ``-reference_pin`` on its clock pin. The
+receiver's timer then takes its propagated arrival from the hand-off netlist and SPEF, which is
+the latency that sign-off resolved, and needs no other file or procedure. Every reference is the
+CLK pin of a rising-edge scan flop (SDFHx1_ASAP7_75t_R), and the budgets count from the rising
+edge of core_clk, with the budget as the maximum and 0 as the minimum. Sign-off picks the
+register nearest the mean at each corner, while the hand-off SDC takes the one that stays
+nearest at all three corners. The registers of the release folders (h02) are listed below.
+
+=========  =====  =============================================
+level      mode   reference pin (h02)
+=========  =====  =============================================
+bme_top    func   ``u_regs.ack_rdata[11]$_DFFE_PP_/CLK``
+bme_top    shift  ``u_cov.part_high[64]$_DFF_P_/CLK``
+bme_chain  func   ``u_corr.g_tap[3].stored[31]$_DFF_P_/CLK``
+bme_chain  shift  ``u_corr.g_tap[3].stored[21]$_DFF_P_/CLK``
+=========  =====  =============================================
+
+The mean arrivals at sign-off are listed below.
+
+=========  =========  ====================  ====================  ====================
+level      clock      SS                    TT                    FF
+=========  =========  ====================  ====================  ====================
+bme_top    core_clk   371.0 ps (s13)        275.5 ps (s13)        221.2 ps (s13)
+bme_top    axi_clk    513.2 ps (s13)        370.7 ps (s13)        291.9 ps (s13)
+bme_chain  core_clk   239.0 ps (s08)        177.3 ps (s08)        142.0 ps (s08)
+bme_chain  lane_clk   198.1 ps (s08)        142.3 ps (s08)        111.0 ps (s08)
+=========  =========  ====================  ====================  ====================
+
+The owner's registers that face the report, strobe and bus ports should therefore see core_clk
+near the top's mean arrival. The AXI budgets count from axi_clk_out as it arrives, propagated,
+at its pin, with no reference register. The AXI master must be clocked from that pin, and any
+delay from the pin to its flops counts within its half period. A difference between the arrival at the pin and at the
+axi_clk sinks moves margin from one side of the boundary to the other one for one.
+
+5 Port budgets
+==============
+
+The budgets of the top's ports, as the constraints set them, are listed below. Every input is
+driven by a BUFx2_ASAP7_75t_R and every output loaded with 4 fF. The SDC counts in picoseconds
+and femtofarads. A budget is the delay outside the block, and the minimum is 0 unless given.
+
+================================  ========================  =========================  =====================
+ports                             reference in func         func                       shift (10 ns)
+================================  ========================  =========================  =====================
+``s_axi_*``                       axi_clk_out at its pin    813.8 ps (50%)             4,000 ps (40%)
+``rpt_*``, ``slot_strobe``        core_clk, reference pin   366.2 ps (45%)             4,000 ps (40%)
+``bus_*``                         core_clk, reference pin   325.5 ps (40%)             4,000 ps (40%)
+``scan_*``                        core_clk, reference pin   325.5 ps (40%)             4,000 ps (40%)
+``lane_datak``, ``lane_framek``   lane_clkk pin, both       687 ps max, 330 ps min     4,000 ps (40%), as
+                                  edges                                                ``lane_clkk``
+``axi_clk_out``                                             generated clock            4,000 ps (40%), low
+``core_rst_n``, ``axi_rst_n``     none                      813.8 ps bound, no hold    10 ns bound, no hold
+``lane_rst_nk``                   none                      2,034.5 ps bound, no hold  10 ns bound, no hold
+================================  ========================  =========================  =====================
+
+In shift mode every clocked budget counts from core_clk at the reference pin of the shift SDC
+(section 4.3), and the lane and AXI ports are timed as data against core_clk.
+The lane window is the pin's valid window of 330 ps either side of each edge, so the owner must
+bring each lane's clock and data to the top's pins with matched delays. The partition takes the
+same window at its own lane pins, because the top's port buffers delay clock and data alike.
+The partition's core-side ports get half the period (406.9 ps) on each side in func and 40% of
+10 ns in shift, counted from its own reference pin, and they are registered on both sides of its
+edge.
+
+6 Resets
+========
+
+Every reset is active low, asserted asynchronously and released through a two-stage
+synchronizer in its own domain, with its clocks running at their nominal periods. The minimum
+lengths at the pin are those of the Specification, section 6.5, and are listed below.
+
+==============  ========================  ========  =============================================
+reset           minimum at the pin        ns        after the release
+==============  ========================  ========  =============================================
+core_rst_n      16 core_clk periods       13.02     core logic runs from the 8th core_clk edge.
+                                                    axi_clk_out restarts within 12 core cycles
+                                                    with a full low phase.
+axi_rst_n       1 axi_clk_out period      1.63      an access from the first axi_clk_out edge is
+                (2 core_clk periods)                accepted within 8 axi_clk_out cycles
+lane_rst_nk     3 lane_clkk periods       6.10      lane k's samples are kept from the 4th
+                                                    lane_clkk edge
+==============  ========================  ========  =============================================
+
+No order is required between the three kinds, and all of them at once behave as each alone.
+At power-up they are asserted together, and the AXI protocol logic then leaves reset at least
+two axi_clk_out edges after axi_clk_out restarts. Its bvalid, bresp, rvalid and rresp are
+undefined until the 8th core_clk edge after core_rst_n rises, so the master must hold its own
+reset until then. A lane whose clock is stopped during a core reset misses the write-side
+reset of its buffer and must be given its own lane reset once its clock runs again. The
+pass-through bus has no reset. What each reset does at the ports is given in the Interface,
+section 11.
+
+7 Scan
+======
+
+Every functional flop is a scan flop except the synchronizer stages and the axi_clk divider.
+Scan is used with scan_mode and scan_en both high and core_clk at 100 MHz, which is the shift
+rate. scan_out is gated by scan_mode, so it is low in functional mode. Top chain k enters at
+scan_in[k], runs through chain (k mod 2) of partition k/2 and then through a segment of the
+top's own flops, and leaves at scan_out[k]. The chains are listed below.
+
+==============  =========================================  ============================
+chain           flops                                      end to end
+==============  =========================================  ============================
+top 0, 4        3,792, of which 2,696 in the partition     not inverting (f03)
+top 2, 6        3,793, of which 2,696 in the partition     inverting (f03)
+top 1, 3, 5, 7  3,793, of which 2,699 in the partition     inverting (f03)
+partition 0     2,696, the first 12 falling-edge (r11)     not inverting (f03)
+partition 1     2,699, the first 13 falling-edge (r11)     inverting (f03)
+==============  =========================================  ============================
+
+The top's chain lengths are those of run r12. Each partition chain starts on the falling-edge
+lane capture flops (SDFL), which the lane clock mux clocks from core_clk in shift mode. Data on
+scan_in must therefore settle within the first half of the shift cycle, which the 40% budget
+gives, and no lockup latch is needed. Each partition keeps 28 flops out of its chains and the
+top 5 (r11, r12). Every chain shifted a flush and a random pattern through the routed netlists
+(f03). The flat shift timing has +554.8 ps of setup at SS and +5.5 ps of hold at FF (f07).
+In functional mode scan_in reaches only the SI pins of the falling-edge flops, so its path into
+a partition is bounded by one lane period without hold. Sign-off times the top in shift mode
+with the partition's merged view, whose lane pins have no clock in that mode, so it leaves
+them unconstrained. The partition's shift view times them, and the hand-off check that reads it
+finds no unconstrained endpoint (h02).
+
+8 Pass-through bus
+==================
+
+The 512-bit symbol bus and its valid cross the top from the north pins to the south pins
+through exactly two core_clk stages, so bus_out equals bus_in two core cycles later in every
+functional cycle. The stages have no reset, valid included, and bus_out is unknown for the first
+two cycles after power-up. Each stage is 513 flops on its own balanced branch of core_clk.
+``u_bus_stage0`` is fenced in the channel between u_chain0 and u_chain1 (y 186.3 to 194.4 um),
+and ``u_bus_stage1`` in the channel between u_chain2 and u_chain3 (y 60.0 to 68.1 um, both r12).
+Each bit runs straight down the partition column on M6 and M7 through its two stage flops, and
+the bus never enters the east region. The bus ports have 325.5 ps outside on each side. The
+worst output setup slack is +89.0 ps at SS on bus_out_data[276] (s13), and the stage flops sit
+within 20.8 ps of the top's mean arrival at SS (s13). In shift mode the stage flops are part of
+the scan chains, so bus_out carries scan data.
+
+9 Estimates and open items
+==========================
+
+The sign-off list of open items is empty. Both levels of release 1.0 passed whole sign-off runs
+(s12, s13). The figures below rest
+on estimates or are checked by reasoning only.
+
+- The kit gives the SRAMs typical timing views only. Every path that touches an SRAM is an
+  estimate, timed with a 10% derate on the macros at every corner (s13).
+- SRAM power is taken as 3.5 mW for each 256x128 and 1.2 mW for each 256x32, so the top's power
+  and IR drop are estimates (s13). The activity comes from a simulation without cell delays,
+  so glitch power is left out (s12, s13).
+- The top's GDS holds empty SRAM cells, so DRC and LVS of the top cover everything but the
+  SRAMs' inside.
+- The kit has no antenna rules, so no antenna check was run (s12, s13).
+- Sign-off times the top with the partition's Liberty views, not flat. The flat run covers the
+  paths across the hierarchy and the clock figures in both modes at SS and FF (f07). In shift
+  mode the partitions' lane pins are timed only by the flat run and by the hand-off check
+  (section 7).
+- The hand-off check compares setup at SS and hold at FF only. Setup at FF, hold at SS and the
+  TT corner are not compared (h02).
+- Five mutants survive the bench in every sign-off run (s12, s13). The equivalence checker
+  proved the top's mutant in the decimator of u_chain2 (pair_b loaded in cycles without a
+  compute) equal to the original at every port. The other four are argued to leave every port
+  of the top unchanged, as listed below, and none of them is proved (Verification, section 7).
+- The hold repair at global route on the top places hold cells before endpoints that meet hold
+  without them, because its estimate misses the extracted hold by a few picoseconds and its
+  margin is 8 ps. Layout r15 holds 3,286 hold cells, and 1,864 of them stand only before
+  endpoints that meet hold at FF without them (Cells inserted into the top by the layout,
+  section 5). Trading them needs a routed trial for each change. They are left for area and
+  power recovery after release 1.0, together with the limit buffers on the bus nets and the
+  rebuffering of the timing-driven global placement.
+
+The four surviving mutants that are not proved are listed below.
+
+=====  ===============================  =============================  ===========================================
+level  mutant                           equivalence check              why the top's ports are unchanged
+=====  ===============================  =============================  ===========================================
+chain  valid_2 without reset            differs at dec_valid after a   The top reads an enabled lane's dec_i only
+       (decimator)                      reset shorter than three       when an enabled lane has dec_valid, and
+                                        cycles. Equal with resets of   all enabled chains give dec_valid in the
+                                        16 cycles and data compared    same cycle (Interface, section 2).
+                                        under its valid.
+chain  out_valid reset to 1             no answer in 1,679 s           The extra sample after reset steps only the
+       (decimator)                                                     reference's x1 and the correlator's product
+                                                                       registers, which are reloaded before use.
+chain  accumulate stuck at 1            not run                        The extra updates fall where every lag
+       (chain control)                                                 symbol is zero, which needs a window of at
+                                                                       least one sample. The top clamps WINDOW to
+                                                                       64 or more.
+top    picked_valid stuck at 1          differs at tap_data when tap   The top reads taps only once tap_ready is
+       (correlator of u_chain1)         0 is read between a window     high on every enabled lane, and a window
+                                        start and its conversion. No   start aborts the entry before the first
+                                        answer in 556 s with reads     rewrite of tap 0.
+                                        only under tap_ready.
+=====  ===============================  =============================  ===========================================
+
+10 Engineering changes
+======================
+
+10.1 ECO stage of the flow
+--------------------------
+
+Each level's flow has a scripted ECO stage on the routed database, which make runs between
+detailed routing and finishing (``make eco-bme_chain``, ``make eco-bme_top``). It reads
+``routed.odb``, runs ``flow/<level>/eco.tcl`` and writes ``eco.odb``, from which the same finish
+then runs. The stage extracts the routed wires, times both modes at SS and FF on them and
+repairs slew, capacitance, fanout, setup and hold by sizing and buffering in place. Each repair
+runs only where its figure misses the stage's margin (0 ps in the partition, 5 ps for setup and
+hold in the top), because a repair pass takes the wires off every net it tries. New and resized
+cells are legalized with every other cell locked, and the touched nets and any net left without
+wires are routed again. ``reports/eco_changes.rpt`` lists every added, resized and removed cell
+and every net routed again, with the worst slack of each mode and corner before and after. The
+stage stops the flow if a miss gets worse or a limit gains violations.
+
+The top's clock tree stage repairs setup only. Its hold is repaired first on the global route's
+parasitics and then by the ECO stage on the extracted wires (from layout r15). The first runs
+of the stage are listed below.
+
+=========  =========  =================  ================  =========================================
+run        level      setup WNS          hold WNS          changes
+=========  =========  =================  ================  =========================================
+r13        bme_chain  +24.1 ps (SS)      +5.8 ps (FF)      none, final DEF identical to r11's
+r14        bme_top    +17.5 ps (SS)      +7.1 ps (FF)      none
+r15        bme_top    -19.1 to +17.4 ps  +5.6 ps (FF)      four resized cells
+                      (SS)
+=========  =========  =================  ================  =========================================
+
+On r15 the hold repair at global route left +1.3 ps of hold at FF on its own estimate, and the
+ECO stage mended the setup miss that extraction then found. Sign-off read +23.5 ps of setup and
++5.5 ps of hold on the result (s11), and the same on the release layout r17 (s13). The
+repair and the incremental route were also tried once outside the build, on the partition's
+routed database of r13 with a hold margin of 12 ps (run e01). The stage added 979 hold buffers,
+resized 28 cells and routed 2,025 nets again without a violation left by the router. Hold at FF
+rose from +5.8 to +11.9 ps with setup unchanged. The trial's database went no further, and
+sign-off was not run on it.
+
+10.2 Functional ECO
+-------------------
+
+A later functional change leaves the frozen RTL, the constraints and the flow as they are. The
+change is a patch in ``eco/`` for ``patch -p1`` against the released commit, named
+``NN-short-name.patch`` so that the patches apply in order. ``make eco-tree`` copies the
+committed tree to ``build/eco/tree`` and applies every patch to the copy, and it fails on a
+patch that does not apply. The folder holds no patch at release 1.0 (``eco/README.rst``). The
+flow then runs in the copy from the released databases.
+
+The ECO is signed off with its own configuration, ``signoff/<level>.eco.toml``, which is written
+when an ECO is made and does not exist at release 1.0. It includes the same locked limits as the
+release and has its own goals. Its ``[frozen]`` table names the released final database as its
+``start`` and lists the changed instances under its ``except``, with the reason, so that
+sign-off checks that nothing else has changed. Only SIGNOFF PASS on that configuration releases
+the ECO. Its GDS, abstracts, netlists, SPEF and constraints are then handed off as in section
+1.1.
