@@ -1,7 +1,7 @@
 Hand-off check of both routed levels
 ====================================
 
-The hand-off folders of bme_chain and bme_top were made by ``make handoff``
+In run h01 the hand-off folders of bme_chain and bme_top were made by ``make handoff``
 from layout runs r11 (chain) and r12 (top), with the parasitics of sign-off
 runs s08 (chain) and s09 (top). ``make checks-handoff`` then timed each level
 from its folder alone and compared the result with those sign-off runs.

@@ -32,3 +32,10 @@ e01,bme_chain,eco trial,24,00b1693,,,,+24.1,0,+11.9,,0,,ECO stage on r13 with a 
 r15,bme_top,routed,24,1e6eef6,38022,69532,53.2,+17.4,0,+5.6,0,0,,no hold repair at the clock tree stage; ECO stage mended -19.1 ps of setup on extracted wires with 4 resized cells; 1097 fewer added cells than r12
 s11,bme_top,signoff,24,1e6eef6,,69532,,+23.5,0,+5.5,,,,partial run (slack electrical) on r15: both pass
 f06,flat,own checks,24,1e6eef6,,,,+23.1,0,+5.5,,,,flat timing in both modes at SS and FF on s11's top and s08's partition: all pass; core_clk spread 85.6 ps at SS
+h01,handoff,handoff check,24,64253a2,,,,+25.1,0,+6.5,,,,each hand-off SDC of r11 and r12 loaded alone with the hand-off netlist and s08/s09 SPEF in a fresh timer session: 0 unconstrained endpoints; worst setup and hold within 0.6 ps of sign-off in all eight
+r16,bme_chain,routed,24,64253a2,22395,26464,57.7,+24.1,0,+5.8,0,0,4161,release 1.0 run z01 from an empty build folder: final DEF identical to r11's; ECO stage changed nothing
+r17,bme_top,routed,24,64253a2,38022,69532,53.1,+17.4,0,+5.6,0,0,8603,release 1.0 run z01: final DEF identical to r15's; ECO stage resized 4 cells (setup -19.1 to +17.4 ps on extracted wires)
+s12,bme_chain,signoff,24,64253a2,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,z01: whole run with --record on r16: SIGNOFF PASS; outline goal 7260.3 of 7300 um2
+s13,bme_top,signoff,24,64253a2,38010,69532,53.1,+23.5,0,+5.5,0,0,,z01: whole run with --record on r17 after s12: SIGNOFF PASS; outline goal 62406 of 62700 um2; IR 1.65%; 98.4 mW
+f07,flat,own checks,24,64253a2,,163939,,+23.1,0,+5.5,,,,z01: flat timing in both modes at SS and FF (spread 85.6 ps SS both modes); lanes; SLVT 10.2%; scan shift of ten chains; floorplan targets: all pass
+h02,handoff,handoff check,24,64253a2,,,,+23.5,0,+5.5,,,,z01: hand-off views of r16 and r17 checked alone: 0 unconstrained endpoints; all eight within 1 ps of s12/s13 (largest gap 0.9 ps)
