@@ -39,3 +39,6 @@ s12,bme_chain,signoff,24,64253a2,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,z01: who
 s13,bme_top,signoff,24,64253a2,38010,69532,53.1,+23.5,0,+5.5,0,0,,z01: whole run with --record on r17 after s12: SIGNOFF PASS; outline goal 62406 of 62700 um2; IR 1.65%; 98.4 mW
 f07,flat,own checks,24,64253a2,,163939,,+23.1,0,+5.5,,,,z01: flat timing in both modes at SS and FF (spread 85.6 ps SS both modes); lanes; SLVT 10.2%; scan shift of ten chains; floorplan targets: all pass
 h02,handoff,handoff check,24,64253a2,,,,+23.5,0,+5.5,,,,z01: hand-off views of r16 and r17 checked alone: 0 unconstrained endpoints; all eight within 1 ps of s12/s13 (largest gap 0.9 ps)
+s14,bme_chain,signoff,24,64253a2,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,z01: release run on r16 after s12: SIGNOFF PASS with every release bar; record 17 of 17
+s15,bme_top,signoff,24,64253a2,38010,69532,53.1,+23.5,0,+5.5,0,0,,z01: release run on r17 after s13: SIGNOFF PASS with every release bar; record 17 of 17
+z01,release,make signoff,24,64253a2,,163939,,,,,,,,release 1.0 from an empty build folder: r16 r17 s12 s13 f07 h02 s14 s15 all pass; exit 0 after 211 min
