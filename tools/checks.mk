@@ -38,7 +38,7 @@ endif
 .PHONY: checks-placed-parasitics
 checks-placed-parasitics:
 	$(call placed_parasitics,bme_chain,$(BUILD)/bme_chain/placed.odb,$(CHAIN_SDC),,)
-	$(call placed_parasitics,bme_top,$(BUILD)/bme_top/placed.odb,$(TOP_SDC),$(SRAM_LIB_FILES) $(BUILD)/bme_chain/bme_chain_SS.lib,$(SRAM_LEF_FILES) $(BUILD)/bme_chain/bme_chain.lef)
+	$(call placed_parasitics,bme_top,$(BUILD)/bme_top/placed.odb,$(TOP_SDC),$(SRAM_LIB_FILES) $(CHAIN_VIEWS)/bme_chain_SS.lib,$(SRAM_LEF_FILES) $(CHAIN_VIEWS)/bme_chain.lef)
 
 # $(call placed_parasitics,LEVEL,DATABASE,SDC,MACRO_LIBS,MACRO_LEFS)
 define placed_parasitics
@@ -53,9 +53,9 @@ define placed_parasitics
 endef
 
 # ----------------------------------------------------------------------------
-# Flat sessions: $(call flat_session,SCRIPT,MODE,CORNER,REPORT)
+# Flat sessions: $(call flat_session,SCRIPT,MODE,CORNER,REPORT[,TOP_SDC])
 # Prints the script's verdict line; fails when the script fails or leaves no
-# report.
+# report. TOP_SDC replaces the top's SDC of the mode, the partition's stays.
 # ----------------------------------------------------------------------------
 define flat_session
 	@mkdir -p $(CHECKS_BUILD)
@@ -63,7 +63,8 @@ define flat_session
 	@PLATFORM_DIR=$(PLATFORM_DIR) MODE=$(2) CORNER=$(3) \
 	TOP_NETLIST=$(abspath $(call check_netlist,bme_top)) CHAIN_NETLIST=$(abspath $(call check_netlist,bme_chain)) \
 	TOP_SPEF=$(abspath $(call check_spef,bme_top,$(3))) CHAIN_SPEF=$(abspath $(call check_spef,bme_chain,$(3))) \
-	SDC_FILE=$(abspath constraints/bme_top.$(2).sdc) CLOCK_TREE=$(CHECK_CLOCK_TREE) PARASITICS="$(CHECK_PARASITICS)" \
+	SDC_FILE=$(abspath $(or $(5),constraints/bme_top.$(2).sdc)) PARTITION_SDC=$(abspath constraints/bme_chain.$(2).sdc) \
+	CLOCK_TREE=$(CHECK_CLOCK_TREE) PARASITICS="$(CHECK_PARASITICS)" \
 	REPORT=$(abspath $(4)) \
 	$(CHECK_LAYOUT) -threads $(CHECKS_THREADS) -exit -no_splash -log $(basename $(4)).log $(1) > /dev/null 2>&1; \
 	status=$$?; grep -hE '^(flat timing|lane report)' $(basename $(4)).log || grep -hE 'ERROR|Error' $(basename $(4)).log | tail -3; \
