@@ -183,7 +183,7 @@ proc flat_exception {instance clock_map command options} {
 }
 
 # The partition's clocks map to the one flat clock at each instance's pin
-set partition_sdc [file join [file dirname $::env(SDC_FILE)] bme_chain.$mode.sdc]
+set partition_sdc $::env(PARTITION_SDC)
 lassign [read_partition_sdc $partition_sdc] partition_clocks partition_exceptions
 set ::flat_exceptions {}
 foreach instance $partitions {

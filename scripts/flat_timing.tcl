@@ -35,6 +35,49 @@ proc figure {command} {
   return [lindex $numbers end]
 }
 
+# Pins behind one check_setup warning. The count in the warning must match
+# the pins it lists, and a silent check must report itself clean, so that a
+# count the timer did not give never reads as zero.
+proc setup_gaps {option} {
+  set text [capture "set ::setup_clean \[check_setup -verbose $option\]"]
+  set count 0
+  set pins {}
+  foreach row [split $text "\n"] {
+    if {[regexp {^Warning: There (?:is|are) ([0-9]+) } $row -> number]} {
+      incr count $number
+    } elseif {[regexp {^  +(\S+)$} $row -> name]} {
+      lappend pins $name
+    } elseif {[regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\]} $row]} {
+      line $row
+    } elseif {[string trim $row] ne ""} {
+      error "check_setup $option: unparsed line '$row'"
+    }
+  }
+  if {$count != [llength $pins]} {
+    error "check_setup $option: warned of $count pins and listed [llength $pins]"
+  }
+  if {!$count && !$::setup_clean} {
+    error "check_setup $option: no warning, yet not clean"
+  }
+  return $pins
+}
+
+proc judge_count {name value} {
+  line [format "%-44s %10d %3s %8d  %s" $name $value == 0 [expr {$value ? "FAIL" : "pass"}]]
+  if {$value} {
+    lappend ::failures $name
+  }
+}
+
+proc pin_list {pins} {
+  foreach pin [lrange [lsort $pins] 0 9] {
+    line "  $pin"
+  }
+  if {[llength $pins] > 10} {
+    line "  ... and [expr {[llength $pins] - 10}] more"
+  }
+}
+
 proc judge {name value limit sense} {
   set ok [expr {$sense eq "max" ? $value <= $limit : $value >= $limit}]
   set bound [expr {$sense eq "max" ? "<=" : ">="}]
@@ -246,6 +289,63 @@ line [format "%-10s %12.1f %16.1f" setup $setup_wns $setup_tns]
 line [format "%-10s %12.1f %16.1f" hold $hold_wns $hold_tns]
 
 # ----------------------------------------------------------------------------
+# Unconstrained endpoints and clock sinks without a clock
+# ----------------------------------------------------------------------------
+# Clock sinks are the register and latch clock pins and every other leaf pin
+# that Liberty marks as a clock, which adds the clock gates' CLK and the
+# SRAMs' clk. A sink counts as unclocked when no clock arrives at it or when
+# check_setup finds it unclocked or held constant.
+section "Unconstrained endpoints and clock sinks"
+set listed [setup_gaps -unconstrained_endpoints]
+line [format "%-44s %10d" "unconstrained endpoints (check_setup)" [llength $listed]]
+pin_list $listed
+
+# A port on which a clock is defined (axi_clk_out in functional mode) has no
+# output delay of its own, since the port budgets count from it. Such ports
+# are named and left out of the count.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set unconstrained {}
+foreach pin $listed {
+  if {$pin in $clock_sources} {
+    line "  $pin is the source of a clock and is not counted"
+  } else {
+    lappend unconstrained $pin
+  }
+}
+
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
+set register_sinks [dict size $sinks]
+foreach pin [get_pins -hierarchical -filter "is_clock == 1 && is_hierarchical == 0 && direction == input"] {
+  dict set sinks [get_full_name $pin] $pin
+}
+# Both levels hold clock gates and SRAMs, so a filter that finds none of
+# them has failed
+if {!$register_sinks || [dict size $sinks] == $register_sinks} {
+  error "the flat design shows $register_sinks register clock pins and no other clock sink"
+}
+
+set unclocked [setup_gaps -no_clock]
+dict for {name pin} $sinks {
+  if {![llength [get_property $pin clocks]]} {
+    lappend unclocked $name
+  }
+}
+set unclocked [lsort -unique $unclocked]
+line [format "%-44s %10d" "clock sinks" [dict size $sinks]]
+line [format "%-44s %10d" "  register and latch clock pins" $register_sinks]
+line [format "%-44s %10d" "  clock gate and SRAM clock pins" [expr {[dict size $sinks] - $register_sinks}]]
+line [format "%-44s %10d" "clock sinks without a clock" [llength $unclocked]]
+pin_list $unclocked
+
+# ----------------------------------------------------------------------------
 # Clock insertion and skew
 # ----------------------------------------------------------------------------
 section "core_clk insertion at every sink (late arrival less edge time, ps)"
@@ -298,6 +398,8 @@ puts $report [capture {report_checks -path_delay min -through $::boundary -forma
 # scan shift runs on the core_clk pin; axi_clk insertion in functional mode
 # ----------------------------------------------------------------------------
 section "Targets"
+judge_count "unconstrained endpoints" [llength $unconstrained]
+judge_count "clock sinks without a clock" [llength $unclocked]
 judge "setup WNS" $setup_wns 0 min
 judge "hold WNS" $hold_wns 0 min
 if {!$::clock_tree_built} {
@@ -323,10 +425,15 @@ if {!$::clock_tree_built} {
 }
 
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+if {[llength $failures]} {
+  append verdict " ([join $failures {, }])"
+}
+append verdict [format ", %d unconstrained endpoints, %d of %d clock sinks without a clock" \
+  [llength $unconstrained] [llength $unclocked] [dict size $sinks]]
 line ""
 line "flat timing $mode $corner: $verdict"
 close $report
-puts "flat timing $mode $corner: $verdict[expr {[llength $failures] ? " ([join $failures {, }])" : ""}]"
+puts "flat timing $mode $corner: $verdict"
 if {[llength $failures]} {
   exit 1
 }
