@@ -89,6 +89,23 @@ $(addprefix checks-flat-,$(FLAT_RUNS)): checks-flat-%:
 $(addprefix checks-lanes-,$(LANE_RUNS)): checks-lanes-%:
 	$(call flat_session,scripts/lane_report.tcl,func,$*,$(CHECKS_BUILD)/lanes_$*.rpt)
 
+# The flat check on a bad input, shift mode at SS with the clock gates cut:
+# the session must fail, and on both of its counts
+FLAT_BAD_SDC    ?= tests/flat/bme_top.shift.gates_cut.sdc
+FLAT_BAD_REPORT  = $(CHECKS_BUILD)/flat_bad_shift_SS.rpt
+
+.PHONY: checks-flat-bad flat-bad-session
+checks-flat-bad: | $(CHECK_INPUTS)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-bad-session; then \
+	  echo "flat timing test: the bad constraints passed"; exit 1; fi
+	@for count in "unconstrained endpoints" "clock sinks without a clock"; do \
+	  grep -qE "^$$count +[1-9][0-9]* +== +0 +FAIL" $(FLAT_BAD_REPORT) \
+	  || { echo "flat timing test: $$count did not fail"; exit 1; }; done
+	@echo "flat timing test: passed (the bad constraints failed both counts)"
+
+flat-bad-session:
+	$(call flat_session,scripts/flat_timing.tcl,shift,SS,$(FLAT_BAD_REPORT),$(FLAT_BAD_SDC))
+
 # ----------------------------------------------------------------------------
 # SLVT share, per level and over the whole as placed
 # ----------------------------------------------------------------------------
