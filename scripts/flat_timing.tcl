@@ -291,10 +291,10 @@ line [format "%-10s %12.1f %16.1f" hold $hold_wns $hold_tns]
 # ----------------------------------------------------------------------------
 # Unconstrained endpoints and clock sinks without a clock
 # ----------------------------------------------------------------------------
-# Clock sinks are the register and latch clock pins and every other leaf pin
-# that Liberty marks as a clock, which adds the clock gates' CLK and the
-# SRAMs' clk. A sink counts as unclocked when no clock arrives at it or when
-# check_setup finds it unclocked or held constant.
+# Clock sinks are the register, latch and SRAM clock pins and every other
+# leaf pin that Liberty marks as a clock, which adds the clock gates' CLK. A
+# sink counts as unclocked when no clock arrives at it or when check_setup
+# finds it unclocked or held constant.
 section "Unconstrained endpoints and clock sinks"
 set listed [setup_gaps -unconstrained_endpoints]
 line [format "%-44s %10d" "unconstrained endpoints (check_setup)" [llength $listed]]
@@ -326,8 +326,7 @@ set register_sinks [dict size $sinks]
 foreach pin [get_pins -hierarchical -filter "is_clock == 1 && is_hierarchical == 0 && direction == input"] {
   dict set sinks [get_full_name $pin] $pin
 }
-# Both levels hold clock gates and SRAMs, so a filter that finds none of
-# them has failed
+# Both levels hold clock gates, so a filter that finds none has failed
 if {!$register_sinks || [dict size $sinks] == $register_sinks} {
   error "the flat design shows $register_sinks register clock pins and no other clock sink"
 }
@@ -340,8 +339,8 @@ dict for {name pin} $sinks {
 }
 set unclocked [lsort -unique $unclocked]
 line [format "%-44s %10d" "clock sinks" [dict size $sinks]]
-line [format "%-44s %10d" "  register and latch clock pins" $register_sinks]
-line [format "%-44s %10d" "  clock gate and SRAM clock pins" [expr {[dict size $sinks] - $register_sinks}]]
+line [format "%-44s %10d" "  register, latch and SRAM clock pins" $register_sinks]
+line [format "%-44s %10d" "  other clock pins (clock gates)" [expr {[dict size $sinks] - $register_sinks}]]
 line [format "%-44s %10d" "clock sinks without a clock" [llength $unclocked]]
 pin_list $unclocked
 
