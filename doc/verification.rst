@@ -174,10 +174,11 @@ on a bad input, and one that cannot run fails. They are listed below with their 
 |                          | unknown after each reset. bus_out_valid is known two   |              |
 |                          | cycles after bus_in_valid.                             |              |
 +--------------------------+--------------------------------------------------------+--------------+
-| flat timing              | setup and hold across the hierarchy in both modes at   | passes       |
-|                          | SS and FF, with parasitics and 5% OCV, and the clock   |              |
-|                          | figures: core_clk insertion (595 ps) and skew (100     |              |
-|                          | ps), axi_clk insertion (700 ps)                        |              |
+| flat timing              | setup and hold across the hierarchy in both modes at   | passes;      |
+|                          | SS and FF, with parasitics and 5% OCV, and the clock   | counts only  |
+|                          | figures: core_clk insertion (595 ps) and skew (100     | run placed   |
+|                          | ps), axi_clk insertion (700 ps). No endpoint may be    |              |
+|                          | unconstrained and no clock sink without a clock.       |              |
 +--------------------------+--------------------------------------------------------+--------------+
 | lane report              | per lane at SS and FF with OCV, clock insertion (350   | passes       |
 |                          | ps), skew at the capture flops (30 ps), data-arrival   |              |
@@ -197,6 +198,13 @@ partition's own exceptions into the flat design. The core_clk insertion and the 
 every sink are judged in both modes at SS and FF, since scan shift is driven on the core_clk
 pin. The check failed the shift mode at SS on the layout from before the scan clock's own tap
 (109.1 ps in run f04).
+
+Each flat session also counts the endpoints that the timer's setup check finds unconstrained,
+and the clock sinks (register, latch, clock gate and SRAM clock pins) that no clock reaches.
+Either count above zero fails the session, and a count that cannot be read stops it. The
+forwarded clock output axi_clk_out carries a clock of its own and is not counted. Both counts
+are zero in each mode and corner on the placed layouts of release 1.0, and the shift mode with
+the clock gates' CLK to GCLK arcs disabled fails both (``make checks-flat-bad``).
 
 7 Surviving mutants
 ===================
