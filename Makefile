@@ -31,7 +31,9 @@ SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NL
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 SYNTH_TOOLS := tools/tools.mk tools/synth.tcl tools/clock_mux_cells.v
-FLOW_COMMON := tools/tools.mk flow/common/load.tcl flow/common/report.tcl $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON := tools/tools.mk flow/common/load.tcl flow/common/report.tcl
+CHAIN_HOOKS := $(wildcard tools/hooks/bme_chain.*.tcl)
+TOP_HOOKS   := $(wildcard tools/hooks/bme_top.*.tcl)
 
 # ----------------------------------------------------------------------------
 # GDS merge in KLayout, by the flow's own stream script where it lies:
@@ -86,36 +88,36 @@ $(C)/synth.v: $(S)/chain-synth
 	$(call synthesize,bme_chain,$(CHAIN_RTL),$(CHAIN_SDC),,,)
 
 $(S)/chain-floorplan: $(C)/synth.v FORCE
-	$(call stamp,$^ $(CHAIN_SDC_FILES) $(FLOW_COMMON) \
+	$(call stamp,$^ $(CHAIN_SDC_FILES) $(FLOW_COMMON) $(CHAIN_HOOKS) \
 	  flow/common/scan_swap.tcl $(addprefix flow/bme_chain/,settings.tcl floorplan.tcl grid.tcl))
 $(C)/floorplan.odb: $(S)/chain-floorplan
 	$(call layout,bme_chain,flow/bme_chain/floorplan.tcl,netlist,$(CHAIN_SDC),,)
 
 $(S)/chain-global: $(C)/floorplan.odb FORCE
-	$(call stamp,$(C)/floorplan.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) flow/bme_chain/settings.tcl flow/bme_chain/place_global.tcl)
+	$(call stamp,$(C)/floorplan.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) $(CHAIN_HOOKS) flow/bme_chain/settings.tcl flow/bme_chain/place_global.tcl)
 $(C)/global.odb: $(S)/chain-global
 	$(call layout,bme_chain,flow/bme_chain/place_global.tcl,$(C)/floorplan.odb,$(CHAIN_SDC),,)
 
 $(S)/chain-stitched: $(C)/global.odb FORCE
-	$(call stamp,$(C)/global.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) $(CHAIN_LATE_SETTINGS) \
+	$(call stamp,$(C)/global.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) $(CHAIN_HOOKS) $(CHAIN_LATE_SETTINGS) \
 	  flow/common/scan_stitch.tcl flow/bme_chain/scan.tcl)
 $(C)/stitched.odb: $(S)/chain-stitched
 	$(call layout,bme_chain,flow/bme_chain/scan.tcl,$(C)/global.odb,$(CHAIN_SDC),,)
 
 $(S)/chain-resized: $(C)/stitched.odb FORCE
-	$(call stamp,$(C)/stitched.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) flow/bme_chain/settings.tcl flow/bme_chain/place_repair.tcl)
+	$(call stamp,$(C)/stitched.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) $(CHAIN_HOOKS) flow/bme_chain/settings.tcl flow/bme_chain/place_repair.tcl)
 $(C)/resized.odb: $(S)/chain-resized
 	$(call layout,bme_chain,flow/bme_chain/place_repair.tcl,$(C)/stitched.odb,$(CHAIN_SDC),,)
 
 $(S)/chain-placed: $(C)/resized.odb FORCE
-	$(call stamp,$(C)/resized.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) flow/bme_chain/settings.tcl flow/bme_chain/place_detail.tcl)
+	$(call stamp,$(C)/resized.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) $(CHAIN_HOOKS) flow/bme_chain/settings.tcl flow/bme_chain/place_detail.tcl)
 $(C)/placed.odb: $(S)/chain-placed
 	$(call layout,bme_chain,flow/bme_chain/place_detail.tcl,$(C)/resized.odb,$(CHAIN_SDC),,)
 
 # Views of the placed partition for the top, one corner a session, from the
 # SDC without input drivers
 $(S)/chain-abstract: $(C)/placed.odb FORCE
-	$(call stamp,$(C)/placed.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) flow/common/abstract.tcl)
+	$(call stamp,$(C)/placed.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) $(CHAIN_HOOKS) flow/common/abstract.tcl)
 $(C)/bme_chain.lef $(C)/bme_chain_SS.lib &: $(S)/chain-abstract
 	$(call layout,bme_chain,flow/common/abstract.tcl,$(C)/placed.odb,$(CHAIN_SDC),,)
 $(C)/bme_chain_FF.lib: $(S)/chain-abstract
@@ -135,7 +137,7 @@ $(C)/bme_chain.lef $(C)/bme_chain_SS.lib $(C)/bme_chain_FF.lib $(C)/bme_chain_TT
 # ----------------------------------------------------------------------------
 # Stages behind the tree time both corners side by side, and the views of
 # the routed partition go to their own folder
-CHAIN_ROUTE_COMMON := $(CHAIN_SDC_FILES) $(FLOW_COMMON) $(CHAIN_LATE_SETTINGS) \
+CHAIN_ROUTE_COMMON := $(CHAIN_SDC_FILES) $(FLOW_COMMON) $(CHAIN_HOOKS) $(CHAIN_LATE_SETTINGS) \
                       flow/common/modes.tcl flow/common/clock_report.tcl
 CHAIN_FUNC_VIEWS   := $(foreach corner,SS FF TT,$(C)/routed/func/bme_chain_$(corner)_func.lib)
 CHAIN_SHIFT_VIEWS  := $(foreach corner,SS FF TT,$(C)/routed/shift/bme_chain_$(corner)_shift.lib)
@@ -164,7 +166,7 @@ $(C)/routed.odb: $(S)/chain-routed
 
 # ECO: repair in place on the extracted wires, touched nets routed again
 $(S)/chain-eco: $(C)/routed.odb FORCE
-	$(call stamp,$(C)/routed.odb $(CHAIN_ROUTE_COMMON) flow/bme_chain/eco.tcl flow/common/eco.tcl)
+	$(call stamp,$(C)/routed.odb $(CHAIN_ROUTE_COMMON) flow/bme_chain/eco.tcl flow/common/eco.tcl flow/common/extract.tcl)
 $(C)/eco.odb: $(S)/chain-eco
 	$(call layout,bme_chain,flow/bme_chain/eco.tcl,$(C)/routed.odb,$(CHAIN_SDC),,,8)
 
@@ -183,7 +185,7 @@ $(C)/final.gds: $(S)/chain-gds
 
 # Views of the routed partition, one corner and one mode a session
 $(S)/chain-abstract-routed: $(C)/final.odb FORCE
-	$(call stamp,$(C)/final.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) flow/common/abstract.tcl)
+	$(call stamp,$(C)/final.odb $(CHAIN_SDC_FILES) $(FLOW_COMMON) $(CHAIN_HOOKS) flow/common/abstract.tcl)
 $(C)/routed/bme_chain.lef $(C)/routed/func/bme_chain_SS_func.lib &: $(S)/chain-abstract-routed
 	$(call layout,bme_chain,flow/common/abstract.tcl,$(C)/final.odb,constraints/bme_chain.func.sdc,,)
 $(C)/routed/func/bme_chain_FF_func.lib $(C)/routed/func/bme_chain_TT_func.lib: $(S)/chain-abstract-routed
@@ -225,31 +227,32 @@ $(T)/synth.v: $(S)/top-synth
 	$(call synthesize,bme_top,$(TOP_RTL),$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),bme_chain)
 
 $(S)/top-floorplan: $(T)/synth.v FORCE
-	$(call stamp,$^ $(TOP_SDC_FILES) $(FLOW_COMMON) $(CHAIN_VIEWS)/bme_chain_SS.lib $(CHAIN_VIEWS)/bme_chain.lef \
-	  flow/common/scan_swap.tcl $(addprefix flow/bme_top/,settings.tcl floorplan.tcl macros.tcl grid.tcl))
+	$(call stamp,$^ $(TOP_SDC_FILES) $(FLOW_COMMON) $(TOP_HOOKS) $(CHAIN_VIEWS)/bme_chain_SS.lib $(CHAIN_VIEWS)/bme_chain.lef \
+	  flow/common/scan_swap.tcl $(addprefix flow/bme_top/,settings.tcl floorplan.tcl macros.tcl bus.tcl grid.tcl))
 $(T)/floorplan.odb: $(S)/top-floorplan
 	$(call layout,bme_top,flow/bme_top/floorplan.tcl,netlist,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 
 $(S)/top-global: $(T)/floorplan.odb FORCE
-	$(call stamp,$(T)/floorplan.odb $(TOP_SDC_FILES) $(FLOW_COMMON) flow/bme_top/settings.tcl flow/bme_top/place_global.tcl)
+	$(call stamp,$(T)/floorplan.odb $(TOP_SDC_FILES) $(FLOW_COMMON) $(TOP_HOOKS) flow/bme_top/settings.tcl flow/bme_top/place_global.tcl)
 $(T)/global.odb: $(S)/top-global
 	$(call layout,bme_top,flow/bme_top/place_global.tcl,$(T)/floorplan.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
 
 # Scan chains through the partitions and the top's own flops, stitched on
 # the first global placement
 $(S)/top-stitched: $(T)/global.odb FORCE
-	$(call stamp,$(T)/global.odb $(TOP_SDC_FILES) $(FLOW_COMMON) $(TOP_LATE_SETTINGS) \
+	$(call stamp,$(T)/global.odb $(TOP_SDC_FILES) $(FLOW_COMMON) $(TOP_HOOKS) $(TOP_LATE_SETTINGS) \
 	  flow/bme_top/scan.tcl flow/bme_top/scan_stitch.tcl)
 $(T)/stitched.odb: $(S)/top-stitched
 	$(call layout,bme_top,flow/bme_top/scan.tcl,$(T)/global.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
 
 $(S)/top-resized: $(T)/stitched.odb FORCE
-	$(call stamp,$(T)/stitched.odb $(TOP_SDC_FILES) $(FLOW_COMMON) flow/bme_top/settings.tcl flow/bme_top/place_repair.tcl)
+	$(call stamp,$(T)/stitched.odb $(TOP_SDC_FILES) $(FLOW_COMMON) $(TOP_HOOKS) flow/bme_top/settings.tcl flow/bme_top/place_repair.tcl \
+	  flow/bme_top/bus_nets.tcl)
 $(T)/resized.odb: $(S)/top-resized
 	$(call layout,bme_top,flow/bme_top/place_repair.tcl,$(T)/stitched.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
 
 $(S)/top-placed: $(T)/resized.odb FORCE
-	$(call stamp,$(T)/resized.odb $(TOP_SDC_FILES) $(FLOW_COMMON) flow/bme_top/settings.tcl flow/bme_top/place_detail.tcl)
+	$(call stamp,$(T)/resized.odb $(TOP_SDC_FILES) $(FLOW_COMMON) $(TOP_HOOKS) flow/bme_top/settings.tcl flow/bme_top/place_detail.tcl)
 $(T)/placed.odb: $(S)/top-placed
 	$(call layout,bme_top,flow/bme_top/place_detail.tcl,$(T)/resized.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
 
@@ -258,7 +261,7 @@ $(T)/placed.odb: $(S)/top-placed
 # ----------------------------------------------------------------------------
 # Stages behind the tree time the slow and the fast corner side by side, each
 # with the partition's view of its own corner
-TOP_ROUTE_COMMON := $(TOP_SDC_FILES) $(FLOW_COMMON) $(TOP_LATE_SETTINGS) $(CHAIN_VIEWS)/bme_chain_FF.lib \
+TOP_ROUTE_COMMON := $(TOP_SDC_FILES) $(FLOW_COMMON) $(TOP_HOOKS) $(TOP_LATE_SETTINGS) $(CHAIN_VIEWS)/bme_chain_FF.lib \
                     flow/common/modes.tcl flow/common/clock_report.tcl flow/bme_top/corners.tcl
 
 .PHONY: cts-bme_top route-bme_top eco-bme_top gds-bme_top
@@ -283,7 +286,7 @@ $(T)/routed.odb: $(S)/top-routed
 	$(call layout,bme_top,flow/bme_top/route_detail.tcl,$(T)/grouted.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
 
 $(S)/top-eco: $(T)/routed.odb FORCE
-	$(call stamp,$(T)/routed.odb $(TOP_ROUTE_COMMON) flow/bme_top/eco.tcl flow/common/eco.tcl)
+	$(call stamp,$(T)/routed.odb $(TOP_ROUTE_COMMON) flow/bme_top/eco.tcl flow/bme_top/bus_nets.tcl flow/common/eco.tcl flow/common/extract.tcl)
 $(T)/eco.odb: $(S)/top-eco
 	$(call layout,bme_top,flow/bme_top/eco.tcl,$(T)/routed.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
 

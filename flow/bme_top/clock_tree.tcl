@@ -218,3 +218,81 @@ proc tap_scan_clock {mux pin port sinks scene tap} {
   puts [format "cts: %s/%s taps %s at %.1f ps, %.1f ps above its registers, which move from %.1f to %.1f ps in %s against a core_clk mean of %.1f ps" \
     [$mux getName] $pin [$net getName] $arrival $below $old_mean [mean_pin_latency $sinks $port $scene] $scene $core_mean]
 }
+
+# ----------------------------------------------------------------------------
+# Bus stage 0: its port budget counts from the registers' mean arrival, and
+# the derates alone leave its port paths 10 to 18 ps short of hold at FF. The
+# leaf buffers that clock only stage 0 skip LEVELS buffers of the tree
+# instead, so that no bit needs a hold cell. Taps on one branch loaded it
+# until the lead was lost, so no buffer is added; a buffer left driving
+# nothing is removed.
+# ----------------------------------------------------------------------------
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc lead_leaves {instances port levels scene} {
+  set leaves {}
+  foreach inst $instances {
+    set leaf [driver_of [[$inst findITerm CLK] getNet]]
+    if {$leaf ne "" && [lsearch -exact $leaves $leaf] < 0} {
+      lappend leaves $leaf
+    }
+  }
+  set pins {}
+  foreach inst $instances {
+    lappend pins [get_pins "[string map {\\ ""} [$inst getName]]/CLK"]
+  }
+  set old_mean [mean_pin_latency $pins $port $scene]
+  set moved 0
+  set sinks 0
+  set emptied {}
+  foreach leaf $leaves {
+    set loads {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength [lsearch -all -inline -not -exact [lmap load $loads { expr {$load in $instances} }] 1]]} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set before [pin_arrival $leaf A $port]
+    for {set level 0} {$level < $levels} {incr level} {
+      set parent [driver_of [$input getNet]]
+      if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]] || [$parent isDoNotTouch]} {
+        break
+      }
+      set net [[$parent findITerm A] getNet]
+      $input disconnect
+      $input connect $net
+      lappend emptied $parent
+    }
+    estimate_parasitics -placement
+    puts [format "cts: leaf %s from %.1f to %.1f ps" [$leaf getName] $before [pin_arrival $leaf A $port]]
+    incr moved
+    incr sinks [llength $loads]
+  }
+
+  # Buffers of the tree left without a load
+  set removed 0
+  foreach parent [lsort -unique $emptied] {
+    set net [[$parent findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      [$parent findITerm A] disconnect
+      [$parent findITerm Y] disconnect
+      odb::dbInst_destroy $parent
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %d of %d leaves and %d of %d registers of the bus ports moved up %d level(s), %d buffers removed, mean arrival %.1f to %.1f ps in %s" \
+    $moved [llength $leaves] $sinks [llength $instances] $levels $removed $old_mean [mean_pin_latency $pins $port $scene] $scene]
+}

@@ -59,6 +59,7 @@ estimate_parasitics -placement
 add_timing_modes $SECOND_MODES
 estimate_parasitics -placement
 tap_scan_clock $mux $DIVIDER_MUX_TEST_PIN core_clk [get_pins $SCAN_CLOCK_SINKS] shift_[lindex $::corners 0] $CLOCK_TAP
+lead_leaves [instances_matching $BUS_LEAD_REGISTERS {^(SDF|DFF)}] core_clk $BUS_LEAD_LEVELS [lindex $::corners 0]
 report_clock_trees cts_tree
 
 # ----------------------------------------------------------------------------

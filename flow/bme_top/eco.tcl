@@ -14,4 +14,10 @@ set ::clock_tree_built 1
 add_timing_modes $SECOND_MODES
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
+# Hold repair may pad the bus spans too
+source $here/bus_nets.tcl
+foreach net [bus_span_nets] {
+  $net setDoNotTouch 0
+}
+
 source $here/../common/eco.tcl

@@ -65,7 +65,7 @@ puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, partitions %.3f x %.3f 
   $cell_area $sram_area $chain_width $chain_height $core_width $core_height $die_width $die_height $own_util]
 
 # ----------------------------------------------------------------------------
-# Macros, fences
+# Macros
 # ----------------------------------------------------------------------------
 source $here/macros.tcl
 
@@ -87,19 +87,21 @@ foreach {chain orient} $CHAINS {
   lappend placed_pins {*}$pins
 }
 
-# Pass-through bus over the partition column: in on the north, out on the south
-# in bit order, the same on both edges, so that each bit runs straight down
-# through its two stage flops
+# Pass-through bus over the partition column: in on the north, out on the
+# south, in bit order and spread evenly over the column, so that each bit
+# runs straight down through its stage cells
 set bus_in  {bus_in_valid}
 set bus_out {bus_out_valid}
 for {set bit 0} {$bit < 512} {incr bit} {
   lappend bus_in  "bus_in_data\[$bit\]"
   lappend bus_out "bus_out_data\[$bit\]"
 }
-set_io_pin_constraint -pin_names $bus_in  -region top:$column_x0-$column_x1
-set_io_pin_constraint -pin_names $bus_in  -group -order
-set_io_pin_constraint -pin_names $bus_out -region bottom:$column_x0-$column_x1
-set_io_pin_constraint -pin_names $bus_out -group -order
+set bus_pitch [expr {($column_x1 - $column_x0) / [llength $bus_in]}]
+foreach in_pin $bus_in out_pin $bus_out index [lsearch -all $bus_in *] {
+  set x [expr {$column_x0 + ($index + 0.5) * $bus_pitch}]
+  place_pin -pin_name $in_pin  -layer $IO_PLACER_V -location [list $x $die_height] -force_to_die_boundary
+  place_pin -pin_name $out_pin -layer $IO_PLACER_V -location [list $x 0] -force_to_die_boundary
+}
 lappend placed_pins {*}$bus_in {*}$bus_out
 
 # core_clk at the middle of the east edge, every other pin along the middle band
@@ -126,6 +128,11 @@ source $here/../common/scan_swap.tcl
 # ----------------------------------------------------------------------------
 tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME \
   -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
+
+# ----------------------------------------------------------------------------
+# Pass-through bus
+# ----------------------------------------------------------------------------
+source $here/bus.tcl
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -71,35 +71,3 @@ foreach name $BAND_SRAMS {
   place_at [find_macro $name.*] $x $y R0
   set x [snap [expr {$x + $band_width + $BAND_SRAM_CHANNEL}] $SITE_WIDTH]
 }
-
-# ----------------------------------------------------------------------------
-# Bus stage fences in the channels between partitions
-# ----------------------------------------------------------------------------
-foreach {stage pair} $BUS_FENCES {
-  lassign [dict get $chain_boxes [lindex $pair 0]] - north_y0
-  lassign [dict get $chain_boxes [lindex $pair 1]] - - - south_y1
-  set region [odb::dbRegion_create $block $stage]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [ord::microns_to_dbu $column_x0] [ord::microns_to_dbu $south_y1] \
-                            [ord::microns_to_dbu $column_x1] [ord::microns_to_dbu $north_y0]
-  set group [odb::dbGroup_create $region $stage]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match $stage.* [string map {\\ ""} [$inst getName]]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  # the inverters that turn each flop's QN into the bus bit stay beside it
-  foreach inst [$group getInsts] {
-    set net [[$inst findITerm QN] getNet]
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {[$load getGroup] eq "NULL" && [string match INV* [[$load getMaster] getName]]} {
-        $group addInst $load
-        incr members
-      }
-    }
-  }
-  puts "floorplan: $stage fenced with $members cells between [lindex $pair 0] and [lindex $pair 1]"
-}

@@ -23,9 +23,9 @@ report_stage grouted_before_repair keep
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics, then the routes of what moved
 # ----------------------------------------------------------------------------
-repair_design
+# Hold waits for the ECO stage, where the wires are the extracted ones
+repair_design -slew_margin $GRT_SLEW_MARGIN
 repair_timing -setup -setup_margin $GRT_SETUP_MARGIN
-repair_timing -hold -hold_margin $GRT_HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 global_route -verbose -congestion_report_file $reports/congestion.rpt

@@ -9,7 +9,7 @@
 # and SRAM area / utilization; the die is widened where the aspect bound or
 # the east region's SRAM rows need more.
 set CORE_UTILIZATION   53
-set OWN_CELL_AREA      8550           ;# um2, routed with taps and clock cells (run r08 and margin)
+set OWN_CELL_AREA      6800           ;# um2: logic of the recovered layout (6,574) with taps and end caps (217)
 set CORE_ASPECT_MAX    1.15
 set CORE_MARGIN        1.08
 set PLACE_SITE         asap7sc7p5t
@@ -35,11 +35,16 @@ set EAST_MARGIN        10.0           ;# east pins' buffers and the AXI logic
 set MACRO_HALO         2.0
 
 # ----------------------------------------------------------------------------
-# Fences
+# Pass-through bus
 # ----------------------------------------------------------------------------
-# u_bus_stage0 between u_chain0 and u_chain1, u_bus_stage1 between u_chain2
-# and u_chain3
-set BUS_FENCES         {u_bus_stage0 {u_chain0 u_chain1} u_bus_stage1 {u_chain2 u_chain3}}
+# Stage 0 flops in the channel below u_chain0, its inverters in the channel
+# below u_chain1, stage 1 flops and inverters in the channel below u_chain2.
+# 513 flops of 1.35 um fill 5.3 rows of the 131.8 um column; seven leave room
+# for taps and keep each bit within a pin pitch or two of its column.
+set BUS_STAGE_CHANNELS {{u_chain0 u_chain1} {u_chain2 u_chain3}}
+set BUS_MIDDLE_CHANNEL {u_chain1 u_chain2}
+set BUS_FLOP_ROWS      7
+set BUS_INVERTER_ROWS  2
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -92,4 +97,5 @@ set MAX_ROUTING_LAYER  M7
 set SETUP_MARGIN       0              ;# ps kept in hand by setup repair before the tree
 set UTILIZATION_MAX    70             ;# own area, placed, taps in, before the tree
 set PLACE_DENSITY      0.62
+set PLACE_KEEP_REPAIR  0              ;# timing-driven placement leaves the netlist as it is
 set DONT_BUFFER_PORTS  0

@@ -49,6 +49,11 @@ set SCAN_CLOCK_SINKS     {u_axi.*/CLK}
 # {delay of the buffer and its wire in ps, reach in um, buffer}
 set CLOCK_TAP            {45 80.0 BUFx6f_ASAP7_75t_L}
 
+# Stage 0 of the bus is clocked ahead of the mean, inside the 35 ps that
+# port registers may stand from it: one buffer of the tree, 15 to 25 ps at SS
+set BUS_LEAD_REGISTERS   {u_bus_stage0.*}
+set BUS_LEAD_LEVELS      1
+
 # Lane clocks: one buffer from the west pin straight to the partition pin
 set LANE_CLOCK_BUFFER    BUFx6f_ASAP7_75t_L
 set LANE_CLOCK_OFFSET    1.0          ;# um east of the pin
@@ -73,13 +78,13 @@ set CTS_SETUP_MARGIN     10           ;# ps
 # Global route and repair on its parasitics
 # ----------------------------------------------------------------------------
 set GRT_SETUP_MARGIN     10           ;# ps
-set GRT_HOLD_MARGIN      8            ;# ps
+set GRT_SLEW_MARGIN      10           ;# % of the limit, for what extraction adds
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database: repair on extracted wires
 # ----------------------------------------------------------------------------
 set ECO_SETUP_MARGIN     5            ;# ps
-set ECO_HOLD_MARGIN      5            ;# ps
+set ECO_HOLD_MARGIN      2            ;# ps, the repair's timer reads hold up to 0.9 ps above sign-off's
 
 # ----------------------------------------------------------------------------
 # Fill
