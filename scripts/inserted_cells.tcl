@@ -86,7 +86,12 @@ set_mode func
 set_mode shift
 define_scene shift_$corner -mode shift -liberty $libraries
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# Sign-off's kind of extraction when a SPEF is given, else the layout tool's
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
@@ -608,9 +613,11 @@ foreach endpoint $endpoints {
 close $detail
 
 # A hold cell is spare when every endpoint behind it meets hold without any
-# hold cell
+# hold cell. The spare cells of each corner are listed, so that those spare at
+# every corner can be counted.
 set spare_cells 0
 set spare_area 0.0
+set spare_list [open [file rootname $report].spare.txt w]
 dict for {name endpoints_of} $hold_endpoints {
   set needed 0
   foreach endpoint $endpoints_of {
@@ -624,8 +631,10 @@ dict for {name endpoints_of} $hold_endpoints {
   if {!$needed} {
     incr spare_cells
     set spare_area [expr {$spare_area + [dict get $hold_area $name]}]
+    puts $spare_list "$name [dict get $hold_area $name]"
   }
 }
+close $spare_list
 
 # ----------------------------------------------------------------------------
 # Port buffers against the setup slack of their ports
