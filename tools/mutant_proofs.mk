@@ -66,6 +66,7 @@ define mutant_proof
 	  echo "reset: $(call proof_map,$(7))"; \
 	  echo "reset_cycles: $(PROOF_RESET)"; \
 	  $(if $(8),echo "constants: $(call proof_map,$(8))";) \
+	  $(if $(PROOF_UNSET_REGISTERS),echo "unset_registers: $(PROOF_UNSET_REGISTERS)";) \
 	  echo "threads: $(PROOF_THREADS)"; \
 	  echo "budget_wall_s: $(PROOF_WALL_S)"; \
 	  echo "trace_vcd: difference.vcd"; \
@@ -85,7 +86,7 @@ PROOF_CORE_PORTS := clk
 PROOF_CORE_RESET := reset=1
 PROOF_CORE_CONST := scan_en=0
 
-.PHONY: mutant-proofs proof-top95 proof-chain104 proof-chain107 proof-chain107-any-window \
+.PHONY: mutant-proofs proof-top95 proof-chain104 proof-chain107 proof-chain107-chosen-after-reset proof-chain107-any-window \
         proof-chain94 proof-chain94-valid-data proof-top90 proof-top90-ready-read
 
 mutant-proofs: proof-top95 proof-chain104 proof-chain107 proof-chain107-any-window \
@@ -104,6 +105,13 @@ proof-chain107:
 	$(call mutant_proof,chain107,chain107,chain_core_window_range,$(PROOF_CORE_RTL),tests/equiv/chain_core.sv tests/equiv/chain_core_window_range.sv,$(PROOF_CORE_PORTS),$(PROOF_CORE_RESET),$(PROOF_CORE_CONST),0)
 
 # the same without the range: a window of 0 shows the mutant
+# The proof above gave no answer in its budget. The checker then offers to
+# let registers that no reset sets take any value chosen after the reset,
+# which a pass names, and which says less than the plain proof.
+proof-chain107-chosen-after-reset: PROOF_UNSET_REGISTERS = chosen_after_reset
+proof-chain107-chosen-after-reset:
+	$(call mutant_proof,chain107_chosen_after_reset,chain107,chain_core_window_range,$(PROOF_CORE_RTL),tests/equiv/chain_core.sv tests/equiv/chain_core_window_range.sv,$(PROOF_CORE_PORTS),$(PROOF_CORE_RESET),$(PROOF_CORE_CONST),0)
+
 proof-chain107-any-window:
 	$(call mutant_proof,chain107_any_window,chain107,chain_core,$(PROOF_CORE_RTL),tests/equiv/chain_core.sv,$(PROOF_CORE_PORTS),$(PROOF_CORE_RESET),$(PROOF_CORE_CONST),1)
 

@@ -4,6 +4,7 @@
 
 SYNTH_TOOL   := gatesyn
 LAYOUT_TOOL  := laypnr
+EXTRACT_TOOL := openroad
 THREADS      ?= 4
 SYNTH_EFFORT ?= medium
 
@@ -41,7 +42,7 @@ define layout
 	LAYOUT_HOOKS="$(abspath $(wildcard tools/hooks/$(1).*.tcl))" \
 	RESULTS_DIR=$(abspath $(BUILD)/$(1)) REPORTS_DIR=$(abspath $(BUILD)/$(1)/reports) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" LIB_CORNER=$(or $(LIB_CORNER),SS) LIB_CORNERS="$(LIB_CORNERS)" \
-	SDC_TIMING_VIEWS=$(or $(SDC_TIMING_VIEWS),0) VIEW_ROUTED=$(or $(VIEW_ROUTED),0) \
+	SDC_TIMING_VIEWS=$(or $(SDC_TIMING_VIEWS),0) VIEW_ROUTED=$(or $(VIEW_ROUTED),0) EXTRACT_TOOL=$(EXTRACT_TOOL) \
 	$(LAYOUT_TOOL) -threads $(or $(7),$(THREADS)) -exit -no_splash \
 	  -log $(BUILD)/$(1)/reports/$(basename $(notdir $(2)))$(LOG_SUFFIX).log $(2) > /dev/null 2>&1 \
 	  || (grep -E 'ERROR|Error' $(BUILD)/$(1)/reports/$(basename $(notdir $(2)))$(LOG_SUFFIX).log | tail -5; exit 1)
