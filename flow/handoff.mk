@@ -3,52 +3,65 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Hand-off views of each routed level: GDS, LEF, Liberty, netlist, SPEF and
-# the SDC of every mode, in one folder a level
+# Hand-off views of each routed level: GDS, LEF, Liberty, netlist, SPEF, the
+# SDC of every mode and corner and the clock gate script, in one folder a level
 # ----------------------------------------------------------------------------
 # The hand-off is made after sign-off and the own checks: it carries
-# sign-off's parasitics and the lane reports, and fails without them.
-H := $(dir $(BUILD))handoff
+# sign-off's parasitics and the lane reports, and fails without them. Logs
+# and the derived cells go to a scratch folder beside it, never into the
+# layout build or the hand-off.
+H            := $(dir $(BUILD))handoff
+HANDOFF_WORK := $(dir $(BUILD))handoff_work
 
 HANDOFF_RUN           ?= unrecorded
 HANDOFF_RUN_bme_chain ?= $(HANDOFF_RUN)
 HANDOFF_RUN_bme_top   ?= $(HANDOFF_RUN)
 
 HANDOFF_CORNERS := SS FF TT
-HANDOFF_CELLS   := $(foreach vt,R L SL,$(foreach corner,$(HANDOFF_CORNERS),asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+HANDOFF_MODES   := func shift
+HANDOFF_SCRIPT  := scripts/clock_gate_views.py
 HANDOFF_LANES   := $(CHECKS_BUILD)/lanes_SS.rpt $(CHECKS_BUILD)/lanes_FF.rpt
 
-CHAIN_HANDOFF_FILES := $(addprefix bme_chain,.gds .lef .v .spef .func.sdc .shift.sdc) \
+handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner).sdc))
+
+CHAIN_HANDOFF_FILES := $(addprefix bme_chain,.gds .lef .v .spef) $(call handoff_sdc_files,bme_chain) \
                        $(foreach corner,$(HANDOFF_CORNERS),bme_chain_$(corner).lib \
                          bme_chain_$(corner)_func.lib bme_chain_$(corner)_shift.lib) \
-                       $(addprefix cells/,$(HANDOFF_CELLS))
-TOP_HANDOFF_FILES   := $(addprefix bme_top,.gds .lef .v .spef .func.sdc .shift.sdc) \
+                       $(notdir $(HANDOFF_SCRIPT))
+TOP_HANDOFF_FILES   := $(addprefix bme_top,.gds .lef .v .spef) $(call handoff_sdc_files,bme_top) \
                        $(foreach corner,$(HANDOFF_CORNERS),bme_top_$(corner)_func.lib bme_top_$(corner)_shift.lib) \
-                       $(addprefix cells/,$(HANDOFF_CELLS)) lanes_SS.rpt lanes_FF.rpt
+                       $(notdir $(HANDOFF_SCRIPT)) lanes_SS.rpt lanes_FF.rpt
 
-# Sign-off's parasitics must be of the layout that is handed off:
+# Sign-off's parasitics must be of the layout that is handed off, and the
+# same at every corner, since one SPEF is handed off for all:
 # $(call signoff_matches,LEVEL)
 define signoff_matches
 	@test -s $(SIGNOFF_BUILD)/$(1)/parasitics/SS.spef \
 	  || (echo "handoff: $(SIGNOFF_BUILD)/$(1)/parasitics/SS.spef is missing"; exit 1)
+	@for spef in $(SIGNOFF_BUILD)/$(1)/parasitics/*.spef; do \
+	  cmp -s $$spef $(SIGNOFF_BUILD)/$(1)/parasitics/SS.spef \
+	    || { echo "handoff: $$spef differs from SS.spef"; exit 1; }; done
 	@grep -q "\"$(BUILD)/$(1)/final.def\": \"$$(sha256sum < $(BUILD)/$(1)/final.def | cut -d' ' -f1)\"" \
 	  $(SIGNOFF_BUILD)/$(1)/report.json \
 	  || (echo "handoff: sign-off of $(1) did not run on the current $(BUILD)/$(1)/final.def"; exit 1)
 endef
 
-# The kit's sequential cells with the clock gates' CLK to GCLK fall arc made
-# unconditional. With its 'when' in place, OpenSTA passes no edge through a
-# gate whose SE is held at 1, and shift mode leaves every gated flop
-# untimed. $(call handoff_cells,FOLDER)
-define handoff_cells
-	@mkdir -p $(1)/cells
-	@for lib in $(HANDOFF_CELLS); do \
-	  zcat -f $(PLATFORM_DIR)/lib/NLDM/$$lib \
-	    | sed -e '/timing_type : combinational_fall;/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d;}' > $(1)/cells/$$lib; \
-	  before=$$(zcat -f $(PLATFORM_DIR)/lib/NLDM/$$lib | grep -c 'when : "(ENA) + (!ENA \* SE)"'); \
-	  after=$$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $(1)/cells/$$lib); \
-	  [ $$after -lt $$before ] || { echo "handoff: no clock gate arc changed in $$lib"; exit 1; }; \
-	done
+# The kit's sequential cells with the clock gates' enabled CLK to GCLK fall
+# arc made unconditional, derived by the script that the hand-off carries:
+# $(call derive_cells,SCRIPT,FOLDER)
+define derive_cells
+	@rm -rf $(2)
+	python3 $(1) $(PLATFORM_DIR)/lib/NLDM $(2)
+endef
+
+# No file of the kit, changed or not, may be handed off. A file whose name
+# the platform also holds, plain or compressed, fails: $(call kit_free,FOLDER)
+define kit_free
+	@found=0; for file in $$(find $(1) -type f); do \
+	  name=$$(basename $$file .gz); \
+	  if [ -n "$$(find -L $(PLATFORM_DIR) \( -name $$name -o -name $$name.gz \) -print -quit)" ]; then \
+	    echo "handoff: $$file is a file of the kit"; found=1; fi; \
+	done; exit $$found
 endef
 
 # Every expected file, none empty: $(call handoff_complete,FOLDER,FILES)
@@ -65,15 +78,22 @@ endef
 # ----------------------------------------------------------------------------
 handoff-bme_chain: $(C)/final.gds $(CHAIN_ROUTED_VIEWS) $(CHAIN_FUNC_VIEWS) $(CHAIN_SHIFT_VIEWS)
 	$(call signoff_matches,bme_chain)
-	rm -rf $(H)/bme_chain
-	$(call handoff_cells,$(H)/bme_chain)
-	$(call layout,bme_chain,flow/common/handoff.tcl,$(C)/final.odb,$(CHAIN_SDC),,)
+	rm -rf $(H)/bme_chain $(HANDOFF_WORK)/bme_chain
+	mkdir -p $(H)/bme_chain
+	cp $(HANDOFF_SCRIPT) $(H)/bme_chain/
+	$(call derive_cells,$(H)/bme_chain/$(notdir $(HANDOFF_SCRIPT)),$(HANDOFF_WORK)/bme_chain/cells)
+	$(call handoff_netlist,bme_chain,,)
 	cp $(SIGNOFF_BUILD)/bme_chain/parasitics/SS.spef $(H)/bme_chain/bme_chain.spef
-	$(call handoff_sdc,bme_chain,func,,)
-	$(call handoff_sdc,bme_chain,shift,,)
+	$(call handoff_sdc,bme_chain,func,SS,,)
+	$(call handoff_sdc,bme_chain,func,FF,,)
+	$(call handoff_sdc,bme_chain,func,TT,,)
+	$(call handoff_sdc,bme_chain,shift,SS,,)
+	$(call handoff_sdc,bme_chain,shift,FF,,)
+	$(call handoff_sdc,bme_chain,shift,TT,,)
 	cp $(C)/final.gds $(H)/bme_chain/bme_chain.gds
 	cp $(CHAIN_ROUTED_VIEWS) $(CHAIN_FUNC_VIEWS) $(CHAIN_SHIFT_VIEWS) $(H)/bme_chain/
 	$(call handoff_complete,$(H)/bme_chain,$(CHAIN_HANDOFF_FILES))
+	$(call kit_free,$(H)/bme_chain)
 	@echo "handoff: bme_chain in $(H)/bme_chain"
 
 # ----------------------------------------------------------------------------
@@ -106,7 +126,7 @@ $(TOP_VIEWS): private VIEW_ROUTED = 1
 # ----------------------------------------------------------------------------
 # bme_top
 # ----------------------------------------------------------------------------
-# The top's SDC is written with the partition's views of all three corners
+# Each of the top's SDCs is written with the partition's view of its corner
 TOP_SDC_LIBS := $(SRAM_LIBS) $(CHAIN_VIEWS)/bme_chain_@.lib
 
 handoff-bme_top: $(T)/final.gds $(TOP_VIEWS)
@@ -116,19 +136,56 @@ handoff-bme_top: $(T)/final.gds $(TOP_VIEWS)
 	  test $$report -nt $(SIGNOFF_BUILD)/bme_top/report.json \
 	    || { echo "handoff: $$report is older than sign-off's run of bme_top"; exit 1; }; \
 	done
-	rm -rf $(H)/bme_top
-	$(call handoff_cells,$(H)/bme_top)
-	$(call layout,bme_top,flow/common/handoff.tcl,$(T)/final.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
+	rm -rf $(H)/bme_top $(HANDOFF_WORK)/bme_top
+	mkdir -p $(H)/bme_top
+	cp $(HANDOFF_SCRIPT) $(H)/bme_top/
+	$(call derive_cells,$(H)/bme_top/$(notdir $(HANDOFF_SCRIPT)),$(HANDOFF_WORK)/bme_top/cells)
+	$(call handoff_netlist,bme_top,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 	cp $(SIGNOFF_BUILD)/bme_top/parasitics/SS.spef $(H)/bme_top/bme_top.spef
-	$(call handoff_sdc,bme_top,func,$(TOP_SDC_LIBS),$(TOP_MACRO_LEFS))
-	$(call handoff_sdc,bme_top,shift,$(TOP_SDC_LIBS),$(TOP_MACRO_LEFS))
+	$(call handoff_sdc,bme_top,func,SS,$(TOP_SDC_LIBS),$(TOP_MACRO_LEFS))
+	$(call handoff_sdc,bme_top,func,FF,$(TOP_SDC_LIBS),$(TOP_MACRO_LEFS))
+	$(call handoff_sdc,bme_top,func,TT,$(TOP_SDC_LIBS),$(TOP_MACRO_LEFS))
+	$(call handoff_sdc,bme_top,shift,SS,$(TOP_SDC_LIBS),$(TOP_MACRO_LEFS))
+	$(call handoff_sdc,bme_top,shift,FF,$(TOP_SDC_LIBS),$(TOP_MACRO_LEFS))
+	$(call handoff_sdc,bme_top,shift,TT,$(TOP_SDC_LIBS),$(TOP_MACRO_LEFS))
 	cp $(T)/final.gds $(H)/bme_top/bme_top.gds
 	cp $(TOP_VIEWS) $(HANDOFF_LANES) $(H)/bme_top/
 	$(call handoff_complete,$(H)/bme_top,$(TOP_HANDOFF_FILES))
+	$(call kit_free,$(H)/bme_top)
 	@echo "handoff: bme_top in $(H)/bme_top"
 
 handoff-bme_chain: private export HANDOFF_DIR = $(abspath $(H)/bme_chain)
 handoff-bme_top: private export HANDOFF_DIR = $(abspath $(H)/bme_top)
+
+# ----------------------------------------------------------------------------
+# Sequential cells of the hand-off check and its look for kit files
+# ----------------------------------------------------------------------------
+# The check derives the cells with each level's own copy of the script.
+# HANDOFF_CHECK_CELLS = kit gives it the kit's files instead, to count the
+# endpoints that they leave unconstrained.
+HANDOFF_CHECK_CELLS ?= derived
+handoff_check_cells = $(if $(filter kit,$(HANDOFF_CHECK_CELLS)),$(PLATFORM_DIR)/lib/NLDM,$(HANDOFF_CHECK_OUT)/cells_$(1))
+
+.PHONY: checks-handoff-cells-bme_chain checks-handoff-cells-bme_top checks-handoff-kit-free
+
+checks-handoff-cells-bme_chain checks-handoff-cells-bme_top: checks-handoff-cells-%:
+ifneq ($(HANDOFF_CHECK_CELLS),kit)
+	$(call derive_cells,$(HANDOFF_CHECK_DIR)/$*/$(notdir $(HANDOFF_SCRIPT)),$(HANDOFF_CHECK_OUT)/cells_$*)
+endif
+
+checks-handoff-kit-free:
+	$(call kit_free,$(HANDOFF_CHECK_DIR)/bme_chain)
+	$(call kit_free,$(HANDOFF_CHECK_DIR)/bme_top)
+
+HANDOFF_CHECK_TARGETS := $(addprefix checks-handoff-,$(HANDOFF_CHECK_RUNS))
+$(filter checks-handoff-bme_chain-%,$(HANDOFF_CHECK_TARGETS)): | checks-handoff-cells-bme_chain
+$(filter checks-handoff-bme_top-%,$(HANDOFF_CHECK_TARGETS)): | checks-handoff-cells-bme_top
+checks-handoff: checks-handoff-kit-free
+
+# The script's own test, on small kits with and without the expected arcs
+.PHONY: handoff-script-test
+handoff-script-test:
+	python3 scripts/test_clock_gate_views.py
 
 # ----------------------------------------------------------------------------
 # Manifest of both folders, in the top's folder
@@ -141,7 +198,6 @@ handoff: handoff-bme_chain handoff-bme_top
 	    run=$$([ $$level = bme_chain ] && echo "$(HANDOFF_RUN_bme_chain)" || echo "$(HANDOFF_RUN_bme_top)"); \
 	    for file in $$(cd $(H) && find $$level -type f ! -name MANIFEST.txt | LC_ALL=C sort); do \
 	      case $$file in \
-	        */cells/*)                   stage=handoff-$$level ;; \
 	        *.gds)                       stage=gds-$$level ;; \
 	        *.spef)                      stage=signoff ;; \
 	        */lanes_*.rpt)               stage=checks-lanes ;; \

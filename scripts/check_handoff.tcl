@@ -7,9 +7,10 @@ set level     $::env(LEVEL)
 set mode      $::env(MODE)
 set corner    $::env(CORNER)
 set handoff   $::env(HANDOFF_DIR)
+set cells     $::env(CELLS_DIR)
 set signoff   $::env(SIGNOFF_DIR)
 set tolerance $::env(TOLERANCE_PS)
-set sides     $::env(SIDES)
+set sides     {setup hold}
 
 set report [open $::env(REPORT) w]
 set failures {}
@@ -39,15 +40,15 @@ proc need {file} {
 # Libraries of the corner, the SRAMs and, at the top, the partition's view
 # of the same corner and mode
 # ----------------------------------------------------------------------------
-# The sequential cells come from the hand-off, whose copies time the clock
-# gates with SE held at 1
+# The sequential cells are those that the hand-off's script derives from the
+# kit, unless CELLS_DIR names the kit's own to count what they leave untimed
 set loaded {}
 foreach vt {R L SL} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
-  set sequential [need $handoff/cells/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
+  set sequential [need $cells/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
   read_liberty $sequential
   lappend loaded $sequential
 }
@@ -69,7 +70,7 @@ if {$level eq "bme_top"} {
 # Netlist, the mode's constraints alone, parasitics
 # ----------------------------------------------------------------------------
 set netlist [need $handoff/$level.v]
-set sdc     [need $handoff/$level.$mode.sdc]
+set sdc     [need $handoff/$level.$mode.$corner.sdc]
 set spef    [need $handoff/$level.spef]
 read_verilog $netlist
 link_design $level
@@ -205,10 +206,10 @@ line [format "%-30s %8d" "unannotated drivers" $unannotated]
 line [format "%-30s %8d" "partially annotated drivers" $partial]
 line [format "%-30s %8d" "drivers without a load" $unloaded]
 line ""
-line [format "%-6s %10s %10s %8s %10s" side "hand-off" "sign-off" gap tolerance]
+line [format "%-6s %10s %10s %9s %10s" side "hand-off" "sign-off" gap tolerance]
 foreach row $slack_rows {
   lassign $row side here there gap
-  line [format "%-6s %10.3f %10.3f %8.3f %10.3f" $side $here $there $gap $tolerance]
+  line [format "%-6s %10.3f %10.3f %9.4f %10.3f" $side $here $there $gap $tolerance]
 }
 line ""
 foreach side $sides {

@@ -1,15 +1,19 @@
 # ============================================================================
-# handoff_sdc.tcl : one mode's constraints as numbers on the routed level
+# handoff_sdc.tcl : one mode's constraints at one corner, as numbers
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
 set handoff  $::env(HANDOFF_DIR)
+set cells    $::env(CELLS_DIR)
 set design   $::env(DESIGN)
 set mode     $::env(MODE)
+set corner   $::env(CORNER)
 
 # ----------------------------------------------------------------------------
-# Libraries of every corner, with the hand-off's sequential cells
+# Libraries of the corner alone, with the derived sequential cells
 # ----------------------------------------------------------------------------
+# With several corners in one session a generated clock's latency mixes
+# them, and the port budgets' reference register is chosen on all at once.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -18,19 +22,15 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-set corners {SS FF TT}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach vt {R L SL} {
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $handoff/cells/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-  }
-  foreach lib [string map [list @ $corner] $::env(MACRO_LIBS)] {
-    read_liberty -corner $corner $lib
-  }
+foreach vt {R L SL} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+  read_liberty $cells/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+foreach lib [string map [list @ $corner] $::env(MACRO_LIBS)] {
+  read_liberty $lib
 }
 
 # ----------------------------------------------------------------------------
@@ -44,12 +44,10 @@ read_spef $handoff/$design.spef
 # ----------------------------------------------------------------------------
 # Constraints of the mode
 # ----------------------------------------------------------------------------
-# The port budgets count from the register nearest the mean clock arrival.
-# Sign-off picks one at each corner, and one SDC serves all three, so it
-# takes the register that stays nearest at every corner. The SDC is read
-# once the wires are in, as at sign-off.
+# The SDC is read once the wires are in, as at sign-off, so the port budgets
+# name the register nearest this corner's mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp -digits 6 $handoff/$design.$mode.sdc
-puts "handoff: $design constraints of mode $mode written to $handoff"
+write_sdc -no_timestamp -digits 6 $handoff/$design.$mode.$corner.sdc
+puts "handoff: $design constraints of mode $mode at $corner written to $handoff"
