@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk : hand-off SDC and hand-off check, tool invocations
+# handoff.mk : hand-off netlist, SDC and check, tool invocations
 # ============================================================================
 
 # The receiver and sign-off time with OpenSTA, so the hand-off SDC is
@@ -10,44 +10,72 @@ HANDOFF_SDC_TOOL := openroad
 HANDOFF_TIMER    := sta
 
 # ----------------------------------------------------------------------------
-# One mode's SDC of a routed level, read on its DEF with sign-off's
-# parasitics: $(call handoff_sdc,LEVEL,MODE,MACRO_LIBS,MACRO_LEFS)
+# Netlist of a routed level, read from its database by the layout tool, with
+# its log and results kept out of the layout build:
+# $(call handoff_netlist,LEVEL,MACRO_LIBS,MACRO_LEFS)
+# ----------------------------------------------------------------------------
+define handoff_netlist
+	@mkdir -p $(HANDOFF_WORK)/$(1)
+	@echo "handoff: $(1) netlist"
+	@DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(abspath $(H)/$(1)) \
+	STAGE_INPUT=$(abspath $(BUILD)/$(1)/final.odb) SDC_FILE=$(abspath constraints/$(1).func.sdc) \
+	MACRO_LIBS="$(abspath $(2))" MACRO_LEFS="$(abspath $(3))" \
+	LAYOUT_HOOKS="$(abspath $(wildcard tools/hooks/$(1).*.tcl))" \
+	RESULTS_DIR=$(abspath $(HANDOFF_WORK)/$(1)) REPORTS_DIR=$(abspath $(HANDOFF_WORK)/$(1)) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" LIB_CORNER=SS SDC_TIMING_VIEWS=0 VIEW_ROUTED=0 \
+	$(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash -log $(HANDOFF_WORK)/$(1)/handoff.log \
+	  flow/common/handoff.tcl > /dev/null 2>&1 \
+	  || (grep -E 'ERROR|Error' $(HANDOFF_WORK)/$(1)/handoff.log | tail -5; exit 1)
+endef
+
+# ----------------------------------------------------------------------------
+# One mode's SDC of a routed level at one corner, read on its DEF with
+# sign-off's parasitics and the derived sequential cells:
+# $(call handoff_sdc,LEVEL,MODE,CORNER,MACRO_LIBS,MACRO_LEFS)
 # An @ in MACRO_LIBS stands for the corner.
 # ----------------------------------------------------------------------------
 define handoff_sdc
-	@echo "handoff: $(1) constraints of mode $(2)"
-	@PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(abspath $(H)/$(1)) DESIGN=$(1) MODE=$(2) \
-	MACRO_LIBS="$(abspath $(3))" MACRO_LEFS="$(abspath $(4))" DEF_FILE=$(abspath $(BUILD)/$(1)/final.def) \
+	@echo "handoff: $(1) constraints of mode $(2) at $(3)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(abspath $(H)/$(1)) CELLS_DIR=$(abspath $(HANDOFF_WORK)/$(1)/cells) \
+	DESIGN=$(1) MODE=$(2) CORNER=$(3) \
+	MACRO_LIBS="$(abspath $(4))" MACRO_LEFS="$(abspath $(5))" DEF_FILE=$(abspath $(BUILD)/$(1)/final.def) \
 	SDC_FILE=$(abspath constraints/$(1).$(2).sdc) \
-	$(HANDOFF_SDC_TOOL) -threads $(THREADS) -exit -no_splash -log $(BUILD)/$(1)/reports/handoff_sdc_$(2).log \
+	$(HANDOFF_SDC_TOOL) -threads $(THREADS) -exit -no_splash -log $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log \
 	  flow/common/handoff_sdc.tcl > /dev/null 2>&1 \
-	  || (grep -E 'ERROR|Error' $(BUILD)/$(1)/reports/handoff_sdc_$(2).log | tail -5; exit 1)
-	@test -s $(H)/$(1)/$(1).$(2).sdc
-	@if grep -nE '^\s*source|/opt/|/work/|/var/' $(H)/$(1)/$(1).$(2).sdc; then \
-	  echo "handoff: $(1).$(2).sdc reaches outside its folder"; exit 1; fi
+	  || (grep -E 'ERROR|Error' $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log | tail -5; exit 1)
+	@test -s $(H)/$(1)/$(1).$(2).$(3).sdc
+	@if grep -nE '^\s*source|/opt/|/work/|/var/' $(H)/$(1)/$(1).$(2).$(3).sdc; then \
+	  echo "handoff: $(1).$(2).$(3).sdc reaches outside its folder"; exit 1; fi
 endef
 
 # ----------------------------------------------------------------------------
 # Hand-off check: each level, mode and corner in a session of its own, from
 # the hand-off folders alone, against sign-off's figures
 # ----------------------------------------------------------------------------
-# Sign-off gives slack to 1 fs and the hand-off carries its parasitics and
-# netlist, so the only gap left is the one reference register that the SDC
-# names for all corners, where sign-off picks one at each (0.5 ps seen).
-HANDOFF_TOLERANCE_PS ?= 1
+# Each SDC is written at its own corner on sign-off's netlist and
+# parasitics, so setup and hold must equal sign-off's to the 1 fs that its
+# report gives. The tolerance leaves room for that rounding alone.
+HANDOFF_TOLERANCE_PS ?= 0.002
 HANDOFF_CHECK_DIR    ?= $(H)
 HANDOFF_CHECK_OUT    ?= $(CHECKS_BUILD)/handoff
-HANDOFF_CHECK_RUNS   := $(foreach level,bme_chain bme_top,$(foreach mode,func shift,\
-                          $(foreach corner,SS FF,$(level)-$(mode)-$(corner))))
 
-# $(call handoff_check,LEVEL,MODE,CORNER): setup at SS, hold at FF
+# Every corner that sign-off timed, read from its run folders. A level and
+# mode without one gets the run 'none', which fails.
+handoff_signoff_corners = $(patsubst $(SIGNOFF_BUILD)/$(1)/timing/$(2)/%/,%,$(wildcard $(SIGNOFF_BUILD)/$(1)/timing/$(2)/*/))
+HANDOFF_CHECK_RUNS := $(foreach level,bme_chain bme_top,$(foreach mode,func shift,\
+                        $(addprefix $(level)-$(mode)-,$(or $(call handoff_signoff_corners,$(level),$(mode)),none))))
+
+# $(call handoff_check,LEVEL,MODE,CORNER), with the sequential cells of
+# handoff_check_cells (flow/handoff.mk)
 define handoff_check
+	$(if $(filter none,$(3)),@echo "check handoff: $(SIGNOFF_BUILD)/$(1)/timing/$(2) holds no corner"; exit 1)
 	@mkdir -p $(HANDOFF_CHECK_OUT)
 	@rm -f $(HANDOFF_CHECK_OUT)/$(1)_$(2)_$(3).rpt
 	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) MODE=$(2) CORNER=$(3) \
 	HANDOFF_DIR=$(abspath $(HANDOFF_CHECK_DIR)/$(1)) CHAIN_HANDOFF_DIR=$(abspath $(HANDOFF_CHECK_DIR)/bme_chain) \
+	CELLS_DIR=$(abspath $(call handoff_check_cells,$(1))) \
 	SIGNOFF_DIR=$(abspath $(SIGNOFF_BUILD)/$(1)) TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
-	SIDES=$(if $(filter SS,$(3)),setup,hold) REPORT=$(abspath $(HANDOFF_CHECK_OUT)/$(1)_$(2)_$(3).rpt) \
+	REPORT=$(abspath $(HANDOFF_CHECK_OUT)/$(1)_$(2)_$(3).rpt) \
 	$(HANDOFF_TIMER) -threads $(CHECKS_THREADS) -no_splash -exit scripts/check_handoff.tcl \
 	  > $(HANDOFF_CHECK_OUT)/$(1)_$(2)_$(3).log 2>&1; \
 	status=$$?; grep -h '^check handoff' $(HANDOFF_CHECK_OUT)/$(1)_$(2)_$(3).log \
