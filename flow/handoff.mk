@@ -57,6 +57,7 @@ endef
 # No file of the kit, changed or not, may be handed off. A file whose name
 # the platform also holds, plain or compressed, fails: $(call kit_free,FOLDER)
 define kit_free
+	@test -d $(1) || { echo "handoff: $(1) is missing"; exit 1; }
 	@found=0; for file in $$(find $(1) -type f); do \
 	  name=$$(basename $$file .gz); \
 	  if [ -n "$$(find -L $(PLATFORM_DIR) \( -name $$name -o -name $$name.gz \) -print -quit)" ]; then \
