@@ -102,3 +102,118 @@ work, setup at FF in the chain's shift mode read 856.593 ps against
 sign-off's 857.742, a gap of 1.15 ps that comes from the shared reference
 register. Removing only one of the two lines of an input delay (min or
 max) is not caught unless that path sets the worst slack.
+
+6 Derived clock gate cells and one SDC per corner (run h03)
+-----------------------------------------------------------
+
+Run h03 remade and checked both folders after two changes. The folders no longer carry changed
+copies of the kit's sequential Liberty, but the script ``clock_gate_views.py``, which derives
+them from the installed kit. ``make handoff`` runs the folder's copy into
+``build/handoff_work/<level>/cells`` for the SDC sessions, and ``make checks-handoff`` runs it
+again into ``build/checks/handoff/cells_<level>``. Its output is byte for byte the same as the
+former ``cells/`` files. Each mode now has one SDC for each corner, written in a session with
+only that corner's libraries, and the check compares setup and hold at every corner under
+sign-off's ``timing/<mode>/`` (SS, FF and TT at both levels), within 0.002 ps.
+
+The layouts were the release 1.0 layouts rebuilt in the main build folder (final DEF SHA-256
+``0c58bf93...`` for the partition and ``4a9e6bb6...`` for the top). Partial sign-off runs of the
+timing group (``--only timing -j 4``) gave their parasitics and figures. They passed all eight
+timing checks at both levels, with the slacks of s12 and s13 (setup +27.865 and +23.527 ps, hold
++6.306 and +5.456 ps). The lane reports were made with ``make checks-lanes CHECK_STAGE=routed``
+on those runs (both PASS).
+
+The results are listed below in ps. Each hand-off figure is the worst slack of its session, and
+the gap is hand-off minus sign-off.
+
+=========  =====  ======  =====  ========  ========  =======
+level      mode   corner  side   hand-off  sign-off  gap
+=========  =====  ======  =====  ========  ========  =======
+bme_chain  func   SS      setup  27.865    27.865    -0.0001
+bme_chain  func   SS      hold   23.288    23.288    +0.0002
+bme_chain  func   FF      setup  256.093   256.093   -0.0002
+bme_chain  func   FF      hold   6.796     6.796     -0.0005
+bme_chain  func   TT      setup  215.189   215.189   +0.0002
+bme_chain  func   TT      hold   13.028    13.028    +0.0005
+bme_chain  shift  SS      setup  749.576   749.576   -0.0000
+bme_chain  shift  SS      hold   23.288    23.288    +0.0002
+bme_chain  shift  FF      setup  857.742   857.742   -0.0001
+bme_chain  shift  FF      hold   6.306     6.306     -0.0001
+bme_chain  shift  TT      setup  818.472   818.472   -0.0000
+bme_chain  shift  TT      hold   13.028    13.028    +0.0005
+bme_top    func   SS      setup  23.527    23.527    -0.0004
+bme_top    func   SS      hold   21.274    21.274    +0.0001
+bme_top    func   FF      setup  215.675   215.675   +0.0001
+bme_top    func   FF      hold   5.456     5.456     -0.0004
+bme_top    func   TT      setup  154.353   154.353   -0.0002
+bme_top    func   TT      hold   13.444    13.444    -0.0003
+bme_top    shift  SS      setup  549.165   549.165   -0.0003
+bme_top    shift  SS      hold   21.274    21.274    +0.0001
+bme_top    shift  FF      setup  762.510   762.510   +0.0001
+bme_top    shift  FF      hold   5.456     5.456     -0.0004
+bme_top    shift  TT      setup  685.758   685.758   -0.0003
+bme_top    shift  TT      hold   13.444    13.444    -0.0003
+=========  =====  ======  =====  ========  ========  =======
+
+All twelve sessions found no unconstrained endpoint, input or output without a delay, or loaded
+net without parasitics. The largest gap is 0.0005 ps, the rounding of sign-off's figures to
+1 fs. Each SDC names the same reference register as sign-off's effective SDC of that mode and
+corner. The chain's shift mode at FF, which read 1.15 ps apart with one SDC per mode, now agrees::
+
+    check handoff: bme_chain shift FF, 0 unconstrained, setup 857.742 ps (sign-off 857.742), hold 6.306 ps (sign-off 6.306): pass
+    check handoff: bme_top shift SS, 0 unconstrained, setup 549.165 ps (sign-off 549.165), hold 21.274 ps (sign-off 21.274): pass
+
+The same sessions with the kit's own sequential files (``HANDOFF_CHECK_CELLS=kit``) counted the
+unconstrained endpoints below. The count was the same at SS, FF and TT. Apart from the chain's
+shift mode, every slack was the same as with the derived files.
+
+=========  =====  ===========  =============
+level      mode   kit's files  derived files
+=========  =====  ===========  =============
+bme_chain  func   0            0
+bme_chain  shift  3,050        0
+bme_top    func   0            0
+bme_top    shift  0            0
+=========  =====  ===========  =============
+
+The 3,050 are the figure of section 3. A session at SS that listed them by pin gave 2,912 SI
+pins of scan flops, 136 D pins and the two scan_out ports, so the earlier figure of 2,912
+counted the SI pins alone. With the kit's files the chain's shift setup at SS read 4,768.506 ps,
+because the untimed scan paths no longer set the worst slack::
+
+    check handoff: bme_chain shift SS, 3050 unconstrained, setup 4768.506 ps (sign-off 749.576), hold 23.700 ps (sign-off 23.288): FAIL: ...
+
+6.1 Failing demonstrations
+--------------------------
+
+A kit folder whose ``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib`` was the kit's INVBUF library
+(which holds no clock gate) made the script exit 1 and write no file::
+
+    python3 clock_gate_views.py /tmp/h2cg/badkit /tmp/h2cg/badout
+    clock_gate_views: error: asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib.gz: no clock gate cell (clock_gating_integrated_cell)
+
+``make handoff-script-test`` runs the script on small kits of its own and expects it to refuse
+a file without a clock gate, an arc already corrected, an arc under another condition, a
+missing file, unbalanced braces, a group on one line and an output folder equal to the kit's.
+It runs in ``make ci``.
+
+A copy of the chain's folder with the kit's ``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib`` added
+failed ``make checks-handoff-kit-free``::
+
+    handoff: /tmp/h2demo/kit_file/bme_chain/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib is a file of the kit
+
+A copy of the chain's folder whose ``bme_chain.shift.FF.sdc`` was the SS one failed the check at
+FF, on both sides::
+
+    check handoff: bme_chain shift FF, 0 unconstrained, setup 859.445 ps (sign-off 857.742), hold 4.826 ps (sign-off 6.306): FAIL: ...
+
+6.2 Not checked
+---------------
+
+``make handoff`` did not finish the top's folder. The top's routed LEF and its six Liberty views
+(``build/flow/bme_top/routed``) were not in the layout build, and making them starts the layout
+tool's view stage in that build, which this run did not do. Each SDC was written and the top's
+folder holds its netlist, SPEF, SDCs, GDS, script and lane reports, but not its LEF and Liberty
+views, and ``MANIFEST.txt`` was not written. The check reads neither, so the twelve comparisons
+above stand, but the manifest and the completeness test of the top's folder were not run. The
+hand-off's Liberty views themselves are not compared with sign-off by the check, and the check
+reads the kit's other libraries as installed.

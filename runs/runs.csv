@@ -42,3 +42,4 @@ h02,handoff,handoff check,24,64253a2,,,,+23.5,0,+5.5,,,,z01: hand-off views of r
 s14,bme_chain,signoff,24,64253a2,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,z01: release run on r16 after s12: SIGNOFF PASS with every release bar; record 17 of 17
 s15,bme_top,signoff,24,64253a2,38010,69532,53.1,+23.5,0,+5.5,0,0,,z01: release run on r17 after s13: SIGNOFF PASS with every release bar; record 17 of 17
 z01,release,make signoff,24,64253a2,,163939,,,,,,,,release 1.0 from an empty build folder: r16 r17 s12 s13 f07 h02 s14 s15 all pass; exit 0 after 211 min
+h03,handoff,handoff check,24,64253a2,,,,+23.5,0,+5.5,,,,release 1.0 layouts rebuilt in build/flow with partial timing runs of both levels: clock gate cells derived by the shipped script and one SDC per mode and corner; all 12 level/mode/corner checks pass with 0 unconstrained endpoints and setup and hold within 0.0005 ps of sign-off; the kit's cells leave 3050 endpoints of the chain's shift mode unconstrained; top folder without its LEF and Liberty views (not built)
