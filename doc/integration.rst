@@ -32,66 +32,111 @@ file                                level      contents
 ``<level>.lef``                     both       abstract
 ``<level>.v``                       both       netlist without fill, taps or supply pins
 ``<level>.spef``                    both       parasitics extracted by sign-off
-``<level>.func.sdc``                both       constraints of functional mode as numbers
-``<level>.shift.sdc``               both       constraints of shift mode as numbers
+``<level>.<mode>.<corner>.sdc``     both       constraints of one mode (``func``, ``shift``)
+                                               at one corner (``SS``, ``FF``, ``TT``) as
+                                               numbers, six files
 ``<level>_{SS,FF,TT}_func.lib``     both       timing views of functional mode
 ``<level>_{SS,FF,TT}_shift.lib``    both       timing views of shift mode
 ``bme_chain_{SS,FF,TT}.lib``        bme_chain  functional view with the shift view's scan port
                                                arcs added
-``cells/``                          both       the platform's nine sequential Liberty files
-                                               (R, L and SL cells at SS, FF and TT) with the
-                                               clock gate arc condition removed
+``clock_gate_views.py``             both       derives the kit's sequential Liberty with timed
+                                               clock gates (section 1.2)
 ``lanes_SS.rpt``, ``lanes_FF.rpt``  bme_top    lane reports, per-lane clock and capture figures
                                                of the flat design
 ``MANIFEST.txt``                    bme_top    every file of both folders with its size,
                                                SHA-256, make stage, layout run and commit
 ==================================  =========  ================================================
 
-The netlist of the top instantiates ``bme_chain`` and the two SRAMs, whose LEF and Liberty come
-from the ASAP7 platform of the open flow. One SPEF serves every corner, since the kit has one
-set of extraction rules. It is sign-off's own extraction, which carries less wire capacitance
-than the router's (14.8 pF against 16.6 pF on the partition), so the receiver's timer reads the
-same delays as sign-off.
+The folders hold no file of the ASAP7 kit, changed or not. The netlist of the top instantiates
+``bme_chain`` and the two SRAMs, whose LEF and Liberty come from the ASAP7 platform of the open
+flow. One SPEF serves every corner, since the kit has one set of extraction rules, and ``make
+handoff`` fails if sign-off's parasitics differ between corners. It is sign-off's own extraction,
+which carries less wire capacitance than the router's (14.8 pF against 16.6 pF on the
+partition), so the receiver's timer reads the same delays as sign-off.
 
 Each SDC is written by OpenSTA, the receiver's timer, from the routed DEF and sign-off's
-parasitics. Every budget, uncertainty, derate, driver and load stands in it as a number (ps and
-fF), and it reads no other file. The port budgets name their reference register themselves (section 4.3). The Liberty views
-were written without input drivers, so a driver must be given at the next level.
-
-The receiver must read the sequential Liberty files from ``cells/`` in place of the platform's.
-In the platform's files the CLK to GCLK fall arc of the clock gates carries a ``when``
-condition. With it, OpenSTA passes no edge through a gate whose SE is held at 1, so in shift
-mode every flop behind a clock gate is left untimed (3,050 endpoints of the partition in the
-first runs of the hand-off check). Only that condition is removed, and ``make handoff`` fails
-if no arc was changed. The SDCs were written and checked with these files.
+parasitics, in a session that loads the libraries of its own corner only. Every budget,
+uncertainty, derate, driver and load stands in it as a number (ps and fF), and it reads no other
+file. The port budgets name their reference register themselves, and it is the register that
+sign-off picks at the same corner (section 4.3). The Liberty views were written without input
+drivers, so a driver must be given at the next level.
 
 At the top, functional mode is timed with the partition's ``bme_chain_<corner>.lib`` and shift
 mode with ``bme_chain_<corner>_shift.lib``. The first checks the lane pins against lane_clk,
 which carries no clock in shift mode, so it would leave the partitions' lane pins untimed there.
 
 ``make handoff`` fails on a missing or empty file, on an SDC that sources a file or names a path
-outside its folder, on sign-off parasitics of another layout than the current ``final.def``, and
-on lane reports older than the top's sign-off run.
+outside its folder, on sign-off parasitics of another layout than the current ``final.def``, on
+lane reports older than the top's sign-off run, and on a file whose name the platform also holds,
+plain or compressed.
 
-``make checks-handoff`` times each level, mode and corner from the folders alone, in a fresh
-OpenSTA session, and compares the worst setup at SS and the worst hold at FF with those of
-sign-off. It fails on any unconstrained endpoint, on a port without a delay (except the
-forwarded clock axi_clk_out), on a loaded net that the SPEF does not annotate, or on a slack more
-than 1 ps from sign-off's. On the release folders, made from layouts r16 and r17 with the
-parasitics of s12 and s13 (run h02), all eight checks pass with no unconstrained endpoint. The
-results are listed below, with slacks in ps.
+1.2 Clock gates of the kit
+--------------------------
 
-=========  =====  ===========  ===========  ===========  ===========
-level      mode   setup at SS  sign-off     hold at FF   sign-off
-=========  =====  ===========  ===========  ===========  ===========
-bme_chain  func   27.865       27.865       6.796        6.796
-bme_chain  shift  750.110      749.576      6.796        6.306
-bme_top    func   23.527       23.527       5.456        5.456
-bme_top    shift  550.085      549.165      5.456        5.456
-=========  =====  ===========  ===========  ===========  ===========
+In the kit's sequential Liberty the CLK to GCLK fall arc of every clock gate (``ICGx*``) carries
+the condition ``when : "(ENA) + (!ENA * SE)"``. With it, OpenSTA passes no rising edge through a
+gate whose SE or ENA is held at 1 and leaves the registers behind that gate untimed, which
+happens in shift mode, where the gates' SE is held at 1. The receiver must therefore time both
+levels with corrected copies of the kit's nine sequential files (R, L and SL cells at SS, FF and
+TT), which the script in either folder derives from the installed kit::
 
-The largest gap, 0.920 ps, comes from the reference register, which the hand-off SDC names once
-for all three corners where sign-off picks one at each corner.
+    python3 clock_gate_views.py $FLOW_HOME/platforms/asap7/lib/NLDM cells
+
+The first argument is the kit's NLDM Liberty folder and the second the folder to write. The
+corrected files keep the kit's names and are read in place of its sequential files, and every
+other kit file is read as installed. The script removes that one condition from the ten clock
+gates of each file and changes nothing else. It reads plain or compressed files and needs only
+Python 3. It writes nothing and exits 1 when a file is missing, when a file holds no clock gate,
+when a gate's CLK to GCLK fall arcs are not the two that the kit gives (under the condition above
+and under ``(!ENA * !SE)``), or when the output folder is the kit's own. The SDCs were written,
+and the hand-off check was run, with files that the script derived.
+
+The endpoints that stock OpenSTA leaves unconstrained on the hand-off netlists, SDCs and SPEF
+are listed below, from one session for each mode and corner (run h03). The count was the same
+at SS, FF and TT.
+
+=========  =====  ================  ================
+level      mode   kit's files       derived files
+=========  =====  ================  ================
+bme_chain  func   0                 0
+bme_chain  shift  3,050             0
+bme_top    func   0                 0
+bme_top    shift  0                 0
+=========  =====  ================  ================
+
+In the partition's shift mode at SS, 2,912 of the 3,050 endpoints are SI pins of scan flops, 136
+are D pins and two are the scan_out ports. The top's only clock gates are the eight at the SRAMs'
+clocks, and the partitions' gates lie inside their timing views.
+
+1.3 Hand-off check
+------------------
+
+``make checks-handoff`` times each level, mode and corner that sign-off timed, that is every
+folder ``timing/<mode>/<corner>`` of the level's sign-off run, from the hand-off folders alone.
+Each runs in a fresh OpenSTA session with the libraries of its corner, the clock gate files that
+the folder's own script derives into a scratch folder of the build, and the SDC of its mode and
+corner. The check fails on any unconstrained endpoint, on a port without a delay (except the
+forwarded clock axi_clk_out), on a loaded net that the SPEF does not annotate, on a file of the
+kit in either folder, or on a worst setup or hold slack more than 0.002 ps from sign-off's. The
+hand-off carries sign-off's parasitics, and each SDC names the reference register that sign-off
+picks at its corner, so the only gap left is the rounding of sign-off's figures to 1 fs. ``HANDOFF_CHECK_CELLS=kit`` runs the same sessions
+with the kit's own sequential files, which gave the counts of section 1.2.
+
+On the release layouts, rebuilt, all twelve checks passed with no unconstrained endpoint (run
+h03). The worst slacks are listed below in ps. Hand-off and sign-off agree within the rounding
+of sign-off's figures, so each value stands for both.
+
+=========  =====  ========  ========  ========  ========  ========  ========
+level      mode   setup SS  setup FF  setup TT  hold SS   hold FF   hold TT
+=========  =====  ========  ========  ========  ========  ========  ========
+bme_chain  func   27.865    256.093   215.189   23.288    6.796     13.028
+bme_chain  shift  749.576   857.742   818.472   23.288    6.306     13.028
+bme_top    func   23.527    215.675   154.353   21.274    5.456     13.444
+bme_top    shift  549.165   762.510   685.758   21.274    5.456     13.444
+=========  =====  ========  ========  ========  ========  ========  ========
+
+The largest gap was 0.0005 ps. With one SDC for each mode, written with all three corners
+loaded, the largest gap had been 0.920 ps (run h02).
 
 2 Outlines and pins
 ===================
@@ -340,22 +385,30 @@ r17         f07     own tap                                             85.6 ps
 
 The core-side budgets of both levels count from the arrival of core_clk at one reference
 register of the level, the one nearest the mean arrival over the level's registers, not from
-the pin. The hand-off SDC names that register with ``-reference_pin`` on its clock pin. The
+the pin. Each hand-off SDC names that register with ``-reference_pin`` on its clock pin. The
 receiver's timer then takes its propagated arrival from the hand-off netlist and SPEF, which is
 the latency that sign-off resolved, and needs no other file or procedure. Every reference is the
-CLK pin of a rising-edge scan flop (SDFHx1_ASAP7_75t_R), and the budgets count from the rising
-edge of core_clk, with the budget as the maximum and 0 as the minimum. Sign-off picks the
-register nearest the mean at each corner, while the hand-off SDC takes the one that stays
-nearest at all three corners. The registers of the release folders (h02) are listed below.
+CLK pin of a rising-edge scan flop, and the budgets count from the rising edge of core_clk, with
+the budget as the maximum and 0 as the minimum. Sign-off picks the register nearest the mean at
+each corner, and the SDC of each corner names the register that sign-off picks there. The
+registers of the release folders are listed below (run h03).
 
-=========  =====  =============================================
-level      mode   reference pin (h02)
-=========  =====  =============================================
-bme_top    func   ``u_regs.ack_rdata[11]$_DFFE_PP_/CLK``
-bme_top    shift  ``u_cov.part_high[64]$_DFF_P_/CLK``
-bme_chain  func   ``u_corr.g_tap[3].stored[31]$_DFF_P_/CLK``
-bme_chain  shift  ``u_corr.g_tap[3].stored[21]$_DFF_P_/CLK``
-=========  =====  =============================================
+=========  =====  ======  =============================================
+level      mode   corner  reference pin (h03)
+=========  =====  ======  =============================================
+bme_top    func   SS      ``u_cov.ring[588]$_DFFE_PP_/CLK``
+bme_top    func   FF      ``u_cov.result_rx[280]$_DFFE_PP_/CLK``
+bme_top    func   TT      ``u_report.waiting[178]$_DFFE_PP_/CLK``
+bme_top    shift  SS      ``u_cov.ring[684]$_DFFE_PP_/CLK``
+bme_top    shift  FF      ``u_cov.result_rx[269]$_DFFE_PP_/CLK``
+bme_top    shift  TT      ``u_cov.scale_count[4]$_DFFE_PP_/CLK``
+bme_chain  func   SS      ``u_corr.g_tap[10].stored[0]$_DFF_P_/CLK``
+bme_chain  func   FF      ``u_corr.plus_diff[6][8]$_DFF_P_/CLK``
+bme_chain  func   TT      ``u_corr.g_tap[0].stored[2]$_DFF_P_/CLK``
+bme_chain  shift  SS      ``u_elastic.g_bank[3].entry[43]$_DFF_P_/CLK``
+bme_chain  shift  FF      ``u_elastic.g_bank[8].entry[39]$_DFF_P_/CLK``
+bme_chain  shift  TT      ``u_elastic.g_bank[0].entry[32]$_DFF_P_/CLK``
+=========  =====  ======  =============================================
 
 The mean arrivals at sign-off are listed below.
 
@@ -461,7 +514,7 @@ In functional mode scan_in reaches only the SI pins of the falling-edge flops, s
 a partition is bounded by one lane period without hold. Sign-off times the top in shift mode
 with the partition's merged view, whose lane pins have no clock in that mode, so it leaves
 them unconstrained. The partition's shift view times them, and the hand-off check that reads it
-finds no unconstrained endpoint (h02).
+finds no unconstrained endpoint at any corner (h03).
 
 8 Pass-through bus
 ==================
@@ -497,8 +550,6 @@ on estimates or are checked by reasoning only.
   paths across the hierarchy and the clock figures in both modes at SS and FF (f07). In shift
   mode the partitions' lane pins are timed only by the flat run and by the hand-off check
   (section 7).
-- The hand-off check compares setup at SS and hold at FF only. Setup at FF, hold at SS and the
-  TT corner are not compared (h02).
 - Five mutants survive the bench in every sign-off run (s12, s13). The equivalence checker
   proved the top's mutant in the decimator of u_chain2 (pair_b loaded in cycles without a
   compute) equal to the original at every port. The other four are argued to leave every port

@@ -62,7 +62,7 @@ The following table gives each target with its figure from run z01.
 | scan shift through every chain | every chain | 2 partition chains and 8 top chains of 3,792 to 3,793 flops shift a flush and a random pattern | f07 |
 | mutants | 26 of 30, 14 of 20 | chain 30 of 30 and 17 of 20, top 30 of 30 and 18 of 20 | s12, s13 |
 | coverage | 90% of lines and branches | chain 98.9% of lines and 97.2% of branches, top 97.9% and 97.2% | s12, s13 |
-| hand-off views | stand alone | every SDC loaded alone: 0 unconstrained endpoints, worst setup and hold within 1 ps of sign-off (largest gap 0.9 ps) | h02 |
+| hand-off views | stand alone | every SDC of each mode and corner loaded alone: 0 unconstrained endpoints, worst setup and hold at SS, FF and TT equal to sign-off's (largest gap 0.0005 ps) | h03 |
 
 The core_clk skew is judged as the spread of the late arrivals over every register and SRAM
 clock pin of both levels, in both modes, since scan shift is driven on the core_clk pin. The
@@ -84,7 +84,6 @@ Nothing is pending in sign-off. The following remain, each described where it is
   recovery after release 1.0 (`runs/top_inserted_cells.rst`).
 * The hand-off manifest of z01 reads "uncommitted changes", because the whole runs record their
   figures into `runs/signoff.csv` before the hand-off step. That file was committed after the run.
-* The hand-off check compares setup at SS and hold at FF only (`runs/handoff_check.rst`).
 
 ## Layout of the repository
 
@@ -116,6 +115,7 @@ sign-off: only SIGNOFF PASS is signed off.
     make gds-bme_top       # the top, on the routed partition's views
     make handoff           # hand-off views of both levels in build/handoff (after sign-off)
     make checks-handoff    # each hand-off SDC alone in a fresh timer session, against sign-off
+                           # at every corner that sign-off timed
     make signoff           # both levels to GDS, whole sign-off runs with --record, own checks,
                            # hand-off views and their check, then the release runs
     make eco-tree          # the patches in eco/ applied to a copy of the tree in build/eco/tree
@@ -129,8 +129,10 @@ early sign-off runs of both levels, the four-state reset simulation and the scan
 test, and ends with a line `N passed, N failed`. Builds go to `build/`, which is not committed.
 
 The hand-off folder of each level holds its GDS, LEF abstract, Liberty views at SS, FF and TT for
-each mode, netlist, sign-off's SPEF and one SDC per mode written from the routed design with
-numeric delays, which reads no file outside the folder. The top's folder adds the lane reports
+each mode, netlist, sign-off's SPEF and one SDC per mode and corner written from the routed
+design with numeric delays, which reads no file outside the folder. It holds no file of the kit:
+its script `clock_gate_views.py` derives the kit's sequential Liberty with timed clock gates from
+the receiver's own kit. The top's folder adds the lane reports
 and a manifest of every file with the stage, run and commit that made it. The partition also has,
 for the top and sign-off, one view per corner that adds the shift view's scan port arcs to the
 functional one (`scripts/merge_views.py`). The integration notes (`doc/integration.rst`) give the
