@@ -206,6 +206,11 @@ FF, on both sides::
 
     check handoff: bme_chain shift FF, 0 unconstrained, setup 859.445 ps (sign-off 857.742), hold 4.826 ps (sign-off 6.306): FAIL: ...
 
+With a sign-off folder that holds no timing run, each level and mode failed instead of passing
+with nothing compared::
+
+    check handoff: /tmp/h2demo/empty/bme_chain/timing/func holds no corner
+
 6.2 Not checked
 ---------------
 
