@@ -36,8 +36,8 @@ class FormError(Exception):
 # Liberty groups, line by line
 # ----------------------------------------------------------------------------
 class Group:
-    def __init__(self, kind, name, line):
-        self.kind, self.name, self.line = kind, name.strip('"'), line
+    def __init__(self, kind, name):
+        self.kind, self.name = kind, name.strip('"')
         self.attributes = {}
         self.children = []
 
@@ -49,7 +49,7 @@ class Group:
 
 
 def parse(lines, source):
-    root = Group("file", source, 0)
+    root = Group("file", source)
     stack = [root]
     in_string = False
     for number, line in enumerate(lines):
@@ -72,7 +72,7 @@ def parse(lines, source):
             match = GROUP.match(line)
             if not match:
                 raise FormError(f"{source}:{number + 1}: unread group header: {line.strip()}")
-            group = Group(match.group(1), match.group(2), number)
+            group = Group(match.group(1), match.group(2))
             stack[-1].children.append(group)
             stack.append(group)
             continue
@@ -130,7 +130,8 @@ def enabled_arc_lines(root, source):
 def correct(text, source):
     lines = text.splitlines(keepends=True)
     gates, remove = enabled_arc_lines(parse(lines, source), source)
-    kept = [line for number, line in enumerate(lines) if number not in set(remove)]
+    removed = set(remove)
+    kept = [line for number, line in enumerate(lines) if number not in removed]
 
     # The result must still read, with every gate's enabled arc unconditional
     result = "".join(kept)
