@@ -52,9 +52,10 @@ endef
 # Hand-off check: each level, mode and corner in a session of its own, from
 # the hand-off folders alone, against sign-off's figures
 # ----------------------------------------------------------------------------
-# Each SDC is written at its own corner on sign-off's netlist and
-# parasitics, so setup and hold must equal sign-off's to the 1 fs that its
-# report gives. The tolerance leaves room for that rounding alone.
+# Each SDC is written at its own corner on the routed layout with sign-off's
+# parasitics, so it names sign-off's reference register there, and setup and
+# hold must equal sign-off's to the 1 fs that its report gives. The
+# tolerance leaves room for that rounding alone.
 HANDOFF_TOLERANCE_PS ?= 0.002
 HANDOFF_CHECK_DIR    ?= $(H)
 HANDOFF_CHECK_OUT    ?= $(CHECKS_BUILD)/handoff
