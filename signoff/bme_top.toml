@@ -91,3 +91,14 @@ reason = "scan data into the partition chains, which start on the lane capture f
 what   = "unread_input"
 names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "byte address bits below the word: every register and window is word-addressed, and bytes are chosen by wstrb"
+
+# ----------------------------------------------------------------------------
+# Goals of the area and power recovery after release 1.0
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "cell_area_um2"
+max    = 7500
+
+[[goal]]
+figure = "power_mw"
+max    = 94
