@@ -644,26 +644,28 @@ top utilization at the estimate                 12,219 / 24,296                 
 ==============================================  ======================================  ============
 
 The drawn die leaves 1,241 um2 over the 53% target at the estimate, room for about 4,400 more
-top cells. The outlines are fixed from the routed cell areas, scan flops, taps, clock tree and
-repair included, as the table below gives them (runs r09 and r10).
+top cells. The partition outline is fixed from its routed cell area, scan flops, taps, clock tree
+and repair included (run r09). The top's outline follows the routed cell area of the layout that
+recovered the cells its layout had added (run r24), as the table below gives them.
 
 ==============================================  ======================================  ============
 item                                            derivation                              value
 ==============================================  ======================================  ============
 partition cell area, routed                     taps in, fill out                       4,187 um2
 partition outline                               4,210 / 0.58 = 7,259 um2                131.8 x 55.1 um
-top cell area, routed                           taps and clock cells in, fill out       8,663 um2
+top cell area, routed                           logic 6,604 and taps 217, fill out      6,821 um2
 top SRAM area                                   8 macros                                9,129 um2
-top own area needed at 53%                      (8,550 + 9,129) / 0.53                  33,357 um2
+top own area needed at 53%                      (6,800 + 9,129) / 0.53                  30,055 um2
 partition column height                         4 x 55.1 + 3 x 8 + 2 x 4 (strips)       252.3 um
-die                                             (4 x 7,260 + 33,357) / 254.6            245.1 x 254.6 um
-outline aspect                                  254.6 / 245.1                           1.04
+die                                             (4 x 7,260 + 30,055) / 254.6            232.1 x 254.6 um
+outline aspect                                  254.6 / 232.1                           1.10
 ==============================================  ======================================  ============
 
-The partition is sized at 4,210 um2 and the top at 8,550 um2, a little over the routed areas, so
-the outlines come out at 57.7% and 53.3% as routed. A square of the same area would be 85.2 um
-for the partition; the partition keeps the long outline of the column, 131.8 um wide with its
-lane pins on the 55.1 um west edge.
+The partition is sized at 4,210 um2 and the top at 6,800 um2, so the outlines come out at 57.7%
+and 53.1% as routed. Release 1.0 sized the top at 8,550 um2 of cells, for a die of 245.1 x
+254.6 um (62,406 um2), before the top's added cells were cut from 24,367 to 4,517. A square of
+the partition's area would be 85.2 um; the partition keeps the long outline of the column,
+131.8 um wide with its lane pins on the 55.1 um west edge.
 
 7.2 Placement
 -------------
@@ -692,10 +694,13 @@ coordinates in um and is not drawn to scale.
   column, north to south in lane order, with channels of 8 um (at most 12 um). ``u_chain0`` and
   ``u_chain1`` are placed R0 and ``u_chain2`` and ``u_chain3`` MX, so that the core pins of every
   partition, at one end of its east edge, face the middle band.
-- The bus runs on M7 over the partition column. Stage 0 is fenced in the channel between
-  ``u_chain0`` and ``u_chain1``, stage 1 in the channel between ``u_chain2`` and ``u_chain3``,
-  and the bus port buffers in strips of 2 um on the north and south. The bus never enters the
-  east region.
+- The bus runs on M6 and M7 over the partition column, each bit straight down under its pins,
+  which are spread evenly over the column on both edges. Stage 0 stands in the channel between
+  ``u_chain0`` and ``u_chain1``, the inverter behind each stage 0 flop in the channel between
+  ``u_chain1`` and ``u_chain2``, and stage 1 with its inverters in the channel between
+  ``u_chain2`` and ``u_chain3``. These cells are fixed in rows under their bits, so that four
+  spans of about 60 um join them, and the bus port buffers stand in strips on the north and
+  south. The bus never enters the east region.
 - The six covariance SRAMs (A to F) stand in two rows of three, flush with the north and south
   core edges. In each row the first is R0 with its pins on its
   own west channel, and the other two are placed MY and R0 with their pins on one shared channel.
@@ -735,7 +740,7 @@ VSS offset 20 um from VDD, each a 16 um pad on the M9 straps. These points are t
 sources. The M8 and M9 straps are 1.6 um wide with VDD and VSS alternating every 5 um, so that
 every pad lands on M9 straps of its own net wherever the lattice falls on the die. The lattice is
 centred on the die. Sign-off takes as sources the points every 2 um on the M9 straps under each
-pad (288 for VDD and 576 for VSS on the 245.1 x 254.6 um die).
+pad (576 for VDD and 480 for VSS on the 232.1 x 254.6 um die).
 
 8 Clock trees and boundaries
 ============================
