@@ -106,7 +106,7 @@ TOP_SHIFT_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(T)/routed/shift/bme_top
 TOP_VIEWS       := $(T)/routed/bme_top.lef $(TOP_FUNC_VIEWS) $(TOP_SHIFT_VIEWS)
 
 $(S)/top-abstract-routed: $(T)/final.odb FORCE
-	$(call stamp,$(T)/final.odb $(TOP_SDC_FILES) $(FLOW_COMMON) flow/common/abstract.tcl $(SRAM_LIBS) \
+	$(call stamp,$(T)/final.odb $(TOP_SDC_FILES) $(FLOW_COMMON) $(TOP_HOOKS) flow/common/abstract.tcl $(SRAM_LIBS) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(CHAIN_VIEWS)/bme_chain_$(corner).lib))
 $(T)/routed/bme_top.lef $(T)/routed/func/bme_top_SS_func.lib &: $(S)/top-abstract-routed
 	$(call layout,bme_top,flow/common/abstract.tcl,$(T)/final.odb,constraints/bme_top.func.sdc,$(TOP_VIEW_LIBS),$(TOP_MACRO_LEFS))
