@@ -270,7 +270,7 @@ eco-bme_top: $(T)/eco.odb
 route-bme_top: $(T)/final.odb
 gds-bme_top: $(T)/final.gds
 
-$(S)/top-cts: $(T)/placed.odb FORCE
+$(S)/top-cts: $(T)/placed.odb $(CHAIN_VIEWS)/bme_chain_FF.lib FORCE
 	$(call stamp,$(T)/placed.odb $(TOP_ROUTE_COMMON) flow/bme_top/cts.tcl flow/bme_top/clock_tree.tcl)
 $(T)/cts.odb: $(S)/top-cts
 	$(call layout,bme_top,flow/bme_top/cts.tcl,$(T)/placed.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
@@ -297,7 +297,7 @@ $(T)/final.odb: $(S)/top-final
 
 # GDS: the partition's layout merged in as instances of its own GDS. The kit
 # ships no layout of the SRAMs, so they stay empty cells.
-$(S)/top-gds: $(T)/final.odb FORCE
+$(S)/top-gds: $(T)/final.odb $(C)/final.gds FORCE
 	$(call stamp,$(T)/final.def $(GDS_TOOLS) $(C)/final.gds $(TOP_MACRO_LEFS))
 $(T)/final.gds: $(S)/top-gds
 	$(call stream_gds,bme_top,$(T)/final.def,$@)
