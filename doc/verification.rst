@@ -254,8 +254,14 @@ been run in its place.
 |       |                             |                 | registers, which every accumulated sample       |
 |       |                             |                 | reloads first.                                  |
 +-------+-----------------------------+-----------------+-------------------------------------------------+
-| chain | accumulate stuck at 1       | survivor, not   | Not run (``proof-chain107``, with WINDOW held   |
-|       | (chain_ctrl.sv, line 27)    | proved          | in 64 to 2048). The extra accumulator updates   |
+| chain | accumulate stuck at 1       | survivor, not   | With WINDOW held in 64 to 2048, the checker     |
+|       | (chain_ctrl.sv, line 27)    | proved          | gave no answer in its 3,600 s budget            |
+|       |                             |                 | (``proof-chain107``, inconclusive after         |
+|       |                             |                 | 2,973 s of search). With registers that no      |
+|       |                             |                 | reset sets chosen after the reset, a weaker     |
+|       |                             |                 | claim that the checker offered, it again gave   |
+|       |                             |                 | no answer (``proof-chain107-chosen-after-       |
+|       |                             |                 | reset``, 2,986 s). The extra accumulator updates|
 |       |                             |                 | fall after the correlation ends or before a     |
 |       |                             |                 | window, where every lag symbol is zero. This    |
 |       |                             |                 | needs a window of at least one sample, because  |
@@ -273,6 +279,9 @@ been run in its place.
 |       |                             |                 | aborts the entry in the cycle after dec_first,  |
 |       |                             |                 | before the first rewrite of tap 0.              |
 +-------+-----------------------------+-----------------+-------------------------------------------------+
+
+Both proofs of mutant 107 ran with ``PROOF_WALL_S=3600``, twice the default budget, on four
+threads. Mutant 107 therefore stays a survivor.
 
 The read-pointer synchronizer bit and the stage-2 history write address, which survived the
 earlier bench, are caught by the skew run's buffer-depth check and by the iq run's runt case.
