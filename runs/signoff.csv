@@ -16,16 +16,16 @@ bme_chain,timed_endpoints,21922
 bme_chain,wire_length_um,101298
 bme_top,bench_lane_samples_per_kcycle,800
 bme_top,bench_score_cycles,794
-bme_top,cell_area_um2,8375.03
-bme_top,core_area_um2,61331.7
-bme_top,die_area_um2,62406.4
+bme_top,cell_area_um2,6604.42
+bme_top,core_area_um2,58060
+bme_top,die_area_um2,59106.7
 bme_top,excepted_endpoints,40
 bme_top,exceptions,12
-bme_top,hold_slack_ns,0.005456
+bme_top,hold_slack_ns,0.000799
 bme_top,max_delays_ns,12.8483
 bme_top,period_ns,0.8138
-bme_top,power_mw,98.4197
-bme_top,setup_slack_ns,0.023527
+bme_top,power_mw,85.6822
+bme_top,setup_slack_ns,0.03035
 bme_top,synth_cells,38010
 bme_top,timed_endpoints,38952
-bme_top,wire_length_um,567573
+bme_top,wire_length_um,450310
