@@ -309,10 +309,23 @@ foreach clock [all_clocks] {
     lappend clock_sources [get_full_name $source]
   }
 }
+# An input port that drives nothing ends no path. The top has four, the
+# byte address bits below the word, which the logic never reads.
+proc unread_input {name} {
+  set port [get_ports -quiet $name]
+  if {$port eq "" || [get_property $port direction] ne "input"} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $port]
+  expr {$net eq "" || ![llength [get_pins -quiet -of_objects $net]]}
+}
+
 set unconstrained {}
 foreach pin $listed {
   if {$pin in $clock_sources} {
     line "  $pin is the source of a clock and is not counted"
+  } elseif {[unread_input $pin]} {
+    line "  $pin is an input that drives nothing and is not counted"
   } else {
     lappend unconstrained $pin
   }
