@@ -128,12 +128,31 @@ a clock. The endpoints are the scan inputs of 2,910 flops and the two scan_out
 ports. This matches the figure of the finding, and there only the
 unconstrained count catches it.
 
-4 Not checked
+4 Routed layouts
+----------------
+
+Run f08 read sign-off's netlists and SPEF of s20 (partition, layout r16) and
+s21 (top, layout r24). In shift mode the check first failed both sessions on
+four unconstrained endpoints, the ports s_axi_araddr[1:0] and
+s_axi_awaddr[1:0]. These are the byte address bits below the word, which the
+logic never reads and sign-off allows as unread inputs; each is a port with no
+load, so it ends no path. An input port that drives nothing is now named in
+the report and not counted, as the clock source axi_clk_out is. The four
+sessions then passed, and ``make checks-flat-bad`` on the routed netlists
+still failed both counts on the bad constraints.
+
+=========  =======================  ===========================  =============================
+session    unconstrained endpoints  clock sinks without a clock  named, not counted
+=========  =======================  ===========================  =============================
+func SS    0                        0 of 30,731                  axi_clk_out
+func FF    0                        0 of 30,731                  axi_clk_out
+shift SS   0                        0 of 30,731                  four unread address inputs
+shift FF   0                        0 of 30,731                  four unread address inputs
+=========  =======================  ===========================  =============================
+
+5 Not checked
 -------------
 
-- The routed layouts. Neither final.odb of the top nor sign-off's netlists and
-  SPEF were there, so no session has yet passed with the counts, and the
-  README's flat figures (run f07) carry none.
 - The kit's ``when`` arc in the flat check itself. The layout tool times it, so
   the check sees that case only through the bad SDC above.
 - The lane report, which reads the same flat design, makes neither count.

@@ -43,3 +43,17 @@ s14,bme_chain,signoff,24,64253a2,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,z01: rel
 s15,bme_top,signoff,24,64253a2,38010,69532,53.1,+23.5,0,+5.5,0,0,,z01: release run on r17 after s13: SIGNOFF PASS with every release bar; record 17 of 17
 z01,release,make signoff,24,64253a2,,163939,,,,,,,,release 1.0 from an empty build folder: r16 r17 s12 s13 f07 h02 s14 s15 all pass; exit 0 after 211 min
 h03,handoff,handoff check,24,64253a2,,,,+23.5,0,+5.5,,,,release 1.0 layouts rebuilt in build/flow with partial timing runs of both levels: clock gate cells derived by the shipped script and one SDC per mode and corner; all 12 level/mode/corner checks pass with 0 unconstrained endpoints and setup and hold within 0.0005 ps of sign-off; the kit's cells leave 3050 endpoints of the chain's shift mode unconstrained; top folder without its LEF and Liberty views (not built)
+r18,bme_top,routed,24,2614782,38022,,,+53.6,0,+7.5,,,,trial outside the build (flow not committed): outline from the 7500 um2 cell goal (239.0 x 254.6 um); bus flops and inverters fixed in three channels with their spans kept from repair; global placement keeps no buffers; no hold repair before the ECO stage (5 ps); 15998 added cells; the dont-touch inverters left 513 bus outputs without port buffers
+s16,bme_top,signoff,24,2614782,,,,+57.8,0,+9.6,,,,partial run (slack electrical) on r18: both pass
+r19,bme_top,routed,24,2614782,38022,,,+28.0,0,+1.0,,,,trial: bus port buffers restored; setup repair after placement sizes without buffering; hold padding only where the 1 ps margin is missed; 15188 added cells of which 5723 by limit repair after global route (crosstalk cures)
+r20,bme_top,routed,24,2614782,38022,,,+32.7,0,+0.4,,,6618,trial: limit repair without crosstalk cures; 5035 added cells; bus group 2234
+s17,bme_top,signoff,24,2614782,,,,+39.1,0,-0.05,,,6618,partial run (slack clocks electrical placement power goals) on r20: hold -0.05 ps at u_cov_ram2 wd_in[59] (the ECO stage read +4.3 ps) and 6 slews up to 332 ps on the scan enable tree fail; top power 51.8 mW without the partitions
+r21,bme_top,routed,24,2614782,38022,,,+30.1,0,+3.3,,,,trial: stage 0 of the bus clocked early by taps (30.6 ps at SS); 10% slew margin after global route; ECO hold margin 5 ps; 4934 added cells; bus group 1937
+s18,bme_top,signoff,24,2614782,,,,+33.7,0,+2.7,,,6598,partial run (slack electrical clocks placement) on r21: all pass
+r22,bme_top,routed,24,2614782,38022,,,+33.7,0,+0.9,,,,trial: the ECO stage times on OpenROAD's extraction with a 1 ps margin; 865 hold cells; not counted further
+r23,bme_top,routed,24,2614782,38022,,,+45.3,0,-0.4,,,,trial: outline re-derived from the recovered area (232.1 x 254.6 um); ECO margin 2 ps; the 27 taps on one branch slowed it and stage 0 lost its lead; 1624 hold cells
+r24,bme_top,routed,24,9c1a993,38022,,53.1,+30.2,0,+1.3,,,6604,stage 0 leaves moved up one level of the tree (379.7 to 361.6 ps at SS); 4517 added cells (release 1.0: 24367); bus group 1837; 60 hold cells spare at every corner; figures of the ECO stage
+s19,bme_top,signoff,24,9c1a993,,,,+30.4,0,+0.8,,,6604,partial run (slack electrical clocks placement) on r24: all pass; die 59107 um2
+s20,bme_chain,signoff,24,9c1a993,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,whole run with --record on the partition's release 1.0 layout (r16; final DEF and GDS rebuilt identical): SIGNOFF PASS; figures unchanged
+s21,bme_top,signoff,24,9c1a993,38010,,53.1,+30.4,0,+0.8,0,0,6604,whole run with --record on r24 after s20: SIGNOFF PASS; goals cell area 6604.4 of 7500 um2 and power 85.7 of 94 mW; die 59107 um2; IR VDD 0.66% VSS 1.02%
+f08,flat,own checks,24,b6af3a9,,144503,,+27.8,0,+1.9,,,,flat timing of s20 and s21 in both modes at SS and FF with 0 unconstrained endpoints and 0 clock sinks without a clock (after the unread-input fix); spread 67.9 ps SS func; lanes; SLVT 11.4%; scan shift of ten chains; floorplan targets: all pass
