@@ -138,6 +138,25 @@ bme_top    shift  549.165   762.510   685.758   21.274    5.456     13.444
 The largest gap was 0.0005 ps. With one SDC for each mode, written with all three corners
 loaded, the largest gap had been 0.920 ps (run h02).
 
+1.4 Changes from release 1.0
+----------------------------
+
+Release 1.1 keeps the partition, its pins, views and layout as they were at release 1.0, and
+changes the top's outline and the pins and cells of the bus. A receiver of release 1.0 must take
+the following changes.
+
+* The die is 232.146 x 254.610 um (59,106.7 um2) in place of 245.106 x 254.610 um
+  (62,406.4 um2). The top's own logic cells were cut from 61,703 to 42,267, and the outline
+  follows the recovered cell area at 53% (section 2.1). The west edge, the partition column and
+  the north and south SRAM rows keep their places. The east edge moves 12.96 um west, and with it
+  the east pins, the codebook and score SRAMs and the feed point lattice (section 3.3).
+* The bus pins are spread evenly over the partition column, 0.257 um apart, with each bit's
+  bus_out pin at the x of its bus_in pin (section 2.2).
+* The top has 23 M9 straps of each net in place of 25 and 24 (section 3.2).
+
+The tables of sections 2 and 3 give the new figures. The hand-off views of release 1.1 hold
+them.
+
 2 Outlines and pins
 ===================
 
@@ -150,11 +169,11 @@ The outlines below are taken from the routed DEF files.
 level      die (um)                         core (um)                        run
 =========  ===============================  ===============================  =================
 bme_chain  131.814 x 55.080, 7,260.3 um2    130.734 x 54.000, 0.54 margin    r11
-bme_top    245.106 x 254.610, 62,406.4 um2  242.946 x 252.450, 1.08 margin   r12
+bme_top    232.146 x 254.610, 59,106.7 um2  229.986 x 252.450, 1.08 margin   r24
 =========  ===============================  ===============================  =================
 
 The blocks inside the top are placed as in the table below, by their lower left corners (run
-r12). The partitions stand in a column on the west with channels of 8.09 um. The covariance SRAMs
+r24). The partitions stand in a column on the west with channels of 8.09 um. The covariance SRAMs
 stand in rows on the north and south core edges, and the codebook and score SRAMs in the middle
 band.
 
@@ -171,16 +190,17 @@ instance            cell             origin (um)         orientation
 ``u_cov_ram3``      fakeram_256x128  (154.980, 1.104)    R0
 ``u_cov_ram4``      fakeram_256x128  (172.746, 1.104)    MY
 ``u_cov_ram5``      fakeram_256x128  (199.476, 1.104)    R0
-``u_codebook_ram``  fakeram7_256x32  (211.302, 106.128)  R0
-``u_score_ram``     fakeram7_256x32  (225.666, 106.128)  R0
+``u_codebook_ram``  fakeram7_256x32  (198.342, 106.128)  R0
+``u_score_ram``     fakeram7_256x32  (212.706, 106.128)  R0
 ==================  ===============  ==================  ===========
 
 2.2 Pins of the top
 -------------------
 
 Every signal pin of the top is a shape on the die edge, 0.084 x 0.024 um on M4 or
-0.024 x 0.084 um on M5, at a pitch of 0.096 um within a group. The groups are listed below by
-edge (coordinates of pin centres in um, run r12).
+0.024 x 0.084 um on M5, at a pitch of 0.096 um within a group, except the bus pins, which are
+spread over the partition column. The groups are listed below by edge (coordinates of pin
+centres in um, run r24).
 
 ==========  =====  ============================  ==================================================
 edge        layer  pins                          position
@@ -189,10 +209,9 @@ west        M4     lane 0, 27 pins               y 216.828 to 219.324, lane_clk0
 west        M4     lane 1, 27 pins               y 153.660 to 156.156, lane_clk1 at 154.908
 west        M4     lane 2, 27 pins               y 98.268 to 100.764, lane_clk2 at 99.516
 west        M4     lane 3, 27 pins               y 35.100 to 37.596, lane_clk3 at 36.348
-north       M5     bus_in_valid, bus_in_data     x 46.908 (valid), data bits 0 to 511 in order
-                                                 at x 47.004 to 96.060
-south       M5     bus_out_valid, bus_out_data   x 48.636 (valid), data bits 0 to 511 in order
-                                                 at x 48.732 to 97.788
+north       M5     bus_in_valid, bus_in_data     x 5.244 (valid), data bits 0 to 511 in order
+                                                 at x 5.532 to 136.812, 0.257 um apart
+south       M5     bus_out_valid, bus_out_data   at the same x as bus_in on the north edge
 east        M4     203 pins                      y 85.116 to 169.500, listed below
 ==========  =====  ============================  ==================================================
 
@@ -246,7 +265,7 @@ tracks stay free for the bus and the wide buses of the covariance array.
 3.2 Supply grid
 ---------------
 
-The straps of both levels are listed below, as drawn in the DEF files of runs r11 and r12. VDD
+The straps of both levels are listed below, as drawn in the DEF files of runs r11 and r24. VDD
 and VSS are the only supplies.
 
 =========  =====  ===========  ===========  ==================================================
@@ -260,8 +279,8 @@ bme_top    M5     0.120        2.976        over the top's own rows, and a macro
                                             SRAM joined to its M4 pins
 bme_top    M8     1.6          10 a net     horizontal, VDD at y 4.83 + 10k, VSS at
                                             y 9.83 + 10k, 25 straps each
-bme_top    M9     1.6          10 a net     vertical, VDD at x 3.58 + 10k (25 straps), VSS at
-                                            x 8.58 + 10k (24 straps). They are the supply pins.
+bme_top    M9     1.6          10 a net     vertical, VDD at x 3.58 + 10k, VSS at x 8.58 + 10k,
+                                            23 straps each. They are the supply pins.
 =========  =====  ===========  ===========  ==================================================
 
 Via stacks join M8 to the M5 straps of the top, of the SRAM grids and of the partitions, with
@@ -272,14 +291,14 @@ cuts at a 0.078 um pitch and at most seven rows. M8 joins M9 with cuts at a 0.11
 
 The IR figures assume that the chip's grid above M9 feeds each rail through 16 um pads on a
 square lattice with a 40 um pitch, VSS offset 20 um from VDD in x and y, and the lattice centred
-on the die (``signoff/bme_top.power.toml``). On the 245.1 x 254.6 um die each rail has 36 pads,
-at the centres given below.
+on the die (``signoff/bme_top.power.toml``). On the 232.1 x 254.6 um die VDD has 36 pads and VSS
+30, at the centres given below.
 
 =====  ========================  ========================  ==============================
 rail   pad centre x (um)         pad centre y (um)         source points
 =====  ========================  ========================  ==============================
-VDD    12.55 + 40i, i = 0 to 5   17.30 + 40j, j = 0 to 5   288, on one M9 strap a pad
-VSS    32.55 + 40i, i = 0 to 5   37.30 + 40j, j = 0 to 5   576, on two M9 straps a pad
+VDD    16.07 + 40i, i = 0 to 5   17.31 + 40j, j = 0 to 5   576, on two M9 straps a pad
+VSS    36.07 + 40i, i = 0 to 4   37.31 + 40j, j = 0 to 5   480, on two M9 straps a pad
 =====  ========================  ========================  ==============================
 
 Sign-off takes a source point every 2 um along each M9 strap of the pad's net under the pad,
@@ -292,14 +311,15 @@ table below.
 =========  ===================  ================================  ================================
 level      limit per rail       VDD, worst point                  VSS, worst point
 =========  ===================  ================================  ================================
-bme_chain  0.75% (5.25 mV)      0.117%, 0.82 mV (s08)             0.108%, 0.75 mV (s08)
-bme_top    2.25% (15.75 mV)     1.543%, 10.8 mV at (69.3, 252.5)  1.654%, 11.6 mV at (1.7, 191.2)
-                                (s13)                             (s13)
+bme_chain  0.75% (5.25 mV)      0.117%, 0.82 mV (s20)             0.108%, 0.75 mV (s20)
+bme_top    2.25% (15.75 mV)     0.658%, 4.61 mV at (223.5, 121.2) 1.019%, 7.13 mV at (223.5, 121.5)
+                                (s21)                             (s21)
 =========  ===================  ================================  ================================
 
 The partition's figure is taken with ideal supplies on its 44 M5 pin straps of each net. Both
-figures are static and use the power of the workload run at TT, 8.46 mW for a partition (s12)
-and 98.4 mW for the whole top with its partitions and SRAMs (s13).
+figures are static and use the power of the workload run at TT, 8.46 mW for a partition (s20)
+and 85.7 mW for the whole top with its partitions and SRAMs (s21). Release 1.0's top drew 98.4 mW
+and dropped 1.54% and 1.65% (s13).
 
 4 Clocks
 ========
@@ -334,34 +354,39 @@ the core_clk tree on its own branch, apart from the divider (section 4.2).
 4.2 Insertion as built
 ----------------------
 
-The measured insertion at each level is listed below. The f07 figures come from the flat design
-of the top's layout r17 and the partition's layout r16 with sign-off's parasitics (s13, s12).
-The f03 figures come from the same check on layouts r12 and r11, and the r11 and r12 figures
-from the layout's own reports.
+The measured insertion at each level is listed below. The f08 figures come from the flat design
+of the top's layout r24 and the partition's layout r16 with sign-off's parasitics (s21, s20),
+and the r11 and r12 figures from the layout's own reports.
 
 =============================================  ===========================  ===========================
 figure                                         SS                           FF
 =============================================  ===========================  ===========================
-core_clk, top's sinks from the pin             328.1 to 413.7 ps (f07)      191.2 to 246.3 ps (f07)
-core_clk, partition sinks from the top's pin   381.1 to 407.9 ps (f07)      228.5 to 246.3 ps (f07)
-core_clk, spread over every sink, func         85.6 ps (f07)                55.1 ps (f07)
-core_clk, spread over every sink, shift        85.6 ps (f07)                56.5 ps (f07)
+core_clk, top's sinks from the pin             314.3 to 382.0 ps (f08)      178.5 to 224.6 ps (f08)
+core_clk, partition sinks from the top's pin   358.6 to 382.2 ps (f08)      214.1 to 230.0 ps (f08)
+core_clk, spread over every sink, func         67.9 ps (f08)                51.5 ps (f08)
+core_clk, spread over every sink, shift        72.3 ps (f08)                52.3 ps (f08)
 core_clk at the partition pins                 119.7 to 145.2 ps (r12)      73.3 to 88.3 ps (r12)
 core_clk, partition sinks from its own pin     211.7 to 272.2 ps (r11)      126.8 to 160.0 ps (r11)
-core_clk, SRAM clock pins                      328.1 to 347.4 ps (f07)      191.2 to 204.0 ps (f07)
-core_clk, AXI registers in shift mode          405.9 to 407.4 ps (f07)      240.5 to 242.2 ps (f07)
-top port registers against the top's mean      20.8 ps (s13)                9.6 ps (s13)
-chain port registers against the chain's mean  6.2 ps (s08)                 4.2 ps (s08)
-axi_clk sinks from the core_clk pin            549.1 to 550.7 ps (f07)      310.9 to 312.6 ps (f07)
+core_clk, SRAM clock pins                      314.3 to 339.8 ps (f08)      178.5 to 197.4 ps (f08)
+core_clk, bus stage 0, led                     345.9 to 382.0 ps (f08)      198.9 to 224.6 ps (f08)
+core_clk, AXI registers in shift mode          366.3 to 371.3 ps (f08)      213.4 to 217.3 ps (f08)
+top port registers against the top's mean      21.8 ps (s21)                15.4 ps (s21)
+chain port registers against the chain's mean  6.2 ps (s20)                 4.2 ps (s08)
+axi_clk sinks from the core_clk pin            530.2 to 535.3 ps (f08)      294.5 to 298.3 ps (f08)
 axi_clk_out at its pin, early and late         484.1 and 557.0 ps (s09)     268.2 ps early (s09)
-lane clocks, capture flops from the lane pin   240.6 to 263.5 ps (f07)      137.6 to 144.5 ps (f07)
-lane capture skew, per lane                    22.2 ps (f07)                6.5 ps (f07)
-lane data-arrival spread, per lane             30.6 to 32.0 ps (f07)        14.1 to 14.7 ps (f07)
-lane capture slack, setup and hold             +220.4 and +159.1 ps (f07)   +249.1 and +228.8 ps (f07)
+lane clocks, capture flops from the lane pin   240.7 to 263.8 ps (f08)      137.7 to 144.7 ps (f08)
+lane capture skew, per lane                    22.1 to 22.3 ps (f08)        6.5 ps (f08)
+lane data-arrival spread, per lane             25.6 to 26.0 ps (f08)        11.5 to 11.9 ps (f08)
+lane capture slack, setup and hold             +258.1 and +134.3 ps (f08)   +262.9 and +214.9 ps (f08)
 =============================================  ===========================  ===========================
 
+The core_clk at the partition pins and axi_clk_out figures are those of release 1.0 and were
+not measured again on r24. Bus stage 0 is clocked ahead of the top's mean on purpose
+(section 8); 52 of its 513 registers sit on leaves shared with other registers and keep the
+tree's arrival, which gives the upper end of its range.
+
 The SRAM clock pins hang on the register tree ahead of the registers to ease hold on their
-inputs. The timer's own ``report_clock_skew`` reads 179.5 ps at SS in func (f07), because its
+inputs. The timer's own ``report_clock_skew`` reads 152.8 ps at SS in func (f08), because its
 worst pair ends on the clock pin of an SRAM clock gate, which taps the tree early and is not a
 sink.
 
@@ -378,6 +403,7 @@ r12         f03     shares the divider's tap, 40 ps ahead of the mean   109.1 ps
 r14         f05     own tap                                             86.4 ps
 r15         f06     own tap                                             85.6 ps
 r17         f07     own tap                                             85.6 ps
+r24         f08     own tap                                             72.3 ps
 ==========  ======  ==================================================  ===============
 
 4.3 Reference of the port budgets
@@ -415,8 +441,8 @@ The mean arrivals at sign-off are listed below.
 =========  =========  ====================  ====================  ====================
 level      clock      SS                    TT                    FF
 =========  =========  ====================  ====================  ====================
-bme_top    core_clk   371.0 ps (s13)        275.5 ps (s13)        221.2 ps (s13)
-bme_top    axi_clk    513.2 ps (s13)        370.7 ps (s13)        291.9 ps (s13)
+bme_top    core_clk   343.7 ps (s21)        253.2 ps (s21)        201.4 ps (s21)
+bme_top    axi_clk    498.7 ps (s21)        357.1 ps (s21)        277.8 ps (s21)
 bme_chain  core_clk   239.0 ps (s08)        177.3 ps (s08)        142.0 ps (s08)
 bme_chain  lane_clk   198.1 ps (s08)        142.3 ps (s08)        111.0 ps (s08)
 =========  =========  ====================  ====================  ====================
@@ -522,13 +548,16 @@ finds no unconstrained endpoint at any corner (h03).
 The 512-bit symbol bus and its valid cross the top from the north pins to the south pins
 through exactly two core_clk stages, so bus_out equals bus_in two core cycles later in every
 functional cycle. The stages have no reset, valid included, and bus_out is unknown for the first
-two cycles after power-up. Each stage is 513 flops on its own balanced branch of core_clk.
-``u_bus_stage0`` is fenced in the channel between u_chain0 and u_chain1 (y 186.3 to 194.4 um),
-and ``u_bus_stage1`` in the channel between u_chain2 and u_chain3 (y 60.0 to 68.1 um, both r12).
-Each bit runs straight down the partition column on M6 and M7 through its two stage flops, and
-the bus never enters the east region. The bus ports have 325.5 ps outside on each side. The
-worst output setup slack is +89.0 ps at SS on bus_out_data[276] (s13), and the stage flops sit
-within 20.8 ps of the top's mean arrival at SS (s13). In shift mode the stage flops are part of
+two cycles after power-up. Each stage is 513 flops, each followed by the inverter that
+synthesis put behind its QN output. The floorplan fixes them under their bits: ``u_bus_stage0``
+in the channel between u_chain0 and u_chain1, its inverters in the channel between u_chain1 and
+u_chain2, and ``u_bus_stage1`` with its inverters in the channel between u_chain2 and u_chain3.
+Each bit runs straight down the partition column on M6 and M7 in four spans of about 60 um, and
+the bus never enters the east region. Stage 0 is clocked about 18 ps ahead of the other stage at
+SS (r24), by leaf buffers that skip one level of the tree, so that its port paths meet hold
+without delay cells. The bus ports have 325.5 ps outside on each side. The
+worst output setup slack is +186.3 ps at SS on bus_out_data[510] and the worst input setup slack
++212.0 ps (s21), and the stage flops sit within 21.8 ps of the top's mean arrival at SS (s21). In shift mode the stage flops are part of
 the scan chains, so bus_out carries scan data.
 
 9 Estimates and open items

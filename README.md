@@ -11,79 +11,95 @@ stream. The chain partition `bme_chain` is hardened once and placed four times i
 
 ![bme_top after routing](doc/images/bme_top_routed.png)
 
-The picture shows the routed top of release 1.0 (run r17), drawn from its GDS: the four
-partitions in a column on the west in lane order, the pass-through bus crossing them on M7, the
-covariance SRAMs in rows of three on the north and south edges, the codebook and score SRAMs in
-the middle band, and the top's own logic between and east of them. Supply wiring is drawn dark
-grey. `doc/images/bme_chain_routed.png` shows the routed partition (run r16).
+The picture shows the routed top of layout r24, the candidate for release 1.1, drawn from its
+GDS: the four partitions in a column on the west in lane order, the pass-through bus crossing
+them straight down on M6 and M7, the covariance SRAMs in rows of three on the north and south
+edges, the codebook and score SRAMs in the middle band, and the top's own logic between and east
+of them. Supply wiring is drawn dark grey. `doc/images/bme_chain_routed.png` shows the routed
+partition (run r16).
 
 ## Status
 
-Release 1.0 is commit 64253a2. One `make signoff` from an empty build folder at that commit
-(run z01, `runs/release_1.0.rst`) rebuilt both levels to GDS with the ECO stage (layouts r16 and
-r17), ran the whole sign-off of `bme_chain` and then `bme_top` with `--record` (runs s12 and
-s13, both **SIGNOFF PASS**), ran every own check (f07, all pass), built the hand-off views and
-checked them (h02), and ended with the release runs of both levels on the same layout (s14 and
-s15), which both gave **SIGNOFF PASS** with every release bar met. Release 1.0 is therefore
-signed off. The layouts repeat exactly: r16's and r17's final DEF files are identical to those of
-r11 and r15. `signoff/pending` holds no open item. The commits after 64253a2 add only the run
-records, documents and pictures. The test command, `make ci`, gave 10 passed and 0 failed at
-64253a2 in a clean clone with an empty HOME. `runs/signoff_excerpts.txt` holds the lines of the
-reports.
+Release 1.0 is commit 64253a2, signed off in run z01 (`runs/release_1.0.rst`). It is rebuilt from
+its own commit: checking out 64253a2 and running `make signoff` repeats z01, and a rebuild of its
+layouts in this work (the column "1.0" of `runs/area_recovery.rst`) gave the same final DEF files.
+
+Release 1.1 recovers the area and power of the top. Its layout, r24, is built by the flow of
+commit 9c1a993; the commits after it change the records, documents, own checks and hand-off
+scripts, and a rebuild of the top from an empty build folder gave r24's final DEF again. On r24
+the whole sign-off runs with `--record` gave **SIGNOFF PASS** for `bme_chain` (s20) and
+`bme_top` (s21), every own check passed (f08), and the hand-off views were built and checked
+(h04). `runs/signoff.csv` carries the figures of s20 and s21. The one `make signoff` from an empty
+build folder that releases 1.1, with the release runs of both levels, has not been run yet, so
+release 1.1 is not yet signed off. The partition's layout and views are those of release 1.0.
+`make ci` gave 11 passed and 0 failed at commit ba2b55a in a clean clone with an empty HOME.
+`runs/signoff_excerpts_r24.txt` holds the lines of the reports of s20, s21 and f08, and `runs/signoff_excerpts.txt` those of release 1.0.
 
 The RTL is frozen at commit b8bf007. From then on an RTL change needs a reason from a report, a
 review or a failing test, and coverage runs in CI beside the bench and mutant checks.
 
-The following table gives each target with its figure from run z01.
+The following table gives each target with its figure on r24 and, where it moved, release 1.0's
+figure from run z01.
 
-| target | required | measured | run |
-|---|---|---|---|
-| setup, SS, 5% OCV | >= 0 | chain +27.9 ps, top +23.5 ps (each level alone) | s12, s13 |
-| hold, FF | >= 0 | chain +6.3 ps, top +5.5 ps (each level alone) | s12, s13 |
-| flat timing across the hierarchy | >= 0 | func SS setup +23.1, hold +21.3 ps; func FF hold +5.5 ps; shift setup +554.8 ps at SS, hold +5.5 ps at FF | f07 |
-| core_clk insertion, every sink | <= 595 ps | 413.7 ps at SS in both modes (flat) | f07 |
-| core_clk skew | <= 100 ps | spread over every sink 85.6 ps at SS and 55.1 ps at FF in func, 85.6 and 56.5 ps in shift (flat) | f07 |
-| port registers against their level's mean | <= 35 ps | top 20.8 ps, chain 6.2 ps at SS in func | s12, s13 |
-| axi_clk insertion | <= 700 ps | 550.7 ps at SS (flat) | f07 |
-| lane clock insertion, per lane | <= 350 ps | 263.1 to 263.5 ps at SS | f07 |
-| lane capture skew | <= 30 ps | 22.2 ps at SS | f07 |
-| lane data-arrival spread | <= 60 ps | 30.6 to 32.0 ps at SS, 14.1 to 14.7 ps at FF | f07 |
-| lane capture setup and hold against the valid window | >= 0 | setup +220.4 ps, hold +159.1 ps at SS; FF passes | f07 |
-| static IR drop, top | <= 2.25% per rail | VDD 1.54%, VSS 1.65% at the 16 um pads of the feed points | s13 |
-| static IR drop, partition | <= 0.75% per rail | 0.12% | s12 |
-| SLVT share | <= 32% of cells | 10.2% of the whole as routed (chain 13.0%, top 5.7%) | f07 |
-| utilization | partitions 58%, top 53% | chain 57.7%, top 53.1% of its own area as routed | f07 |
-| outline | chain <= 7,300 um2, top <= 62,700 um2 | 7,260.3 and 62,406 um2 | s12, s13 |
-| outline aspect, channels | <= 1.15, <= 12 um | die 245.1 x 254.6 um, aspect 1.04; channels 8 um | f07 |
-| cells | about 113,000 as placed | 163,939 logic cells in sign-off's netlists (4 x 25,559 + 61,703), at LAGS = 24, the nearest in 24 to 48 (`runs/sizing.rst`) | f07 |
-| score_cycles | <= 1,099 | 794 | s13 |
-| lane_samples_per_kcycle | >= 799 | 800 | s13 |
-| bus latency | exactly two core cycles | checked in every cycle of every bench run | s13 |
-| scan shift through every chain | every chain | 2 partition chains and 8 top chains of 3,792 to 3,793 flops shift a flush and a random pattern | f07 |
-| mutants | 26 of 30, 14 of 20 | chain 30 of 30 and 17 of 20, top 30 of 30 and 18 of 20 | s12, s13 |
-| coverage | 90% of lines and branches | chain 98.9% of lines and 97.2% of branches, top 97.9% and 97.2% | s12, s13 |
-| hand-off views | stand alone | every SDC of each mode and corner loaded alone: 0 unconstrained endpoints, worst setup and hold at SS, FF and TT equal to sign-off's (largest gap 0.0005 ps) | h03 |
+| target | required | measured on r24 | release 1.0 | run |
+|---|---|---|---|---|
+| setup, SS, 5% OCV | >= 0 | chain +27.9 ps, top +30.4 ps (each level alone) | top +23.5 ps | s20, s21 |
+| hold, FF | >= 0 | chain +6.3 ps, top +0.8 ps (each level alone) | top +5.5 ps | s20, s21 |
+| flat timing across the hierarchy | >= 0 | func SS setup +27.8, hold +10.6 ps; func FF hold +1.9 ps; shift setup +660.4 ps at SS, hold +1.9 ps at FF; 0 unconstrained endpoints and 0 clock sinks without a clock in every mode and corner | setup +23.1, func FF hold +5.5 ps | f08 |
+| core_clk insertion, every sink | <= 595 ps | 382.2 ps at SS in func, 386.6 ps in shift (flat) | 413.7 ps | f08 |
+| core_clk skew | <= 100 ps | spread over every sink 67.9 ps at SS and 51.5 ps at FF in func, 72.3 and 52.3 ps in shift (flat) | 85.6 ps at SS | f08 |
+| port registers against their level's mean | <= 35 ps | top 21.8 ps (bus stage 0, led on purpose), chain 6.2 ps at SS in func | top 20.8 ps | s20, s21 |
+| axi_clk insertion | <= 700 ps | 535.3 ps at SS (flat) | 550.7 ps | f08 |
+| lane clock insertion, per lane | <= 350 ps | 263.0 to 263.8 ps at SS | 263.1 to 263.5 ps | f08 |
+| lane capture skew | <= 30 ps | 22.1 to 22.3 ps at SS | 22.2 ps | f08 |
+| lane data-arrival spread | <= 60 ps | 25.6 to 26.0 ps at SS, 11.5 to 11.9 ps at FF | 30.6 to 32.0 ps at SS | f08 |
+| lane capture setup and hold against the valid window | >= 0 | setup +258.1 ps, hold +134.3 ps at SS; FF passes | setup +220.4, hold +159.1 ps | f08 |
+| static IR drop, top | <= 2.25% per rail | VDD 0.66%, VSS 1.02% at the 16 um pads of the feed points | VDD 1.54%, VSS 1.65% | s21 |
+| static IR drop, partition | <= 0.75% per rail | 0.12% | | s20 |
+| SLVT share | <= 32% of cells | 11.4% of the whole as routed (chain 13.0%, top 7.6%) | 10.2% | f08 |
+| utilization | partitions 58%, top 53% | chain 57.7%, top 53.1% of its own area as routed | | f08 |
+| outline | chain <= 7,300 um2, top <= 62,700 um2 | 7,260.3 and 59,107 um2 | top 62,406 um2 | s20, s21 |
+| outline aspect, channels | <= 1.15, <= 12 um | die 232.1 x 254.6 um, aspect 1.10; channels 8 um | 245.1 x 254.6 um, 1.04 | f08 |
+| top cell area (goal of this work) | <= 7,500 um2 | 6,604.4 um2 | 8,375.0 um2 | s21 |
+| top power (goal of this work) | <= 94 mW | 85.7 mW with the partitions and SRAMs, bench workload at TT | 98.4 mW | s21 |
+| cells added by the top's layout (goal) | <= 12,000 | 4,517 | 24,367 | r24 |
+| hold cells spare at every corner (goal) | <= 200 | 60 | 1,864 | r24 |
+| bus group (goal) | <= 2,052, 4 a bit | 1,837 | 8,820 | r24 |
+| cells | about 113,000 as placed | 144,503 logic cells in sign-off's netlists (4 x 25,559 + 42,267), at LAGS = 24 (`runs/sizing.rst`) | 163,939 | f08 |
+| score_cycles | <= 1,099 | 794 | | s21 |
+| lane_samples_per_kcycle | >= 799 | 800 | | s21 |
+| bus latency | exactly two core cycles | checked in every cycle of every bench run | | s21 |
+| scan shift through every chain | every chain | 2 partition chains and 8 top chains of 3,792 to 3,793 flops shift a flush and a random pattern | | f08 |
+| mutants | 26 of 30, 14 of 20 | chain 30 of 30 and 17 of 20, top 30 of 30 and 18 of 20 | | s20, s21 |
+| coverage | 90% of lines and branches | chain 98.9% of lines and 97.2% of branches, top 97.9% and 97.2% | | s20, s21 |
+| hand-off views | stand alone, no kit file | every SDC of each mode and corner loaded alone: 0 unconstrained endpoints, worst setup and hold at SS, FF and TT equal to sign-off's | | h04 |
 
 The core_clk skew is judged as the spread of the late arrivals over every register and SRAM
 clock pin of both levels, in both modes, since scan shift is driven on the core_clk pin. The
-timer's own report_clock_skew reads 179.5 ps at SS in func. Its worst pair is a register against
-the clock pin of an SRAM clock gate, which taps the tree early by design and is not a sink.
+cells added by the top's layout, the spare hold cells and the bus group are counted by
+`scripts/inserted_cells.tcl` on r24 and on release 1.0 rebuilt, as `runs/area_recovery.rst`
+describes.
 
 ## Open items and weaknesses
 
 Nothing is pending in sign-off. The following remain, each described where it is named.
 
+* Release 1.1 is not yet signed off: its one `make signoff` from an empty build folder, with the
+  release runs of both levels and a hand-off manifest naming a clean commit, has not been run.
 * Four surviving control mutants (chain 94, 104 and 107, and the top's 90) are neither killed nor
-  proved. The top's 95 is proved equivalent. Reasons and proof runs are in `doc/verification.rst`,
-  section 7.
+  proved. The top's 95 is proved equivalent. Mutant 107's proof gave no answer in 3,600 s, also
+  with registers that no reset sets chosen after the reset (`doc/verification.rst`, section 7).
 * Sign-off's rtl check rests 30 of the partition's and 894 of the top's register compare points on
   random cycles rather than a proof.
 * The SRAMs' timing views are typical only, so sign-off calls paths touching them estimates.
-* The design is 163,939 logic cells against the plan's 113,000. At least 1,864 of the top's 3,286
-  hold cells stand before endpoints that meet hold without them, and are left for area and power
-  recovery after release 1.0 (`runs/top_inserted_cells.rst`).
-* The hand-off manifest of z01 reads "uncommitted changes", because the whole runs record their
-  figures into `runs/signoff.csv` before the hand-off step. That file was committed after the run.
+* The design is 144,503 logic cells against the plan's 113,000, most of them in the synthesized
+  logic of both levels (`runs/sizing.rst`).
+* The top's hold slack is +0.8 ps at FF. The ECO stage repairs hold to a 2 ps margin on its own
+  timer, which reads up to 0.9 ps above sign-off on sign-off's parasitics.
+* The layout tool's buffering against crosstalk is turned off in the top, since no sign-off check
+  asks for it. No crosstalk or noise analysis is run.
+* The ECO stage extracts the routed top with OpenROAD, as sign-off does, because the layout
+  tool's own extraction read hold up to 4.7 ps better than sign-off (`tools/README.rst`).
 
 ## Layout of the repository
 
