@@ -122,19 +122,21 @@ hand-off carries sign-off's parasitics, and each SDC names the reference registe
 picks at its corner, so the only gap left is the rounding of sign-off's figures to 1 fs. ``HANDOFF_CHECK_CELLS=kit`` runs the same sessions
 with the kit's own sequential files, which gave the counts of section 1.2.
 
-On the release layouts, rebuilt, all twelve checks passed with no unconstrained endpoint (run
-h03). The worst slacks are listed below in ps. Hand-off and sign-off agree within the rounding
-of sign-off's figures, so each value stands for both.
+On the layouts of release 1.1, the partition's r16 and the top's r24, all twelve checks passed
+with no unconstrained endpoint (run h04, on the whole runs s20 and s21). The worst slacks are
+listed below in ps. Hand-off and sign-off agree to the last digit that sign-off gives, so each
+value stands for both.
 
 =========  =====  ========  ========  ========  ========  ========  ========
 level      mode   setup SS  setup FF  setup TT  hold SS   hold FF   hold TT
 =========  =====  ========  ========  ========  ========  ========  ========
 bme_chain  func   27.865    256.093   215.189   23.288    6.796     13.028
 bme_chain  shift  749.576   857.742   818.472   23.288    6.306     13.028
-bme_top    func   23.527    215.675   154.353   21.274    5.456     13.444
-bme_top    shift  549.165   762.510   685.758   21.274    5.456     13.444
+bme_top    func   30.350    224.171   183.845   16.177    0.799     7.940
+bme_top    shift  662.898   817.729   762.649   16.394    0.901     7.855
 =========  =====  ========  ========  ========  ========  ========  ========
 
+On the release 1.0 layouts, rebuilt, the same twelve checks had passed as well (run h03).
 The largest gap was 0.0005 ps. With one SDC for each mode, written with all three corners
 loaded, the largest gap had been 0.920 ps (run h02).
 
@@ -417,17 +419,18 @@ the latency that sign-off resolved, and needs no other file or procedure. Every 
 CLK pin of a rising-edge scan flop, and the budgets count from the rising edge of core_clk, with
 the budget as the maximum and 0 as the minimum. Sign-off picks the register nearest the mean at
 each corner, and the SDC of each corner names the register that sign-off picks there. The
-registers of the release folders are listed below (run h03).
+registers of the release 1.1 folders are listed below (runs h03 for the partition, h04 for the
+top).
 
 =========  =====  ======  =============================================
-level      mode   corner  reference pin (h03)
+level      mode   corner  reference pin
 =========  =====  ======  =============================================
-bme_top    func   SS      ``u_cov.ring[588]$_DFFE_PP_/CLK``
-bme_top    func   FF      ``u_cov.result_rx[280]$_DFFE_PP_/CLK``
-bme_top    func   TT      ``u_report.waiting[178]$_DFFE_PP_/CLK``
-bme_top    shift  SS      ``u_cov.ring[684]$_DFFE_PP_/CLK``
-bme_top    shift  FF      ``u_cov.result_rx[269]$_DFFE_PP_/CLK``
-bme_top    shift  TT      ``u_cov.scale_count[4]$_DFFE_PP_/CLK``
+bme_top    func   SS      ``u_score.part_high[214]$_DFF_P_/CLK``
+bme_top    func   FF      ``u_score.pair_term[21]$_DFF_P_/CLK``
+bme_top    func   TT      ``u_score.re_s[26]$_DFFE_PP_/CLK``
+bme_top    shift  SS      ``u_cov_ram3.read_data[114]$_DFFE_PP_/CLK``
+bme_top    shift  FF      ``u_cov.shifted[35]$_DFF_P_/CLK``
+bme_top    shift  TT      ``u_score.half_a[20]$_DFF_P_/CLK``
 bme_chain  func   SS      ``u_corr.g_tap[10].stored[0]$_DFF_P_/CLK``
 bme_chain  func   FF      ``u_corr.plus_diff[6][8]$_DFF_P_/CLK``
 bme_chain  func   TT      ``u_corr.g_tap[0].stored[2]$_DFF_P_/CLK``

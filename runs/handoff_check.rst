@@ -222,3 +222,25 @@ views, and ``MANIFEST.txt`` was not written. The check reads neither, so the twe
 above stand, but the manifest and the completeness test of the top's folder were not run. The
 hand-off's Liberty views themselves are not compared with sign-off by the check, and the check
 reads the kit's other libraries as installed.
+
+7 Run h04 on the layouts of release 1.1
+---------------------------------------
+
+``make handoff checks-handoff`` ran on the partition's layout r16 and the top's layout r24 after
+the whole runs s20 and s21, at commit a3a2c68 with a clean tree. It built both folders in full,
+the top's LEF, its six Liberty views and ``MANIFEST.txt`` included, in 10 minutes, and the check
+that no folder holds a file of the kit passed. All twelve comparisons passed with no
+unconstrained endpoint, and each hand-off figure equals sign-off's to the last digit given.
+
+=========  =====  ========  ========  ========  ========  ========  ========
+level      mode   setup SS  setup FF  setup TT  hold SS   hold FF   hold TT
+=========  =====  ========  ========  ========  ========  ========  ========
+bme_chain  func   27.865    256.093   215.189   23.288    6.796     13.028
+bme_chain  shift  749.576   857.742   818.472   23.288    6.306     13.028
+bme_top    func   30.350    224.171   183.845   16.177    0.799     7.940
+bme_top    shift  662.898   817.729   762.649   16.394    0.901     7.855
+=========  =====  ========  ========  ========  ========  ========  ========
+
+The manifest names commit a3a2c68 and reads "unrecorded" in its layout column, since the run
+was started outside ``make signoff``, which sets the run. As in h03, the hand-off's own Liberty
+views are not compared with sign-off.

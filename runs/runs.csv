@@ -57,3 +57,4 @@ s19,bme_top,signoff,24,9c1a993,,,,+30.4,0,+0.8,,,6604,partial run (slack electri
 s20,bme_chain,signoff,24,9c1a993,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,whole run with --record on the partition's release 1.0 layout (r16; final DEF and GDS rebuilt identical): SIGNOFF PASS; figures unchanged
 s21,bme_top,signoff,24,9c1a993,38010,,53.1,+30.4,0,+0.8,0,0,6604,whole run with --record on r24 after s20: SIGNOFF PASS; goals cell area 6604.4 of 7500 um2 and power 85.7 of 94 mW; die 59107 um2; IR VDD 0.66% VSS 1.02%
 f08,flat,own checks,24,b6af3a9,,144503,,+27.8,0,+1.9,,,,flat timing of s20 and s21 in both modes at SS and FF with 0 unconstrained endpoints and 0 clock sinks without a clock (after the unread-input fix); spread 67.9 ps SS func; lanes; SLVT 11.4%; scan shift of ten chains; floorplan targets: all pass
+h04,handoff,handoff check,24,a3a2c68,,,,+30.4,0,+0.8,,,,hand-off views of r16 and r24 after s20 and s21: both folders complete with manifest; no kit file; all 12 level/mode/corner checks pass with 0 unconstrained endpoints and figures equal to sign-off's
