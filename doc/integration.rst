@@ -8,11 +8,12 @@ Urubamba-BME Integration
 Urubamba-BME is the multi-beam receive measurement engine of the modem, in ASAP7 at 1228.8 MHz
 (813.8 ps). The top ``bme_top`` holds four placements of the chain partition ``bme_chain``
 (``u_chain0`` to ``u_chain3``, lane k in ``u_chaink``) and eight SRAMs. It is closed at SS
-(0.63 V, 100 C) with hold also at FF. Release 1.0 was built from an empty build folder in run
-z01: the partition (layout r16) gave SIGNOFF PASS in the whole sign-off run s12 and the top
-(layout r17) in the whole run s13. Their final DEF files are identical to those of layouts r11
-and r15, so figures of runs on those layouts hold for the release too. The top is delivered as a hardened block, and its
-functions, registers and port behaviour are given in the Interface.
+(0.63 V, 100 C) with hold also at FF. Release 1.1 (commit 9b92a35) was built from an empty
+build folder in run z02: the partition (layout r25, identical to release 1.0's r16) gave SIGNOFF
+PASS in the whole sign-off run s22 and the top (layout r26, identical to r24) in the whole run
+s23, and both release runs passed. Figures of runs on r16 and r24 hold for the release too. The
+top is delivered as a hardened block, and its functions, registers and port behaviour are given
+in the Interface.
 
 1.1 Hand-off views
 ------------------

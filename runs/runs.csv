@@ -58,3 +58,12 @@ s20,bme_chain,signoff,24,9c1a993,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,whole ru
 s21,bme_top,signoff,24,9c1a993,38010,,53.1,+30.4,0,+0.8,0,0,6604,whole run with --record on r24 after s20: SIGNOFF PASS; goals cell area 6604.4 of 7500 um2 and power 85.7 of 94 mW; die 59107 um2; IR VDD 0.66% VSS 1.02%
 f08,flat,own checks,24,b6af3a9,,144503,,+27.8,0,+1.9,,,,flat timing of s20 and s21 in both modes at SS and FF with 0 unconstrained endpoints and 0 clock sinks without a clock (after the unread-input fix); spread 67.9 ps SS func; lanes; SLVT 11.4%; scan shift of ten chains; floorplan targets: all pass
 h04,handoff,handoff check,24,a3a2c68,,,,+30.4,0,+0.8,,,,hand-off views of r16 and r24 after s20 and s21: both folders complete with manifest; no kit file; all 12 level/mode/corner checks pass with 0 unconstrained endpoints and figures equal to sign-off's
+r25,bme_chain,routed,24,9b92a35,22395,26464,57.7,+24.1,0,+5.8,0,0,4161,release 1.1 run z02 from an empty build folder: final DEF identical to r16's; ECO stage changed nothing
+r26,bme_top,routed,24,9b92a35,38022,,53.1,+30.2,0,+1.3,0,0,6604,release 1.1 run z02: final DEF identical to r24's; ECO stage added 1061 hold cells (figures of the ECO stage)
+s22,bme_chain,signoff,24,9b92a35,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,z02: whole run with --record on r25: SIGNOFF PASS; runs/signoff.csv unchanged
+s23,bme_top,signoff,24,9b92a35,38010,,53.1,+30.4,0,+0.8,0,0,6604,z02: whole run with --record on r26 after s22: SIGNOFF PASS; goals 59107 of 62700 um2 die, 6604.4 of 7500 um2 cells, 85.7 of 94 mW; runs/signoff.csv unchanged
+f09,flat,own checks,24,9b92a35,,144503,,+27.8,0,+1.9,,,,z02: flat timing in both modes at SS and FF with 0 unconstrained endpoints and 0 clock sinks without a clock; lanes; SLVT 11.4%; scan shift of ten chains; floorplan targets: all pass
+h05,handoff,handoff check,24,9b92a35,,,,+30.4,0,+0.8,,,,z02: hand-off views of r25 and r26 with the manifest naming z02 and 9b92a35; no kit file; 12 of 12 checks equal to sign-off
+s24,bme_chain,signoff,24,9b92a35,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,z02: release run on r25 after s22: SIGNOFF PASS with every release bar; record 17 of 17
+s25,bme_top,signoff,24,9b92a35,38010,,53.1,+30.4,0,+0.8,0,0,6604,z02: release run on r26 after s23: SIGNOFF PASS with every release bar; record 17 of 17
+z02,release,make signoff,24,9b92a35,,144503,,,,,,,,release 1.1 from an empty build folder: r25 r26 s22 s23 f09 h05 s24 s25 all pass; exit 0 after 98 min

@@ -11,7 +11,7 @@ stream. The chain partition `bme_chain` is hardened once and placed four times i
 
 ![bme_top after routing](doc/images/bme_top_routed.png)
 
-The picture shows the routed top of layout r24, the candidate for release 1.1, drawn from its
+The picture shows the routed top of release 1.1 (layout r24, equal to r26), drawn from its
 GDS: the four partitions in a column on the west in lane order, the pass-through bus crossing
 them straight down on M6 and M7, the covariance SRAMs in rows of three on the north and south
 edges, the codebook and score SRAMs in the middle band, and the top's own logic between and east
@@ -20,26 +20,32 @@ partition (run r16).
 
 ## Status
 
-Release 1.0 is commit 64253a2, signed off in run z01 (`runs/release_1.0.rst`). It is rebuilt from
-its own commit: checking out 64253a2 and running `make signoff` repeats z01, and a rebuild of its
-layouts in this work (the column "1.0" of `runs/area_recovery.rst`) gave the same final DEF files.
+Release 1.1 is commit 9b92a35. One `make signoff` from an empty build folder at that commit (run
+z02, `runs/release_1.1.rst`) rebuilt both levels to GDS (layouts r25 and r26, whose final DEF
+files are identical to r16's and r24's), ran the whole sign-off of `bme_chain` and then
+`bme_top` with `--record` (runs s22 and s23, both **SIGNOFF PASS**, leaving `runs/signoff.csv`
+unchanged), ran every own check (f09, all pass), built the hand-off views and checked them at
+every mode and corner (h05, 12 of 12), and ended with the release runs of both levels on the
+same layout (s24 and s25), which both gave **SIGNOFF PASS** with every release bar met. Release
+1.1 is therefore signed off, and its hand-off manifest names the clean commit 9b92a35. The
+commits after 9b92a35 add only run records and documents. `make ci` gave 11 passed and 0 failed
+at 9b92a35 in a clean clone with an empty HOME. `runs/signoff_excerpts_1.1.txt` holds the lines
+of z02's reports.
 
-Release 1.1 recovers the area and power of the top. Its layout, r24, is built by the flow of
-commit 9c1a993; the commits after it change the records, documents, own checks and hand-off
-scripts, and a rebuild of the top from an empty build folder gave r24's final DEF again. On r24
-the whole sign-off runs with `--record` gave **SIGNOFF PASS** for `bme_chain` (s20) and
-`bme_top` (s21), every own check passed (f08), and the hand-off views were built and checked
-(h04). `runs/signoff.csv` carries the figures of s20 and s21. The one `make signoff` from an empty
-build folder that releases 1.1, with the release runs of both levels, has not been run yet, so
-release 1.1 is not yet signed off. The partition's layout and views are those of release 1.0.
-`make ci` gave 11 passed and 0 failed at commit ba2b55a in a clean clone with an empty HOME.
-`runs/signoff_excerpts_r24.txt` holds the lines of the reports of s20, s21 and f08, and `runs/signoff_excerpts.txt` those of release 1.0.
+Release 1.1 recovers the area and power of the top (`runs/area_recovery.rst`). The partition's
+RTL, layout and views are those of release 1.0. The top's die shrinks from 245.1 x 254.6 um to
+232.1 x 254.6 um, which changes its outline, its east pins and SRAMs, its bus pins and its grid,
+as the integration notes list in section 1.4.
+
+Release 1.0 is commit 64253a2, signed off in run z01 (`runs/release_1.0.rst`), and it is rebuilt
+from its own commit: checking out 64253a2 and running `make signoff` repeats z01. Its layouts,
+rebuilt in this work, gave the same final DEF files.
 
 The RTL is frozen at commit b8bf007. From then on an RTL change needs a reason from a report, a
 review or a failing test, and coverage runs in CI beside the bench and mutant checks.
 
-The following table gives each target with its figure on r24 and, where it moved, release 1.0's
-figure from run z01.
+The following table gives each target with its figure from the runs on layout r24 (s20, s21, f08,
+h04, whose figures z02 repeated) and, where it moved, release 1.0's figure from run z01.
 
 | target | required | measured on r24 | release 1.0 | run |
 |---|---|---|---|---|
@@ -84,8 +90,6 @@ describes.
 
 Nothing is pending in sign-off. The following remain, each described where it is named.
 
-* Release 1.1 is not yet signed off: its one `make signoff` from an empty build folder, with the
-  release runs of both levels and a hand-off manifest naming a clean commit, has not been run.
 * Four surviving control mutants (chain 94, 104 and 107, and the top's 90) are neither killed nor
   proved. The top's 95 is proved equivalent. Mutant 107's proof gave no answer in 3,600 s, also
   with registers that no reset sets chosen after the reset (`doc/verification.rst`, section 7).
