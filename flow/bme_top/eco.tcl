@@ -20,4 +20,23 @@ foreach net [bus_span_nets] {
   $net setDoNotTouch 0
 }
 
+# Port registers within their window of the mean clock arrival: leaf
+# buffers of bus stage 0 that lead too far go down in drive
+source $here/../common/clock_report.tcl
+source $here/port_skew.tcl
+proc eco_first_repair {} {
+  set resized [repair_port_skew core_clk [lindex $::corners 0] $::PORT_SKEW_TARGET $::PORT_SKEW_BUFFERS $::PORT_SKEW_SLEW_MAX]
+  puts "eco: [llength $resized] clock leaf buffers resized for port skew"
+}
+proc eco_last_report {} {
+  set lines {}
+  foreach scene $::corners {
+    lassign [port_arrivals [port_register_clock_pins] core_clk $scene arrivals] mean lead lag count
+    lappend lines [format "port skew %-4s core_clk mean %.1f ps, %d port registers, worst lead %.1f ps, worst lag %.1f ps (target %.1f ps)" \
+      $scene $mean $count $lead $lag $::PORT_SKEW_TARGET]
+  }
+  puts [join $lines \n]
+  return [join $lines \n]
+}
+
 source $here/../common/eco.tcl

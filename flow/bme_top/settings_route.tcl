@@ -96,6 +96,15 @@ set ECO_HOLD_FLOOR       2            ;# ps; under it after routing, another rou
 set ECO_ROUNDS           2
 set ECO_CROSSTALK_ROUNDS 2            ;# under the crosstalk estimate, where a hook turns it on
 
+# Port skew on the extracted wires, before the rounds: leaf buffers whose
+# port registers lead the clock's mean by more than the target take the next
+# smaller drive of the list (sign-off's window is 5% of the period, 40.7 ps;
+# s31 read 43.8 ps on r41). The slew limit is at the slow corner, against
+# sign-off's 60 ps at the typical one.
+set PORT_SKEW_TARGET     37.0         ;# ps at SS
+set PORT_SKEW_BUFFERS    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set PORT_SKEW_SLEW_MAX   60.0         ;# ps
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------

@@ -5,7 +5,8 @@
 # Sourced by each level's eco.tcl once its corners and modes are loaded.
 # ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_HOLD_FLOOR and ECO_ROUNDS come from
 # the level's settings, and ECO_CROSSTALK_ROUNDS where it has a crosstalk
-# round.
+# round. A level may define eco_first_repair, run once at the start of the
+# first round, and eco_last_report, whose lines go into the change list.
 
 set change_file $reports/eco_changes.rpt
 set extract_script [file join [file dirname [info script]] extract.tcl]
@@ -85,12 +86,26 @@ proc eco_round {figures setup_margin hold_margin coupling} {
   lassign $figures setup hold slew capacitance fanout
   set masters_round [eco_masters]
   global_route -start_incremental
-  if {[info exists ::ECO_SLEW_MARGIN]} {
-    repair_design -slew_margin $::ECO_SLEW_MARGIN
-  } elseif {$slew + $capacitance + $fanout > 0} {
-    repair_design
+
+  # A level's own repair on the extracted wires (eco_first_repair), once,
+  # ahead of the others
+  if {[llength [info commands ::eco_first_repair]] && ![info exists ::eco_first_repair_done]} {
+    set ::eco_first_repair_done 1
+    ::eco_first_repair
   }
-  if {$setup < $setup_margin} {
+  # Under the crosstalk estimate, slews are left to the plain rounds
+  if {!$coupling} {
+    if {[info exists ::ECO_SLEW_MARGIN]} {
+      repair_design -slew_margin $::ECO_SLEW_MARGIN
+    } elseif {$slew + $capacitance + $fanout > 0} {
+      repair_design
+    }
+  }
+  # Crosstalk misses are cured by sizing alone: with buffering, a second
+  # round once added 1,370 buffers and took the top past its utilization
+  if {$setup < $setup_margin && $coupling} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning
+  } elseif {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {$hold < $hold_margin} {
@@ -195,8 +210,22 @@ if {[info exists ::crosstalk_timing] && [info exists ECO_CROSSTALK_ROUNDS]} {
   eval [lindex $::crosstalk_timing 1]
   eco_extract $reports/eco_after.spef 0
   set figures [eco_figures]
+
+  # The crosstalk rounds route again nets that plain timing had passed, so a
+  # last plain round mends what they left under the floor
+  lassign $figures setup hold slew capacitance fanout
+  if {$setup < 0 || $hold < $ECO_HOLD_FLOOR || $slew + $capacitance + $fanout > 0} {
+    set figures [eco_round $figures $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN 0]
+  }
 }
 set after $figures
+
+# A level's own report on the figures after every round (eco_last_report),
+# lines for the change list
+set level_report {}
+if {[llength [info commands ::eco_last_report]]} {
+  set level_report [::eco_last_report]
+}
 
 # Changes over every round against the routed database
 set masters_after [eco_masters]
@@ -227,6 +256,9 @@ if {[llength $crosstalk_before]} {
 }
 puts $channel $scenes_before
 puts $channel [eco_scenes after]
+if {$level_report ne ""} {
+  puts $channel $level_report
+}
 puts $channel [format "changes  %d added, %d resized, %d removed, %d nets routed again" \
   [llength $added] [llength $resized] [llength $removed] [llength $touched]]
 foreach item $added {
