@@ -19,9 +19,16 @@ SRAM_LEF_FILES = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fak
 CHECK_STAGE   ?= placed
 SIGNOFF_BUILD ?= build/signoff
 
+# Sign-off run folder of each level under SIGNOFF_BUILD. CHECK_TOP_RUN names
+# another run of the top, such as bme_top.eco for the changed top, whose DEF
+# then goes in CHECK_TOP_DEF.
+CHECK_CHAIN_RUN ?= bme_chain
+CHECK_TOP_RUN   ?= bme_top
+check_run = $(if $(filter bme_top,$(1)),$(CHECK_TOP_RUN),$(CHECK_CHAIN_RUN))
+
 ifeq ($(CHECK_STAGE),routed)
-check_netlist     = $(SIGNOFF_BUILD)/$(1)/layout/final.v
-check_spef        = $(SIGNOFF_BUILD)/$(1)/parasitics/$(2).spef
+check_netlist     = $(SIGNOFF_BUILD)/$(call check_run,$(1))/layout/final.v
+check_spef        = $(SIGNOFF_BUILD)/$(call check_run,$(1))/parasitics/$(2).spef
 CHECK_CLOCK_TREE := 1
 CHECK_PARASITICS := extracted by sign-off
 CHECK_INPUTS     :=
