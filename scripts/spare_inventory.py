@@ -250,11 +250,12 @@ def tie_faults(rows, nets):
 # Plan check
 # ----------------------------------------------------------------------------
 def cluster_boxes(rows, components, masters):
-    """Bounding box of the gates and flops of each cluster."""
+    """Bounding box of the free gates and flops of each cluster. A cluster
+    whose spares are all in use has none."""
     by_name = {component["name"]: component for component in components}
     boxes = {}
     for row in rows:
-        if row["kind"] == "tie" or row["x"] is None or row["cell"] not in masters:
+        if row["kind"] == "tie" or row["used"] or row["x"] is None or row["cell"] not in masters:
             continue
         box = box_of(by_name[row["instance"]], masters)
         old = boxes.get(row["cluster"])
@@ -268,14 +269,15 @@ def distance(point, box):
     return max(box[0] - x, 0.0, x - box[2]) + max(box[1] - y, 0.0, y - box[3])
 
 
-def logic_cells(components, masters):
-    """Standard cells other than spares and physical cells, and the masters
-    that no cell LEF knows (macros and partitions). Tie cells count as
-    physical, so the top's two functional TIELO cells are left out."""
+def logic_cells(components, masters, used=frozenset()):
+    """Standard cells other than free spares and physical cells, and the
+    masters that no cell LEF knows (macros and partitions). A spare that an
+    ECO took into use is logic. Tie cells count as physical, so the top's two
+    functional TIELO cells are left out."""
     cells, macros = [], Counter()
     for component in components:
         master = component["master"]
-        if SPARE_NAME.match(component["name"]):
+        if SPARE_NAME.match(component["name"]) and component["name"] not in used:
             continue
         if master not in masters or masters[master]["class"] != "CORE":
             macros[master] += 1
@@ -288,30 +290,32 @@ def logic_cells(components, masters):
 
 def check_plan(rows, components, nets, masters, min_count):
     lines, failures = [], []
-    cells, macros = logic_cells(components, masters)
-    spares = [row for row in rows if row["kind"] != "tie"]
+    used = {row["instance"] for row in rows if row["used"]}
+    cells, macros = logic_cells(components, masters, used)
+    spares = [row for row in rows if row["kind"] != "tie" and not row["used"]]
     flops = [row for row in spares if row["kind"] == "flop"]
     required = max(min_count, math.ceil(MIN_SHARE_PCT / 100.0 * len(cells)))
 
-    lines.append(f"{'logic cells':<40} {len(cells):>8}")
+    # Spares in use are logic now, so the plan counts only the free ones
+    lines.append(f"{'logic cells':<40} {len(cells):>8}" + (f"  ({len(used)} spares in use)" if used else ""))
     if macros:
         lines.append(f"{'macros, not counted':<40} {sum(macros.values()):>8}  "
                      f"({', '.join(f'{name} {count}' for name, count in sorted(macros.items()))})")
     verdict = "pass" if len(spares) >= required else "FAIL"
-    lines.append(f"{'spares, gates and flops':<40} {len(spares):>8} >= {required:<8} {verdict}"
+    lines.append(f"{'free spares, gates and flops':<40} {len(spares):>8} >= {required:<8} {verdict}"
                  f"  ({MIN_SHARE_PCT:g}% of logic cells, at least {min_count})")
     if verdict == "FAIL":
-        failures.append(f"{len(spares)} spares, {required} required")
+        failures.append(f"{len(spares)} free spares, {required} required")
 
     share = len(flops) / len(spares) if spares else 0.0
     verdict = "pass" if spares and share >= MIN_FLOP_SHARE else "FAIL"
-    lines.append(f"{'spare flops':<40} {len(flops):>8} >= {math.ceil(MIN_FLOP_SHARE * len(spares)):<8} "
-                 f"{verdict}  ({100.0 * share:.1f}% of spares)")
+    lines.append(f"{'free spare flops':<40} {len(flops):>8} >= {math.ceil(MIN_FLOP_SHARE * len(spares)):<8} "
+                 f"{verdict}  ({100.0 * share:.1f}% of free spares)")
     if verdict == "FAIL":
-        failures.append(f"{len(flops)} of {len(spares)} spares are flops, fewer than one in ten")
+        failures.append(f"{len(flops)} of {len(spares)} free spares are flops, fewer than one in ten")
 
     boxes = cluster_boxes(rows, components, masters)
-    lines.append(f"{'clusters':<40} {len(boxes):>8}")
+    lines.append(f"{'clusters with free spares':<40} {len(boxes):>8}")
     unplaced = [cell["name"] for cell in cells if cell["x"] is None]
     if unplaced:
         failures.append(f"{len(unplaced)} logic cells are unplaced, such as {unplaced[0]}")
@@ -387,7 +391,8 @@ def summary(rows, level, source):
         lines.append(f"{len(clusters)} clusters of {min(clusters.values())} to {max(clusters.values())} "
                      "gates and flops")
     used = [row for row in spares if row["used"]]
-    lines.append(f"used by an ECO: {len(used)} ({sum(row['kind'] == 'flop' for row in used)} flops)")
+    lines.append(f"used by an ECO: {len(used)} ({sum(row['kind'] == 'flop' for row in used)} flops), "
+                 f"{len(spares) - len(used)} free")
     loose = sum(row["status"] != "FIXED" for row in rows)
     if loose:
         lines.append(f"not FIXED: {loose}")

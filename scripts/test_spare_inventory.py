@@ -17,9 +17,10 @@ HERE = Path(__file__).resolve().parent
 PLATFORM = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"))
 
 
-def layout(far=10.0, flop=True, tielo=True, untie=False, used=False, clock=True):
+def layout(far=10.0, flop=True, tielo=True, untie=False, used=False, used_flop=False, clock=True):
     """Two logic cells, one of them far um east of a cluster of three gates,
-    a flop and two tie cells."""
+    a flop and two tie cells. An ECO takes the inverter into use with used,
+    and the flop with used_flop."""
     spares = [("spare_c0_tielo", "TIELOx1", 5000), ("spare_c0_tiehi", "TIEHIx1", 5162),
               ("spare_c0_0", "NAND2x1", 5324), ("spare_c0_1", "INVx1", 5540), ("spare_c0_2", "NOR2x1", 5702)]
     if flop:
@@ -32,14 +33,15 @@ def layout(far=10.0, flop=True, tielo=True, untie=False, used=False, clock=True)
                   "    - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 540 5130 ) N ;"]
     components += [f"    - {name} {cell}_ASAP7_75t_R + FIXED ( {x} 5130 ) N ;" for name, cell, x in spares]
 
-    low = ["( spare_c0_0 A )", "( spare_c0_2 A )"] + (["( spare_c0_ff0 D )"] if flop else [])
+    low = ["( spare_c0_0 A )", "( spare_c0_2 A )"] + (["( spare_c0_ff0 D )"] if flop and not used_flop else [])
     if tielo:
         low.insert(0, "( spare_c0_tielo L )")
     if not untie and not used:
         low.append("( spare_c0_1 A )")
     nets = [f"    - spare_c0_lo {' '.join(low)} + USE SIGNAL ;",
             "    - spare_c0_hi ( spare_c0_tiehi H ) ( spare_c0_0 B ) ( spare_c0_2 B ) + USE SIGNAL ;",
-            "    - in ( PIN in ) ( u_near A ) " + ("( spare_c0_1 A ) " if used else "") + "+ USE SIGNAL ;",
+            "    - in ( PIN in ) ( u_near A ) " + ("( spare_c0_1 A ) " if used else "")
+            + ("( spare_c0_ff0 D ) " if used_flop else "") + "+ USE SIGNAL ;",
             "    - near_out ( u_near Y ) " + ("" if used else "( u_far A ) ") + "+ USE SIGNAL ;"]
     if used:
         nets.append("    - eco_out ( spare_c0_1 Y ) ( u_far A ) + USE SIGNAL ;")
@@ -65,10 +67,12 @@ END DESIGN
 # Each fault with the start of the failure it must give
 CASES = {
     "as planned": ({}, [], None),
-    "spare used by an ECO": ({"used": True}, [], None),
+    "spare used by an ECO": ({"used": True}, ["--min-count", "3"], None),
+    "spares in use leave too few free": ({"used": True}, [], "3 free spares, 4 required"),
+    "spare flop in use leaves none free": ({"used_flop": True}, ["--min-count", "3"], "0 of 3 free spares are flops"),
     "logic cell 30 um from the cluster": ({"far": 30.0}, [], "1 logic cells lie farther"),
-    "fewer spares than the level needs": ({}, ["--min-count", "5"], "4 spares, 5 required"),
-    "no spare flop": ({"flop": False}, ["--min-count", "3"], "0 of 3 spares are flops"),
+    "fewer spares than the level needs": ({}, ["--min-count", "5"], "4 free spares, 5 required"),
+    "no spare flop": ({"flop": False}, ["--min-count", "3"], "0 of 3 free spares are flops"),
     "spare input untied": ({"untie": True}, [], "1 spares with tie"),
     "tie cell missing": ({"tielo": False}, [], "1 tie nets without"),
     "spare flop without a clock": ({"clock": False}, [], "1 spares with tie"),
