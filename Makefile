@@ -6,6 +6,26 @@ BUILD        ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
+# ----------------------------------------------------------------------------
+# Top that is handed off: the base (default) or, with HANDOFF_TOP=eco, the top
+# changed by the metal-only ECO, with its own sign-off run and own checks. The
+# partition is always handed off from its base.
+# ----------------------------------------------------------------------------
+HANDOFF_TOP      ?= base
+ECO_CHECKS_BUILD ?= build/checks/eco
+ifeq ($(HANDOFF_TOP),eco)
+HANDOFF_TOP_LAYOUT   ?= $(BUILD)/bme_top_eco
+HANDOFF_TOP_RUN      ?= bme_top.eco
+HANDOFF_TOP_BASE_RUN ?= bme_top
+HANDOFF_TOP_CHECKS   ?= $(ECO_CHECKS_BUILD)
+else ifneq ($(HANDOFF_TOP),base)
+$(error HANDOFF_TOP is base or eco, not $(HANDOFF_TOP))
+endif
+HANDOFF_TOP_LAYOUT ?= $(BUILD)/bme_top
+HANDOFF_TOP_RUN    ?= bme_top
+handoff_layout = $(if $(filter bme_top,$(1)),$(HANDOFF_TOP_LAYOUT),$(BUILD)/$(1))
+handoff_run    = $(if $(filter bme_top,$(1)),$(HANDOFF_TOP_RUN),$(1))
+
 include tools/tools.mk tools/equiv.mk tools/eco.mk tools/reset_sim.mk tools/checks.mk tools/records.mk tools/handoff.mk \
         tools/crosstalk.mk tools/eco_bench.mk
 

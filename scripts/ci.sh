@@ -28,7 +28,7 @@ step() {
 # and floorplan checks, and the views that the top's checks read
 # ----------------------------------------------------------------------------
 order=(model eco-scripts flow-bme_chain synth-bme_top equiv-bme_chain early-bme_chain early-bme_top reset-sim scan-test
-       handoff-script spare-check)
+       handoff-script eco-slacks spare-check)
 step model          python3 -m pytest model -q
 step eco-scripts    python3 scripts/test_eco_patch.py
 step flow-bme_chain make ci-flow
@@ -48,8 +48,8 @@ step function-bme_chain signoff run signoff/bme_chain.toml --only "$FUNCTION_CHE
 # ----------------------------------------------------------------------------
 # Meanwhile: the chain's equivalence with its RTL, the early runs of both
 # levels, the four-state reset simulation, the scan harness's own test, the
-# test of the hand-off's clock gate script and the spare check's tests on
-# the partition's global placement
+# tests of the hand-off's clock gate script and of the ECO's slack table, and
+# the spare check's tests on the partition's global placement
 # ----------------------------------------------------------------------------
 step equiv-bme_chain make equiv-bme_chain
 step early-bme_chain signoff run signoff/bme_chain.toml --early build/flow/bme_chain/stitched.def \
@@ -59,6 +59,7 @@ step early-bme_top   signoff run signoff/bme_top.toml --early build/flow/bme_top
 step reset-sim       make reset-sim
 step scan-test       make checks-scan-test
 step handoff-script  make handoff-script-test
+step eco-slacks      python3 scripts/test_eco_slacks.py
 step spare-check     make checks-spares-test checks-spares-bad SPARES_BAD_DEF=build/flow/bme_chain/global.def
 wait
 
