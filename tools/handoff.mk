@@ -10,15 +10,16 @@ HANDOFF_SDC_TOOL := openroad
 HANDOFF_TIMER    := sta
 
 # ----------------------------------------------------------------------------
-# Netlist of a routed level, read from its database by the layout tool, with
-# its log and results kept out of the layout build:
+# Netlist of a routed level, read from the database in its hand-off layout
+# folder by the layout tool, with its log and results kept out of the layout
+# build:
 # $(call handoff_netlist,LEVEL,MACRO_LIBS,MACRO_LEFS)
 # ----------------------------------------------------------------------------
 define handoff_netlist
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	@echo "handoff: $(1) netlist"
 	@DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(abspath $(H)/$(1)) \
-	STAGE_INPUT=$(abspath $(BUILD)/$(1)/final.odb) SDC_FILE=$(abspath constraints/$(1).func.sdc) \
+	STAGE_INPUT=$(abspath $(call handoff_layout,$(1))/final.odb) SDC_FILE=$(abspath constraints/$(1).func.sdc) \
 	MACRO_LIBS="$(abspath $(2))" MACRO_LEFS="$(abspath $(3))" \
 	LAYOUT_HOOKS="$(abspath $(wildcard tools/hooks/$(1).*.tcl))" \
 	RESULTS_DIR=$(abspath $(HANDOFF_WORK)/$(1)) REPORTS_DIR=$(abspath $(HANDOFF_WORK)/$(1)) \
@@ -38,7 +39,7 @@ define handoff_sdc
 	@echo "handoff: $(1) constraints of mode $(2) at $(3)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(abspath $(H)/$(1)) CELLS_DIR=$(abspath $(HANDOFF_WORK)/$(1)/cells) \
 	DESIGN=$(1) MODE=$(2) CORNER=$(3) \
-	MACRO_LIBS="$(abspath $(4))" MACRO_LEFS="$(abspath $(5))" DEF_FILE=$(abspath $(BUILD)/$(1)/final.def) \
+	MACRO_LIBS="$(abspath $(4))" MACRO_LEFS="$(abspath $(5))" DEF_FILE=$(abspath $(call handoff_layout,$(1))/final.def) \
 	SDC_FILE=$(abspath constraints/$(1).$(2).sdc) \
 	$(HANDOFF_SDC_TOOL) -threads $(THREADS) -exit -no_splash -log $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log \
 	  flow/common/handoff_sdc.tcl > /dev/null 2>&1 \
@@ -60,22 +61,24 @@ HANDOFF_TOLERANCE_PS ?= 0.002
 HANDOFF_CHECK_DIR    ?= $(H)
 HANDOFF_CHECK_OUT    ?= $(CHECKS_BUILD)/handoff
 
-# Every corner that sign-off timed, read from its run folders. A level and
-# mode without one gets the run 'none', which fails.
-handoff_signoff_corners = $(patsubst $(SIGNOFF_BUILD)/$(1)/timing/$(2)/%/,%,$(wildcard $(SIGNOFF_BUILD)/$(1)/timing/$(2)/*/))
+# Every corner that sign-off timed, read from the run folder that each level
+# is handed off with. A level and mode without one gets the run 'none', which
+# fails.
+handoff_signoff_corners = $(patsubst $(SIGNOFF_BUILD)/$(call handoff_run,$(1))/timing/$(2)/%/,%,\
+                            $(wildcard $(SIGNOFF_BUILD)/$(call handoff_run,$(1))/timing/$(2)/*/))
 HANDOFF_CHECK_RUNS := $(foreach level,bme_chain bme_top,$(foreach mode,func shift,\
                         $(addprefix $(level)-$(mode)-,$(or $(call handoff_signoff_corners,$(level),$(mode)),none))))
 
 # $(call handoff_check,LEVEL,MODE,CORNER), with the sequential cells of
 # handoff_check_cells (flow/handoff.mk)
 define handoff_check
-	$(if $(filter none,$(3)),@echo "check handoff: $(SIGNOFF_BUILD)/$(1)/timing/$(2) holds no corner"; exit 1)
+	$(if $(filter none,$(3)),@echo "check handoff: $(SIGNOFF_BUILD)/$(call handoff_run,$(1))/timing/$(2) holds no corner"; exit 1)
 	@mkdir -p $(HANDOFF_CHECK_OUT)
 	@rm -f $(HANDOFF_CHECK_OUT)/$(1)_$(2)_$(3).rpt
 	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) MODE=$(2) CORNER=$(3) \
 	HANDOFF_DIR=$(abspath $(HANDOFF_CHECK_DIR)/$(1)) CHAIN_HANDOFF_DIR=$(abspath $(HANDOFF_CHECK_DIR)/bme_chain) \
 	CELLS_DIR=$(abspath $(call handoff_check_cells,$(1))) \
-	SIGNOFF_DIR=$(abspath $(SIGNOFF_BUILD)/$(1)) TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	SIGNOFF_DIR=$(abspath $(SIGNOFF_BUILD)/$(call handoff_run,$(1))) TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
 	REPORT=$(abspath $(HANDOFF_CHECK_OUT)/$(1)_$(2)_$(3).rpt) \
 	$(HANDOFF_TIMER) -threads $(CHECKS_THREADS) -no_splash -exit scripts/check_handoff.tcl \
 	  > $(HANDOFF_CHECK_OUT)/$(1)_$(2)_$(3).log 2>&1; \
