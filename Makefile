@@ -473,23 +473,42 @@ ci-flow: $(C)/global.odb $(C)/stitched.odb
 	  --settings flow/bme_chain/settings.tcl --platform $(PLATFORM_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/test_check_floorplan.py
 
-# Both levels to GDS, their whole sign-off runs one after the other with the
-# figures recorded, the project's own checks on sign-off's netlists and
-# parasitics, the hand-off views and their check, then the release runs on the
-# same layout. Every step runs, and the target fails if any of them failed.
-SIGNOFF_CORES ?= 14
-OWN_CHECKS    := checks-flat checks-lanes checks-slvt checks-scan-bme_chain checks-scan-bme_top checks-floorplan \
-                 checks-spares
+# Release 1.2: both bases to GDS and the metal-only ECO of the top on them,
+# then one after the other the whole sign-off runs of the partition, the
+# base top and the changed top with the figures recorded, the own checks on
+# the base top and on the changed top, the hand-off of the partition and the
+# changed top with its check, and the release runs of the partition and the
+# changed top. Every step runs, and the target fails if any of them failed.
+# A failed step is written to SIGNOFF_FAILED rather than kept in the shell,
+# because each $(MAKE) line is run even by make -n and must stand alone.
+SIGNOFF_CORES  ?= 14
+SIGNOFF_FAILED := build/signoff/failed_steps.txt
+OWN_CHECKS     := checks-flat checks-lanes checks-slvt checks-scan-bme_chain checks-scan-bme_top checks-floorplan \
+                  checks-spares
 signoff: gds-bme_chain abstract-routed-bme_chain gds-bme_top
-	@status=0; \
-	signoff run signoff/bme_chain.toml -j $(SIGNOFF_CORES) --record --out build/signoff/bme_chain || status=1; \
-	signoff run signoff/bme_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/bme_top || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) CHECK_STAGE=routed \
-	  CHECK_CHAIN_DEF=$(C)/final.def CHECK_TOP_DEF=$(T)/final.def || status=1; \
-	$(MAKE) handoff checks-handoff || status=1; \
-	signoff run signoff/bme_chain.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release-bme_chain || status=1; \
-	signoff run signoff/bme_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release-bme_top || status=1; \
-	exit $$status
+	$(MAKE) eco-tree
+	$(MAKE) eco-metal-bme_top
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
+
+	signoff run signoff/bme_chain.toml -j $(SIGNOFF_CORES) --record --out build/signoff/bme_chain \
+	  || echo "whole run of bme_chain" >> $(SIGNOFF_FAILED)
+	signoff run signoff/bme_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/bme_top \
+	  || echo "whole run of the base top" >> $(SIGNOFF_FAILED)
+	signoff run signoff/bme_top.eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/bme_top.eco \
+	  || echo "whole run of the changed top" >> $(SIGNOFF_FAILED)
+
+	$(MAKE) -k $(OWN_CHECKS) CHECK_STAGE=routed CHECK_CHAIN_DEF=$(C)/final.def CHECK_TOP_DEF=$(T)/final.def \
+	  || echo "own checks on the base top" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k $(OWN_CHECKS) CHECK_STAGE=routed CHECK_CHAIN_DEF=$(C)/final.def CHECK_TOP_RUN=bme_top.eco \
+	  CHECK_TOP_DEF=$(E)/final.def CHECKS_BUILD=$(ECO_CHECKS_BUILD) || echo "own checks on the changed top" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff checks-handoff HANDOFF_TOP=eco || echo "hand-off and its check" >> $(SIGNOFF_FAILED)
+
+	signoff run signoff/bme_chain.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release-bme_chain \
+	  || echo "release run of bme_chain" >> $(SIGNOFF_FAILED)
+	signoff run signoff/bme_top.eco.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release-bme_top.eco \
+	  || echo "release run of the changed top" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: every step passed"
 
 # Every check of a landing; the README's test command
 ci:
