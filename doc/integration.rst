@@ -77,6 +77,34 @@ outside its folder, on sign-off parasitics of another layout than the current ``
 lane reports older than the top's sign-off run, and on a file whose name the platform also holds,
 plain or compressed.
 
+Release 1.2 hands off the top changed by the metal-only ECO of section 10.2 (``make handoff
+checks-handoff HANDOFF_TOP=eco``). The partition still comes from its base. The top's folder is
+then written from ``build/flow/bme_top_eco`` and sign-off run ``build/signoff/bme_top.eco``, its
+lane reports come from the own checks on the changed top (``build/checks/eco``), and its views
+are written from the changed database into ``build/flow/bme_top_eco/routed``, beside the base's.
+``make checks-handoff`` with the same setting compares the top against the changed top's run.
+The folder also holds the files listed below.
+
+========================  ====================================================================
+file                      contents
+========================  ====================================================================
+``bme_chain_spares.csv``  the partition's spare inventory, beside the top's, which marks the
+                          spares that the ECO uses
+``eco_change_list.rpt``   the ECO's change list: differing points, spares used, each new
+                          connection and the nets routed again
+``eco_changes.json``      the same change in machine-readable form
+``eco_slacks.txt``        worst setup and hold slack before and after the ECO in each mode and
+                          corner, from the figures of the base's and the changed top's sign-off
+                          runs
+``BASE_COMMIT``           the commit of the base layers, from ``eco/BASE_COMMIT``
+========================  ====================================================================
+
+The hand-off of the changed top also fails if a slack figure is missing from either run, if the
+two runs did not read the same base DEF, if ``eco/BASE_COMMIT`` is missing or not committed, and
+if the base's layout sources (``rtl``, ``constraints``, the level and common folders of ``flow``
+and the synthesis and layout scripts) differ from that commit. The manifest names the layout
+folder, final DEF and sign-off run of each level, and the base of the top with its commit.
+
 1.2 Clock gates of the kit
 --------------------------
 
@@ -811,7 +839,9 @@ s27). Hung on leaves up to 145 um away, the far spare flops broke the clock slew
 
 The spare plan of each level is held to the rules below by ``make checks-spares``, which runs
 with the other own checks. Logic cells are the standard cells other than spares, taps, fill,
-decap and tie cells, and the tie cells are not counted as spares.
+decap and tie cells, and the tie cells are not counted as spares. A spare that an ECO took into
+use is a logic cell, and only the free spares count toward the rules. On the changed top of run
+e02, 1,015 of the 1,040 spares remain free, 104 of them flops.
 
 =============================  ==============================================================
 rule                           limit
@@ -820,7 +850,7 @@ spare gates and flops          at least 1% of the level's logic cells, and at le
                                partition and 423 in the top
 spare flops                    at least one in ten spares
 distance                       every logic cell's centre within 25 um (Manhattan) of the
-                               bounding box of a cluster's gates and flops
+                               bounding box of a cluster's free gates and flops
 ties                           every data input of an unused spare on its own cluster's tie
                                nets, driven by that cluster's tie cells, and no input on no
                                net

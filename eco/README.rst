@@ -29,4 +29,18 @@ views and partition GDS exist. It only reads the base.
    make eco-tree
    make eco-synth-bme_top
    make eco-metal-bme_top            # ECO_BASE=FOLDER reads a base built elsewhere
-   signoff run signoff/bme_top.eco.toml --release
+   signoff run signoff/bme_top.eco.toml --record --out build/signoff/bme_top.eco
+   signoff run signoff/bme_top.eco.toml --release --out build/signoff/release-bme_top.eco
+
+The own checks and the hand-off of the changed top read its layout and sign-off run as below.
+``BASE_COMMIT`` names the commit of the base layers, which the hand-off writes into the top's
+folder. It must be changed with the base.
+
+::
+
+   make -k checks-flat checks-lanes checks-slvt checks-scan-bme_chain checks-scan-bme_top \
+     checks-floorplan checks-spares CHECK_STAGE=routed CHECK_CHAIN_DEF=build/flow/bme_chain/final.def \
+     CHECK_TOP_RUN=bme_top.eco CHECK_TOP_DEF=build/flow/bme_top_eco/final.def CHECKS_BUILD=build/checks/eco
+   make handoff checks-handoff HANDOFF_TOP=eco
+
+``make signoff`` runs all of it for the release, after both bases and the ECO.

@@ -92,3 +92,5 @@ r41,bme_top,routed,24,75fe599,38452,,53.8,+40.2,0,+4.9,,,,bus leaves lead by 42 
 e02,bme_top,metal-only ECO,24,75fe599,,,,+2.8,0,+4.9,,,,change of eco/01-overrun-clear.patch on r41: 19 points; 25 spares (8 as another type); 65 nets routed again; proof EQUIVALENT; one NAND2 spare 25.6 um from its aim
 s32,bme_top,signoff,24,b483542,,,,+3.0,0,+4.9,,,,partial run of signoff/bme_top.eco.toml on e02 (--only frozen equiv slack): all three pass; frozen 0 added 0 removed 0 resized 0 moved 65 nets rerouted; SIGNOFF PARTIAL
 s31,bme_top,signoff,24,75fe599,38452,,53.8,+40.9,0,+4.9,0,0,6838,whole run with --record on r41: SIGNOFF FAIL on port skew alone (43.8 ps against 40.7 on bus stage 0; 62 of 1223 port registers); goals 6837.8 of 7500 um2 cells and 86.8 of 94 mW; every other check passes
+f10,flat,own checks,24,7fdcd88,,151202,,+2.8,0,+4.9,,,,changed top e02 on s32 with the chain's s28 (copy of the build): lanes SLVT 10.6% scan of ten chains floorplan and spares (1015 free) pass; flat fails core_clk spread in every mode and corner (265.1 ps func SS) as r41 on s31 does (264.8 ps)
+h06,handoff,handoff check,24,7fdcd88,,,,+3.0,0,+4.9,,,,hand-off of r27 and e02 with HANDOFF_TOP=eco against s28 and s32 (copy of the build): both folders complete with the ECO's files and manifest; 11 of 12 equal to sign-off; bme_top shift FF hold +1.349 against +4.879 on a lane_data path that sign-off leaves untimed

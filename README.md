@@ -46,6 +46,11 @@ its run of `make signoff` from an empty build folder has not been run.
   partial sign-off of the changed top with `signoff/bme_top.eco.toml` (`--only
   frozen,equiv,slack`) passed all three (SIGNOFF PARTIAL, run s32): frozen counts 0 cells added, removed, resized
   and moved and 65 nets routed again, and setup is +3.0 ps at SS and hold +4.9 ps at FF. Its whole run and release run were not made.
+* On s32 the own checks of the changed top (f10) pass but for the flat check's core_clk spread,
+  which the base fails alike, and the spare check counts 1,015 free spares once the 25 in use
+  are taken as logic. Its hand-off (h06), with both spare inventories, the change list, the
+  slacks before and after and the base commit, matched sign-off in 11 of 12 modes and corners
+  (`runs/eco_checks.rst`).
 
 Release 1.1 is commit 9b92a35. One `make signoff` from an empty build folder at that commit (run
 z02, `runs/release_1.1.rst`) rebuilt both levels to GDS (layouts r25 and r26, whose final DEF
@@ -121,10 +126,16 @@ Nothing is pending in sign-off. The following remain, each described where it is
   signed off. A lead cap of 35 ps at the leaves moved only one leaf and took utilization over
   (r40); 42 ps was not enough (r41).
 * Release 1.2 is not made. Its `make signoff` from an empty build folder, the whole and release
-  runs of the changed top, the own checks on the changed top (flat, lanes, SLVT, scan,
-  floorplan), the hand-off of the changed top with both spare inventories and the change list,
-  and the record of `runs/signoff.csv` from runs of all three designs on the same layouts were
-  not run. The `make signoff` target still runs release 1.1's steps on the base.
+  runs of the changed top and the record of `runs/signoff.csv` from runs of all three designs on
+  the same layouts were not run. The own checks and the hand-off of the changed top were run
+  only on the partial run s32 (f10, h06, `runs/eco_checks.rst`). The `make signoff` target now
+  holds release 1.2's steps (`eco/README.rst`), and only its dry run (`make -n signoff`) was made.
+* The flat check fails on the core_clk spread over every sink, on the base r41 as on the changed
+  top (265.1 ps at SS in func against 100 ps, f10). Three of the top's spare flops hang near the
+  tree's root at 109.7 to 123.6 ps, and without them the spread is still 104.6 ps.
+* The hand-off check of the changed top fails in shift mode at FF on hold (+1.3 ps against
+  sign-off's +4.9 ps, h06), on a lane_data input of a partition that only the check times in
+  shift mode. The path is untouched by the ECO, and the base's hand-off was not checked.
 * The metal-only change took one NAND2 spare 25.6 um from where it was needed, over the 25 um
   reach, and the changed top keeps +2.8 ps of setup at SS on the stage's timer (run e02). The
   spare plan near the register file's write decode was not changed.
@@ -177,11 +188,13 @@ sign-off: only SIGNOFF PASS is signed off.
     make ci                # the checks of every landing; this is the test command
     make gds-bme_chain     # the partition from RTL to GDS
     make gds-bme_top       # the top, on the routed partition's views
-    make handoff           # hand-off views of both levels in build/handoff (after sign-off)
+    make handoff           # hand-off views of both levels in build/handoff (after sign-off);
+                           # HANDOFF_TOP=eco hands off the changed top with the ECO's files
     make checks-handoff    # each hand-off SDC alone in a fresh timer session, against sign-off
                            # at every corner that sign-off timed
-    make signoff           # both levels to GDS, whole sign-off runs with --record, own checks,
-                           # hand-off views and their check, then the release runs
+    make signoff           # release 1.2: both bases to GDS and the ECO, whole runs with --record
+                           # of the partition, base top and changed top, own checks on both tops,
+                           # hand-off of the changed top and its check, then the release runs
     make eco-tree          # the patches in eco/ applied to a copy of the tree in build/eco/tree
     make eco-synth-bme_top # the changed top synthesized as the base was, in build/flow/bme_top_eco
     make eco-metal-bme_top # the change made on the routed base's spares in metal and vias alone,
