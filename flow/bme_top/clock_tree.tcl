@@ -387,3 +387,106 @@ proc hang_spare_flops {flops port led} {
   puts [format "cts: %d spare flops hung on their nearest %s leaf, the farthest %.1f um away" \
     [llength $flops] $port [ord::dbu_to_microns $farthest]]
 }
+
+# Spare flops that the tree builder clustered far from the registers' mean,
+# such as those put on the partitions' clock leaves 200 ps early, move to the
+# leaf within reach whose arrival is nearest the mean. A leaf left driving
+# nothing is removed.
+proc rehang_far_spare_flops {port window reach led} {
+  set mean [mean_clock_arrival $port [lindex $::corners 0]]
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    if {![string match clkbuf_leaf_*_$port [$inst getName]]} {
+      continue
+    }
+    set leading 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      foreach pattern $led {
+        if {[string match $pattern [string map {\\ ""} [[$iterm getInst] getName]]]} {
+          set leading 1
+        }
+      }
+    }
+    if {!$leading} {
+      lappend leaves $inst
+    }
+  }
+  set limit [ord::microns_to_dbu $reach]
+  set moved 0
+  set emptied {}
+  foreach flop [spare_flops] {
+    set clock [$flop findITerm CLK]
+    if {[$clock getNet] eq "NULL"} {
+      continue
+    }
+    set before [pin_arrival $flop CLK $port]
+    if {abs($before - $mean) <= $window} {
+      continue
+    }
+    # The four leaves within reach whose own arrival is nearest the mean are
+    # tried, since the wire to the flop adds its own delay
+    lassign [$flop getLocation] x y
+    set candidates {}
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) <= $limit} {
+        lappend candidates [list $leaf [expr {abs([pin_arrival $leaf Y $port] - $mean)}]]
+      }
+    }
+    set original [$clock getNet]
+    set best [list $original [expr {abs($before - $mean)}]]
+    foreach item [lrange [lsort -real -index 1 $candidates] 0 3] {
+      $clock disconnect
+      $clock connect [[[lindex $item 0] findITerm Y] getNet]
+      estimate_parasitics -placement
+      set gap [expr {abs([pin_arrival $flop CLK $port] - $mean)}]
+      if {$gap < [lindex $best 1]} {
+        set best [list [$clock getNet] $gap]
+      }
+    }
+    $clock disconnect
+    $clock connect [lindex $best 0]
+    estimate_parasitics -placement
+    if {[lindex $best 0] eq $original} {
+      puts [format "cts: %s kept at %.1f ps, no leaf within %.0f um is nearer the mean" [$flop getName] $before $reach]
+      continue
+    }
+    puts [format "cts: %s from %.1f to %.1f ps on %s" [$flop getName] $before [pin_arrival $flop CLK $port] \
+      [[lindex $best 0] getName]]
+    lappend emptied [driver_of $original]
+    incr moved
+  }
+
+  # Leaf buffers left without a load
+  set removed 0
+  foreach leaf [lsort -unique $emptied] {
+    if {$leaf eq ""} {
+      continue
+    }
+    set net [[$leaf findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm Y] disconnect
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %d spare flops more than %.0f ps from the mean of %.1f ps moved to a leaf within %.0f um, %d leaves removed" \
+    $moved $window $mean $reach $removed]
+}
+
+# The partitions' clock pins, each at the end of a long wire from its leaf,
+# get the strongest leaf buffer once the spare flops have left those leaves
+proc drive_partition_clocks {partitions port master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  foreach partition $partitions {
+    set leaf [driver_of [[$partition findITerm $port] getNet]]
+    set before [pin_arrival $partition $port $port]
+    $leaf swapMaster $master
+    estimate_parasitics -placement
+    puts [format "cts: %s/%s from %.1f to %.1f ps, leaf %s as %s" [$partition getName] $port $before \
+      [pin_arrival $partition $port $port] [$leaf getName] $master_name]
+  }
+}

@@ -69,6 +69,8 @@ estimate_parasitics -placement
 tap_scan_clock $mux $DIVIDER_MUX_TEST_PIN core_clk [get_pins $SCAN_CLOCK_SINKS] shift_[lindex $::corners 0] $CLOCK_TAP
 lead_leaves [instances_matching $BUS_LEAD_REGISTERS {^(SDF|DFF)}] core_clk $BUS_LEAD_LEVELS [lindex $::corners 0]
 hang_spare_flops $spares core_clk $BUS_LEAD_REGISTERS
+rehang_far_spare_flops core_clk $SPARE_CLOCK_WINDOW $SPARE_REHANG_REACH $BUS_LEAD_REGISTERS
+drive_partition_clocks [instances_matching {u_chain*} {^bme_chain$}] core_clk $PARTITION_CLOCK_LEAF
 estimate_parasitics -placement
 report_clock_trees cts_tree
 

@@ -57,8 +57,15 @@ set BUS_LEAD_MAX         42.0         ;# ps at the leaf; sign-off read 42 ps of 
 set BUS_SPACING          {M6:M7 *2}   ;# bus nets against crosstalk between bits
 
 # Spare flops this near a register join its leaf after the tree; others are
-# sinks of the tree
+# sinks of the tree, and move to a leaf within reach where the tree put them
+# further than the window from the registers' mean
 set SPARE_HANG_REACH     15.0
+set SPARE_CLOCK_WINDOW   25.0         ;# ps at SS
+set SPARE_REHANG_REACH   80.0         ;# um
+
+# The partitions' registers are the latest core_clk sinks, 250 ps inside
+# their clock pins
+set PARTITION_CLOCK_LEAF BUFx12f_ASAP7_75t_L
 
 # Lane clocks: one buffer from the west pin straight to the partition pin
 set LANE_CLOCK_BUFFER    BUFx6f_ASAP7_75t_L
@@ -104,6 +111,15 @@ set ECO_CROSSTALK_ROUNDS 2            ;# under the crosstalk estimate, where a h
 set PORT_SKEW_TARGET     37.0         ;# ps at SS
 set PORT_SKEW_BUFFERS    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set PORT_SKEW_SLEW_MAX   60.0         ;# ps
+
+# Spread of core_clk over every sink, the partitions' registers included:
+# taps of the SRAM clock gates and the divider that lead the latest partition
+# register by more than the target go down in drive as above. The
+# partition's insertion is from its clock pin to its latest register at SS
+# (r41, flat timing with sign-off's parasitics).
+set CLOCK_SPREAD_TARGET       94.0    ;# ps at SS, against 100 ps
+set PARTITION_CLOCK_INSERTION 252.6   ;# ps
+set EARLY_SINK_TAPS           {*_u_clock_gate_u_icg_tap* divider_tap*}
 
 # ----------------------------------------------------------------------------
 # Fill

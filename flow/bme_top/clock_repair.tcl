@@ -1,8 +1,10 @@
 # ============================================================================
-# port_skew.tcl : port registers brought within their window of the mean
-# clock arrival on the routed, extracted tree
+# clock_repair.tcl : clock sinks trimmed into their windows after routing
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Port registers against the mean
+# ----------------------------------------------------------------------------
 # The clock tree stage lifts the leaves of bus stage 0 one level, judged on
 # placement estimates, where one buffer of the deeper tree with spares is 27
 # to 58 ps. After routing some of them led the port registers' mean by more
@@ -64,7 +66,7 @@ proc port_arrivals {pins clock scene arrivals_name} {
   }
   set count [dict size $arrivals]
   if {!$count} {
-    error "port_skew: no $clock arrival at a port register in scene $scene"
+    error "clock repair: no $clock arrival at a port register in scene $scene"
   }
   # The window is centred on the mean of every register of the clock, which
   # the constraints' helper gives, as the port budgets use it
@@ -163,6 +165,114 @@ proc repair_port_skew {clock scene target buffers slew_max} {
       break
     }
     lassign [report_port_skew $pins $clock $scene "step [expr {$step + 1}]" arrivals] mean lead lag count
+  }
+  return [lsort -unique $resized]
+}
+
+# ----------------------------------------------------------------------------
+# Early sinks against the partitions' registers
+# ----------------------------------------------------------------------------
+# The latest core_clk sinks are the partitions' registers, their own
+# insertion behind the partition's clock pin, and the earliest are the SRAM
+# clock pins and the divider, led by design through taps whose arrival the
+# clock tree stage can only estimate. A tap buffer whose sinks stand more than
+# the spread target ahead of the latest partition register takes the next
+# smaller drive, one step at a time, with its clock slew held.
+
+# Late arrival at a pin in a scene
+proc late_arrival {pin clock scene} {
+  set latency [clock_pin_latency $pin $clock $scene]
+  if {$latency eq ""} {
+    error "clock repair: no $clock arrival at [get_full_name $pin]"
+  }
+  return [lindex $latency 1]
+}
+
+# Clock pins of registers and macros below a tap buffer, through clock gates
+proc tap_sinks {tap} {
+  set pins {}
+  set nets [list [[$tap findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[regexp {^ICG} [$master getName]]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } else {
+          lappend pins [get_pins "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+proc latest_partition_register {partitions clock scene insertion} {
+  set latest 0.0
+  foreach partition $partitions {
+    set pin [get_pins [get_full_name $partition]/$clock]
+    set latest [expr {max($latest, [late_arrival $pin $clock $scene] + $insertion)}]
+  }
+  return $latest
+}
+
+proc repair_early_sinks {clock scene taps partitions insertion target buffers slew_max} {
+  set latest [latest_partition_register $partitions $clock $scene $insertion]
+  set floor [expr {$latest - $target}]
+  puts [format "clock repair: latest partition register at %.1f ps, sinks wanted from %.1f ps on" $latest $floor]
+  set resized {}
+  foreach tap $taps {
+    set sinks [tap_sinks $tap]
+    for {set step 0} {$step < [llength $buffers]} {incr step} {
+      set earliest ""
+      foreach pin $sinks {
+        set arrival [late_arrival $pin $clock $scene]
+        if {$earliest eq "" || $arrival < $earliest} {
+          set earliest $arrival
+        }
+      }
+      if {$earliest >= $floor} {
+        break
+      }
+      set master [[$tap getMaster] getName]
+      set index [lsearch -exact $buffers $master]
+      if {$index <= 0} {
+        puts [format "clock repair: tap %s (%s) at %.1f ps has no smaller drive in the list" [$tap getName] $master $earliest]
+        break
+      }
+      set smaller [lindex $buffers [expr {$index - 1}]]
+      # Taps are kept from repair, so the hold is lifted for the swap alone
+      set cell [get_cells [string map {\\ ""} [$tap getName]]]
+      unset_dont_touch $cell
+      replace_cell $cell $smaller
+      set slew [leaf_slew $tap]
+      if {$slew > $slew_max} {
+        replace_cell $cell $master
+      }
+      set_dont_touch $cell
+      if {$slew > $slew_max} {
+        puts [format "clock repair: tap %s kept as %s, %s would give %.1f ps of clock slew" [$tap getName] $master $smaller $slew]
+        break
+      }
+      puts [format "clock repair: tap %s %s to %s, its earliest sink was at %.1f ps" [$tap getName] $master $smaller $earliest]
+      lappend resized [$tap getName]
+    }
+  }
+  foreach tap $taps {
+    set earliest ""
+    foreach pin [tap_sinks $tap] {
+      set arrival [late_arrival $pin $clock $scene]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+    puts [format "clock repair: tap %-44s %-20s earliest sink %.1f ps" [$tap getName] [[$tap getMaster] getName] $earliest]
   }
   return [lsort -unique $resized]
 }
