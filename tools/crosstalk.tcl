@@ -452,6 +452,16 @@ proc cure_trial {timing} {
     dict set nets_before [$net getName] 1
   }
 
+  # Cells that the layout keeps from repair, spares aside, are released for
+  # the count alone: a cure whose driver is kept stops the tool (RSZ-3003)
+  set kept {}
+  foreach inst [$::block getInsts] {
+    if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+
   begin_trial
   use_timing $timing
   set_signoff_parts -noise_cures 1
@@ -526,6 +536,9 @@ proc cure_trial {timing} {
     }
   }
   end_trial -undo
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
 
   set masters_after [instance_masters]
   if {[dict size $masters_after] != [dict size $masters_before]} {
@@ -715,10 +728,15 @@ proc stronger_master {name} {
 proc try_cure {kind net delay} {
   set block $::block
   set dbu $::dbu
+  # A driver that the layout keeps from repair is released for the trial
+  lassign [driver_of $net] inst pin
+  set kept [expr {$inst ni {"" port} && [$inst isDoNotTouch]}]
+  if {$kept} {
+    $inst setDoNotTouch 0
+  }
   begin_trial
   remove_fillers
   global_route -start_incremental
-  lassign [driver_of $net] inst pin
   set touched [list $net]
   switch -- $kind {
     spacing {
@@ -753,6 +771,9 @@ proc try_cure {kind net delay} {
       set master [stronger_master [[$inst getMaster] getName]]
       if {$master eq ""} {
         end_trial -undo
+        if {$kept} {
+          $inst setDoNotTouch 1
+        }
         return {}
       }
       replace_cell [get_cells [escaped [$inst getName]]] $master
@@ -766,6 +787,9 @@ proc try_cure {kind net delay} {
   extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
   set result [both_slacks $net $delay]
   end_trial -undo
+  if {$kept} {
+    $inst setDoNotTouch 1
+  }
   return $result
 }
 
