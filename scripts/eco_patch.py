@@ -1415,6 +1415,10 @@ SUBSTITUTES = {}
 # of the gate's own type; a gate with many loads takes a single-drive spare
 # only where it lies much nearer than a double-drive one
 OTHER_TYPE_UM = 3.0
+
+# An XOR with one input tied serves as an inverter or buffer about 40 ps
+# slower than an INVx1, so it is taken only this much nearer
+SLOW_TYPE_UM = 20.0
 HEAVY_FANOUT = 4
 WEAK_DRIVE_UM = 12.0
 
@@ -1423,6 +1427,12 @@ def drive_strength(cell_name):
     match = re.search(r"x(\d+)", cell_name)
     return int(match.group(1)) if match else 1
 BUFFER_CELL = "BUFx2_ASAP7_75t_R"
+
+# A weak inverter or buffer of the base farther than this from the patch's
+# loads on its net is copied among them
+COPY_MIN_UM = 8.0
+COPY_FANOUT = 8
+COPY_CELLS = {"INV": "INVx1_ASAP7_75t_R", "BUF": BUFFER_CELL}
 
 # Wire toward a point counts up to this many times more as its slack falls
 # from the reference to 0
@@ -1521,6 +1531,7 @@ class Placement:
         self.net_timing, self.pin_timing = timing
         self.findings = []
         self.missing = []
+        self.copies = []
         self.rerouted = set()
         netlist = mapped.netlist
         # base pins that each patch output drives, moved behind buffers later
@@ -1594,32 +1605,57 @@ class Placement:
             free_by_type[self.spares.cells[name][1]].append(name)
         chosen = {}
         aims = {}
-        # the gates with the least slack behind them pick first: the slack of
-        # the base pins they drive, carried back through the patch
-        slack = {}
-        for gate in gates:
+        # the gates with the least slack pick first: the required time of the
+        # base pins they drive carried back through the patch, less the
+        # arrival of the base nets that feed them carried forward, GATE_PS a
+        # level. The base pins' slack alone ranked a point of 140 ps first
+        # among equals, though the base net feeding its patch came 166 ps
+        # before its required time.
+        def driven_by(gate):
             cell_name, pins = netlist.instances[gate]
-            for pin, index in pins.items():
+            return [index for pin, index in pins.items() if pin in self.mapped.cells[cell_name].outputs]
+
+        def read_by(gate):
+            cell_name, pins = netlist.instances[gate]
+            return [index for pin, index in pins.items() if pin not in self.mapped.cells[cell_name].outputs]
+
+        drivers = {index: gate for gate in gates for index in driven_by(gate)}
+        required = {}
+        for gate in gates:
+            for index in driven_by(gate):
                 port = netlist.net_names[index]
-                if pin in self.mapped.cells[cell_name].outputs and port in self.mapped.outputs:
-                    for instance, point_pin in self.mapped.pins[port]:
-                        base_net = self.base.netlist.net_names[self.base.netlist.instances[instance][1][point_pin]]
-                        value = self.pin_timing.get(f"{instance}/{point_pin}",
-                                                    self.net_timing.get(base_net, (0.0, 0.0)))[1]
-                        slack[gate] = min(slack.get(gate, value), value)
-        for _ in range(len(gates)):
+                if port not in self.mapped.outputs:
+                    continue
+                for instance, point_pin in self.mapped.pins[port]:
+                    base_net = self.base.netlist.net_names[self.base.netlist.instances[instance][1][point_pin]]
+                    arrival, value = self.pin_timing.get(f"{instance}/{point_pin}",
+                                                         self.net_timing.get(base_net, (0.0, 0.0)))
+                    required[gate] = min(required.get(gate, float("inf")), arrival + value)
+        arrival = {}
+        for _ in range(len(gates) + 1):
             settled = True
             for gate in gates:
-                cell_name, pins = netlist.instances[gate]
-                for pin, index in pins.items():
-                    if pin not in self.mapped.cells[cell_name].outputs:
-                        continue
+                for index in driven_by(gate):
                     for other in self.net_pins[index]:
-                        if other != gate and other in slack and slack[other] < slack.get(gate, float("inf")):
-                            slack[gate] = slack[other]
+                        if other != gate and other in required \
+                                and required[other] - GATE_PS < required.get(gate, float("inf")):
+                            required[gate] = required[other] - GATE_PS
                             settled = False
+                latest = 0.0
+                for index in read_by(gate):
+                    name = netlist.net_names[index]
+                    joined = netlist.joined.get(name, name)
+                    if joined in self.mapped.inputs:
+                        latest = max(latest, self.net_timing.get(
+                            self.base.netlist.net_names[self.mapped.inputs[joined]], (0.0, 0.0))[0])
+                    elif index in drivers and drivers[index] in arrival:
+                        latest = max(latest, arrival[drivers[index]])
+                if arrival.get(gate) != latest + GATE_PS:
+                    arrival[gate] = latest + GATE_PS
+                    settled = False
             if settled:
                 break
+        slack = {gate: required[gate] - arrival[gate] for gate in gates if gate in required}
         self.gate_slack = slack
 
         # nets toward points short of slack count more in the wire length
@@ -1727,6 +1763,7 @@ class Placement:
         self.free = free
         self.free_by_type = free_by_type
         self.buffer_loads(aims)
+        self.copy_weak_inputs(aims)
 
         for gate, (spare, _pin_map) in sorted(chosen.items()):
             away = distance(self.spare_place(spare), aims[gate])
@@ -1741,6 +1778,8 @@ class Placement:
         """Microns a spare of another type, or a weak one for many loads, must
         lie nearer than the gate's own type to be taken."""
         cost = 0.0 if spare_type == cell_name else OTHER_TYPE_UM
+        if re.match(r"^X(N)?OR", spare_type) and re.match(r"^(INV|BUF)", cell_name):
+            cost += SLOW_TYPE_UM
         if gate is not None:
             netlist = self.mapped.netlist
             _cell, pins = netlist.instances[gate]
@@ -1829,6 +1868,64 @@ class Placement:
                         self.net_pins[out].append(load)
                     if all(net != index for net in load_pins.values()):
                         self.net_pins[index].remove(load)
+
+    def copy_weak_inputs(self, aims):
+        """A base net that a weak or heavily loaded inverter or buffer of the
+        base drives, read by the patch far from that driver, is copied on a
+        free spare of the same kind among the patch's loads, from the
+        driver's own input. The
+        patch's wire then loads the stronger net ahead of it, not the weak
+        cell: an INVx1 with the patch's wire on it reached 158 ps of slew and
+        cost the patch 38 ps of setup."""
+        netlist = self.mapped.netlist
+        base = self.base.netlist
+        for index in sorted(list(self.net_pins)):
+            name = netlist.net_names[index]
+            joined = netlist.joined.get(name, name)
+            if joined not in self.mapped.inputs:
+                continue
+            loads = [gate for gate in self.net_pins[index] if gate in self.chosen]
+            if not loads:
+                continue
+            driver = base.driver.get(self.mapped.inputs[joined])
+            if not driver or driver[0] == "port":
+                continue
+            cell_name, connections = base.instances[driver[0]]
+            kind = re.match(r"^(INV|BUF)", cell_name)
+            inputs = [net for pin, net in connections.items() if pin != driver[1]]
+            weak = drive_strength(cell_name) < 2 or len(base.loads.get(self.mapped.inputs[joined], [])) >= COPY_FANOUT
+            if not kind or not weak or len(inputs) != 1:
+                continue
+            aim = centre([self.spare_place(self.chosen[gate][0]) for gate in loads])
+            if distance(self.instance_place(driver[0]), aim) < COPY_MIN_UM:
+                continue
+            copy_cell = COPY_CELLS[kind.group(1)]
+            best = self.nearest(copy_cell, aim)
+            if best is None:
+                continue
+            number = len(self.copies)
+            source = netlist.net(f"copy_source_{number}")
+            self.mapped.inputs[f"copy_source_{number}"] = inputs[0]
+            out = netlist.net(f"copied_{number}")
+            gate = f"copy_{number}"
+            netlist.instances[gate] = (copy_cell, {"A": source, "Y": out})
+            self.mapped.gates.append(gate)
+            self.copies.append(gate)
+            self.net_pins[source].append(gate)
+            self.net_pins[out].append(gate)
+            for load in loads:
+                load_pins = netlist.instances[load][1]
+                for pin, net in list(load_pins.items()):
+                    if net == index:
+                        load_pins[pin] = out
+                self.net_pins[index].remove(load)
+                self.net_pins[out].append(load)
+            _rank, spare, pin_map = best
+            self.free.discard(spare)
+            self.chosen[gate] = (spare, pin_map)
+            aims[gate] = aim
+            print(f"eco patch: {base.net_names[self.mapped.inputs[joined]]} of {driver[0]} ({cell_name}) "
+                  f"copied on {spare} for {len(loads)} loads")
 
     def add_buffer(self, source, aim, aims):
         netlist = self.mapped.netlist
