@@ -385,8 +385,24 @@ ECO_REACH_UM ?= 25
 ECO_METAL    := flow/bme_top/settings.tcl flow/bme_top/settings_route.tcl $(FLOW_COMMON) $(TOP_HOOKS) \
                 flow/common/modes.tcl flow/bme_top/corners.tcl $(TOP_SDC_FILES)
 
-.PHONY: eco-metal-bme_top eco-base-bme_top
-eco-metal-bme_top: $(E)/final.gds $(E)/proof/report.json
+# A route that leaves violations on the changed nets trades the nets of two
+# symmetric inputs of the spare beside them, then ties one of them, then
+# leaves that spare out of the next patch, and the stage runs again each
+# time, up to ECO_ROUTE_ATTEMPTS times
+ECO_ROUTE_ATTEMPTS ?= 4
+
+.PHONY: eco-metal-bme_top eco-metal-once eco-base-bme_top
+eco-metal-bme_top:
+	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  rm -f $(E)/reports/eco_route_check.log; \
+	  $(MAKE) --no-print-directory eco-metal-once && exit 0; \
+	  grep -q 'run the stage again' $(E)/reports/eco_route_check.log 2>/dev/null || exit 1; \
+	  echo "eco: attempt $$attempt left route violations, patching again"; \
+	done; echo "eco: route violations left after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
+eco-metal-once: $(E)/final.gds $(E)/proof/report.json
+$(E)/avoid_spares.txt $(E)/swap_pins.txt $(E)/remap_pins.txt:
+	@mkdir -p $(dir $@)
+	@echo "# written by scripts/eco_route_check.py after route violations" > $@
 eco-base-bme_top:
 	@for file in $(ECO_BASE_DEF) $(CHAIN_VIEWS)/bme_chain_SS.lib $(CHAIN_VIEWS)/bme_chain_FF.lib \
 	  $(CHAIN_VIEWS)/bme_chain.lef $(ECO_CHAIN_GDS); do \
@@ -409,17 +425,25 @@ $(E)/reports/eco_metal_timing.tsv: private LOG_SUFFIX = _before
 
 # Patch onto the spares: the change list and the router's connections
 $(E)/changes.tcl $(E)/changes.json $(E)/change_list.rpt &: $(E)/compare/report.json \
-  $(E)/reports/eco_metal_timing.tsv scripts/eco_patch.py scripts/eco_logic.py tools/eco_map.tcl
+  $(E)/reports/eco_metal_timing.tsv scripts/eco_patch.py scripts/eco_logic.py tools/eco_map.tcl $(E)/avoid_spares.txt $(E)/swap_pins.txt \
+  $(E)/remap_pins.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) python3 scripts/eco_patch.py \
 	  --base-netlist $(E)/base.v --base-def $(ECO_BASE_DEF) --new-netlist $(E)/synth.v \
 	  --differences $(E)/compare/report.json --timing $(E)/reports/eco_metal_timing.tsv \
 	  $(addprefix --liberty ,$(ECO_LIBS)) $(addprefix --lef ,$(ECO_LEFS)) \
 	  $(addprefix --constant ,$(ECO_CONSTANTS)) --reach-um $(ECO_REACH_UM) \
-	  --sat-command "$(ECO_SAT_COMMAND)" --map-command "$(ECO_MAP_COMMAND)" --out $(E)
+	  --sat-command "$(ECO_SAT_COMMAND)" --map-command "$(ECO_MAP_COMMAND)" --avoid-spares $(E)/avoid_spares.txt \
+	  --swap-pins $(E)/swap_pins.txt --remap-pins $(E)/remap_pins.txt --out $(E)
 
 # Routes of the changed nets, every other wire held, spliced into the base
-$(E)/eco_routed.def: $(E)/changes.tcl flow/bme_top/eco_route.tcl $(ECO_METAL)
+$(E)/eco_routed.def: $(E)/changes.tcl flow/bme_top/eco_route.tcl scripts/eco_route_check.py $(ECO_METAL)
+	@rm -f $(E)/reports/eco_metal_drc.rpt
 	$(call layout,bme_top,flow/bme_top/eco_route.tcl,$(ECO_BASE_DEF),$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),,bme_top_eco)
+	@python3 scripts/eco_route_check.py --drc $(E)/reports/eco_metal_drc.rpt --changes $(E)/changes.json \
+	  --avoid $(E)/avoid_spares.txt --swaps $(E)/swap_pins.txt \
+	  --remaps $(E)/remap_pins.txt > $(E)/reports/eco_route_check.log 2>&1; \
+	status=$$?; cat $(E)/reports/eco_route_check.log; \
+	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 $(E)/eco_routed.def: export ECO_CHANGES = $(abspath $(E)/changes.tcl)
 $(E)/eco_routed.def: export ECO_ROUTED_DEF = $(abspath $(E)/eco_routed.def)
 

@@ -30,7 +30,7 @@ step() {
 order=(model eco-scripts flow-bme_chain synth-bme_top equiv-bme_chain early-bme_chain early-bme_top reset-sim scan-test
        handoff-script eco-slacks spare-check)
 step model          python3 -m pytest model -q
-step eco-scripts    python3 scripts/test_eco_patch.py
+step eco-scripts    bash -c 'python3 scripts/test_eco_patch.py && python3 scripts/test_eco_route_check.py'
 step flow-bme_chain make ci-flow
 step synth-bme_top  make abstract-bme_chain synth-bme_top CHAIN_VIEWS=build/flow/bme_chain
 

@@ -424,6 +424,9 @@ def parse_arguments():
     parser.add_argument("--words", type=int, default=32)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=6)
+    parser.add_argument("--avoid-spares", help="file of spares to leave out, one a line, from an earlier route")
+    parser.add_argument("--swap-pins", help="file of 'SPARE PIN PIN' lines: inputs whose nets trade places")
+    parser.add_argument("--remap-pins", help="file of 'SPARE PIN PIN' lines: inputs that may not both take a net")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 
@@ -449,7 +452,14 @@ def main():
 
     sizes = read_sizes(args.lef)
     places, port_places = read_placement(args.base_def, sizes)
-    spares = Spares(base, places)
+    avoided = []
+    if args.avoid_spares and os.path.exists(args.avoid_spares):
+        with open(args.avoid_spares) as handle:
+            avoided = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    unknown = [name for name in avoided if not SPARE.match(name)]
+    if unknown:
+        raise PatchError(f"{args.avoid_spares} names cells that are no spares: {unknown[:3]}")
+    spares = Spares(base, places, avoided)
     print(f"eco patch: {spares.summary()}")
 
     with open(args.differences) as handle:
@@ -508,7 +518,12 @@ def main():
 
     mapped = map_patch(patch, base, cells, spares, args.map_command, work)
     placement = Placement(mapped, patch, base, spares, places, port_places, args.reach_um, timing)
+    if args.remap_pins and os.path.exists(args.remap_pins):
+        with open(args.remap_pins) as handle:
+            placement.remaps = [line.split() for line in handle if line.strip() and not line.startswith("#")]
     placement.assign()
+    if args.swap_pins and os.path.exists(args.swap_pins):
+        swap_pins(placement, args.swap_pins)
     write_changes(out, points, patch, mapped, placement, base, spares)
     findings = placement.findings
     for finding in findings:
@@ -545,10 +560,11 @@ def describe(patch, base, new):
 # Spare cells of the base
 # ----------------------------------------------------------------------------
 class Spares:
-    def __init__(self, base, places):
+    def __init__(self, base, places, avoided=()):
         netlist = base.netlist
         self.free = defaultdict(list)
         self.used = []
+        self.avoided = sorted(set(avoided))
         self.ties = defaultdict(dict)
         self.flops = []
         self.cells = {}
@@ -573,6 +589,8 @@ class Spares:
                        if pin in pins and pin != "CLK")
             if loaded or not tied:
                 self.used.append(name)
+            elif name in self.avoided:
+                continue
             elif kind.startswith("ff"):
                 self.flops.append(name)
             else:
@@ -581,7 +599,8 @@ class Spares:
     def summary(self):
         free = sum(len(names) for names in self.free.values())
         return (f"{len(self.cells)} spare cells in {len(self.ties)} clusters, {free} free gates of "
-                f"{len(self.free)} types, {len(self.flops)} free flops, {len(self.used)} in use")
+                f"{len(self.free)} types, {len(self.flops)} free flops, {len(self.used)} in use, "
+                f"{len(self.avoided)} left out after the route")
 
     def nets(self, base):
         """Nets that no patch may read: tie nets and spare outputs."""
@@ -1432,6 +1451,9 @@ BUFFER_CELL = "BUFx2_ASAP7_75t_R"
 # loads on its net is copied among them
 COPY_MIN_UM = 8.0
 COPY_FANOUT = 8
+
+# A weak flop gets a buffer on a spare at most this far from it instead
+ISOLATE_REACH_UM = 12.0
 COPY_CELLS = {"INV": "INVx1_ASAP7_75t_R", "BUF": BUFFER_CELL}
 
 # Wire toward a point counts up to this many times more as its slack falls
@@ -1479,6 +1501,33 @@ def truth_table(cell, pin, inputs, assignment):
             values[own] = item if kind == "const" else (row >> inputs.index(item)) & 1
         table.append(logic.evaluate_bits(cell.functions[pin], values))
     return table
+
+
+def substitute_apart(cells, wanted, spare_type, pins):
+    """The best pin map of substitute's kind in which the given spare pins do
+    not both take a net of the gate, or None."""
+    gate = cells[wanted]
+    spare = cells[spare_type]
+    inputs = sorted(gate.inputs)
+    output = gate.outputs[0]
+    want = truth_table(gate, output, inputs, {pin: ("pin", pin) for pin in inputs})
+    choices = [("pin", pin) for pin in inputs] + [("const", 0), ("const", 1)]
+    found = []
+    for picked in itertools.product(choices, repeat=len(spare.inputs)):
+        assignment = dict(zip(spare.inputs, picked))
+        if {item for kind, item in picked if kind == "pin"} != set(inputs):
+            continue
+        if all(assignment.get(pin, ("const", 0))[0] == "pin" for pin in pins):
+            continue
+        if truth_table(spare, spare.outputs[0], inputs, assignment) == want:
+            uses = sum(1 for kind, _item in picked if kind == "pin")
+            highs = sum(1 for kind, item in picked if kind == "const" and item)
+            found.append(((uses, highs), sorted(assignment.items()), assignment))
+    if not found:
+        return None
+    result = min(found, key=lambda entry: (entry[0], entry[1]))[2]
+    result[spare.outputs[0]] = ("output", output)
+    return result
 
 
 def substitute(cells, wanted, spare_type):
@@ -1772,7 +1821,26 @@ class Placement:
                                      f"{self.reach_um:.0f} um of where it is needed; {spare} "
                                      f"({self.spares.cells[spare][1]}) lies {away:.1f} um away")
         self.aims = aims
+        self.remap(chosen)
         self.bind()
+
+    def remap(self, chosen):
+        """Spares whose two inputs the held route could not both reach take
+        another pin map of the same function, with one of them tied."""
+        for entry in getattr(self, "remaps", []):
+            if len(entry) != 3:
+                raise PatchError(f"a remap is 'SPARE PIN PIN', not {' '.join(entry)}")
+            spare, first, second = entry
+            gate = next((gate for gate, (name, _pin_map) in chosen.items() if name == spare), None)
+            if gate is None:
+                continue
+            cell_name = self.mapped.netlist.instances[gate][0]
+            pin_map = substitute_apart(self.mapped.cells, cell_name, self.spares.cells[spare][1], (first, second))
+            if pin_map is None:
+                raise PatchError(f"{spare} has no pin map for {cell_name} that keeps {first} or {second} tied")
+            chosen[gate] = (spare, pin_map)
+            tied = sorted(pin for pin, (kind, _item) in pin_map.items() if kind == "const")
+            print(f"eco patch: {spare} serves {cell_name} with {' '.join(tied)} tied, to keep {first} and {second} apart")
 
     def type_cost(self, gate, cell_name, spare_type):
         """Microns a spare of another type, or a weak one for many loads, must
@@ -1873,7 +1941,9 @@ class Placement:
         """A base net that a weak or heavily loaded inverter or buffer of the
         base drives, read by the patch far from that driver, is copied on a
         free spare of the same kind among the patch's loads, from the
-        driver's own input. The
+        driver's own input where a strong gate drives that. A weak flop gets a
+        buffer on a spare beside it for the patch's loads: write_q's x1
+        output took 27 ps more with the patch's wire on it. The
         patch's wire then loads the stronger net ahead of it, not the weak
         cell: an INVx1 with the patch's wire on it reached 158 ps of slew and
         cost the patch 38 ps of setup."""
@@ -1894,18 +1964,39 @@ class Placement:
             kind = re.match(r"^(INV|BUF)", cell_name)
             inputs = [net for pin, net in connections.items() if pin != driver[1]]
             weak = drive_strength(cell_name) < 2 or len(base.loads.get(self.mapped.inputs[joined], [])) >= COPY_FANOUT
-            if not kind or not weak or len(inputs) != 1:
-                continue
             aim = centre([self.spare_place(self.chosen[gate][0]) for gate in loads])
-            if distance(self.instance_place(driver[0]), aim) < COPY_MIN_UM:
+            here = self.instance_place(driver[0])
+            if not weak or distance(here, aim) < COPY_MIN_UM:
                 continue
-            copy_cell = COPY_CELLS[kind.group(1)]
-            best = self.nearest(copy_cell, aim)
+
+            # the copy loads the driver's input net, so that net's own driver
+            # must be a strong gate, never a flop or a port
+            strong_source = False
+            if kind and len(inputs) == 1:
+                source_driver = base.driver.get(inputs[0])
+                if source_driver and source_driver[0] != "port":
+                    source_cell = base.instances[source_driver[0]][0]
+                    strong_source = drive_strength(source_cell) >= 2 \
+                        and not re.match(r"^(DFF|SDF|DHL|DLL|ICG)", source_cell)
+            if strong_source:
+                copy_cell = COPY_CELLS[kind.group(1)]
+                best = self.nearest(copy_cell, aim)
+                source_net = inputs[0]
+            elif not re.match(r"^(DFF|SDF)", cell_name):
+                continue
+            else:
+                # a weak flop gets a buffer on a spare beside it, which takes
+                # the patch's wire off its output
+                copy_cell = BUFFER_CELL
+                best = self.nearest(copy_cell, here)
+                if best is not None and distance(self.spare_place(best[1]), here) > ISOLATE_REACH_UM:
+                    best = None
+                source_net = self.mapped.inputs[joined]
             if best is None:
                 continue
             number = len(self.copies)
             source = netlist.net(f"copy_source_{number}")
-            self.mapped.inputs[f"copy_source_{number}"] = inputs[0]
+            self.mapped.inputs[f"copy_source_{number}"] = source_net
             out = netlist.net(f"copied_{number}")
             gate = f"copy_{number}"
             netlist.instances[gate] = (copy_cell, {"A": source, "Y": out})
@@ -1923,9 +2014,9 @@ class Placement:
             _rank, spare, pin_map = best
             self.free.discard(spare)
             self.chosen[gate] = (spare, pin_map)
-            aims[gate] = aim
+            aims[gate] = aim if strong_source else here
             print(f"eco patch: {base.net_names[self.mapped.inputs[joined]]} of {driver[0]} ({cell_name}) "
-                  f"copied on {spare} for {len(loads)} loads")
+                  f"{'copied' if strong_source else 'buffered'} on {spare} for {len(loads)} loads")
 
     def add_buffer(self, source, aim, aims):
         netlist = self.mapped.netlist
@@ -2060,6 +2151,52 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+# Inputs of a spare that may trade nets, since the function is the same
+SYMMETRIC_PINS = {
+    "AO22": [("A1", "A2"), ("B1", "B2")],
+    "AO21": [("A1", "A2")],
+    "OA21": [("A1", "A2")],
+    "NAND2": [("A", "B")],
+    "NOR2": [("A", "B")],
+    "AND2": [("A", "B")],
+    "OR2": [("A", "B")],
+    "XOR2": [("A", "B")],
+}
+
+
+def symmetric(cell_name, first, second):
+    kind = re.match(r"^([A-Z]+\d*)x", cell_name)
+    pairs = SYMMETRIC_PINS.get(kind.group(1), []) if kind else []
+    return (first, second) in pairs or (second, first) in pairs
+
+
+def swap_pins(placement, path):
+    """Nets of two symmetric inputs of a spare trade places, where the held
+    route could not reach both pins as first connected."""
+    with open(path) as handle:
+        swaps = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+    remapped = {entry[0] for entry in getattr(placement, "remaps", [])}
+    for swap in swaps:
+        if len(swap) != 3:
+            raise PatchError(f"{path}: a swap is 'SPARE PIN PIN', not {' '.join(swap)}")
+        spare, first, second = swap
+        if spare in remapped:
+            continue
+        cell_name = placement.spares.cells.get(spare, (None, None))[1]
+        if cell_name is None or not symmetric(cell_name, first, second):
+            raise PatchError(f"{path}: {first} and {second} of {spare} ({cell_name}) are not symmetric inputs")
+        found = {pin: index for index, (instance, pin, _net) in enumerate(placement.connections)
+                 if instance == spare and pin in (first, second)}
+        if len(found) != 2:
+            print(f"eco patch: {spare} {first} and {second} are not both connected, so they trade nothing")
+            continue
+        one, other = found[first], found[second]
+        nets = placement.connections[one][2], placement.connections[other][2]
+        placement.connections[one] = (spare, first, nets[1])
+        placement.connections[other] = (spare, second, nets[0])
+        print(f"eco patch: {spare} {first} and {second} trade nets ({nets[0]}, {nets[1]})")
+
+
 def write_changes(out, points, patch, mapped, placement, base, spares):
     netlist = mapped.netlist
     used = []
@@ -2080,6 +2217,7 @@ def write_changes(out, points, patch, mapped, placement, base, spares):
         "nets_created": placement.created,
         "nets_rerouted": sorted(placement.rerouted),
         "findings": placement.findings,
+        "spares_left_out": spares.avoided,
     }
     (out / "changes.json").write_text(json.dumps(changes, indent=1) + "\n")
 
@@ -2100,6 +2238,8 @@ def write_changes(out, points, patch, mapped, placement, base, spares):
     report.append(f"spare cells used        {len(used)}")
     report.append(f"nets created            {len(placement.created)}")
     report.append(f"nets routed again       {len(placement.rerouted)}")
+    if spares.avoided:
+        report.append(f"spares left out         {' '.join(spares.avoided)} (route violations of an earlier patch)")
     report.append("")
     report += [f"point    {key}" + ("" if key in patch.outputs else "   (by a condition inside its old logic)")
                for key in sorted(points)]
