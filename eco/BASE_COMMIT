@@ -1,4 +1,4 @@
 # ============================================================================
 # BASE_COMMIT : commit of the base layers that the ECO patches
 # ============================================================================
-75fe599de72ce9e2e48c7b88e7023f2b955b3623
+45c24051550931861605d47a12750f3c119a087b
