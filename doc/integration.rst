@@ -592,9 +592,11 @@ synthesis put behind its QN output. The floorplan fixes them under their bits: `
 in the channel between u_chain0 and u_chain1, its inverters in the channel between u_chain1 and
 u_chain2, and ``u_bus_stage1`` with its inverters in the channel between u_chain2 and u_chain3.
 Each bit runs straight down the partition column on M6 and M7 in four spans of about 60 um, and
-the bus never enters the east region. Stage 0 is clocked about 18 ps ahead of the other stage at
-SS (r24), by leaf buffers that skip one level of the tree, so that its port paths meet hold
-without delay cells. The bus ports have 325.5 ps outside on each side. The
+the bus never enters the east region. Stage 0 is clocked ahead of the other stage, by leaf buffers that skip one level of the tree,
+so that its port paths meet hold without delay cells. With the spares the tree is one level
+deeper and one level of lead is 27 to 58 ps, so the ECO stage gives a leaf whose port registers
+lead the mean by more than 37 ps at SS on the extracted wires the next smaller drive (eight
+leaves from BUFx6f to BUFx4 in r45, worst lead 32.7 ps in s34). The bus ports have 325.5 ps outside on each side. The
 worst output setup slack is +186.3 ps at SS on bus_out_data[510] and the worst input setup slack
 +212.0 ps (s21), and the stage flops sit within 21.8 ps of the top's mean arrival at SS (s21). In shift mode the stage flops are part of
 the scan chains, so bus_out carries scan data.
@@ -745,10 +747,22 @@ proved with a solver against the new netlist, and a counterexample goes back int
 patterns until all are proved.
 
 The new logic is mapped by synthesis onto the spare types that are free, and each gate takes a
-free spare near its loads and drivers. Gates are placed from the points back, those toward the
-points with least slack first, and a spare of another type serves where tied inputs give it the
-gate's function (an AO21 with B tied low as an AND2). Gates of many loads take double-drive
-spares, and buffers on spares split loads that one spare could not drive. A constant comes from
+free spare near its loads and drivers. Gates are placed from the points back, those with the
+least slack first, where a gate's slack is the required time of the base pins it drives carried
+back through the patch, less the arrival of the base nets that feed it carried forward at 40 ps
+a level. The same slack weights each gate's wires. A spare of another type serves where tied
+inputs give it the gate's function (an AO21 with B tied low as an AND2), and an XOR serves as an
+inverter or buffer only where it lies 20 um nearer than one, since it is about 40 ps slower.
+Gates of many loads take double-drive spares, and buffers on spares split loads that one spare
+could not drive. A base net driven by an inverter or buffer of the base that is weak (x1) or
+heavily loaded (eight loads), and read by the patch at least 8 um away, is copied on a free
+spare of the same kind among the patch's loads, fed from the driver's own input where a strong
+gate drives that, so that the patch's wire does not load the weak cell. A weak flop read that far
+away gets a buffer on a spare within 12 um of it instead. The held route must leave no violation
+on the changed nets. Where it does, the next patch trades the nets of the two symmetric inputs
+of the spare beside the violation, then ties one of them, then leaves that spare out, and the
+stage runs again, up to four times (``scripts/eco_route_check.py``). The spares so left out are
+named in the change list. A constant comes from
 the nearest cluster's tie net. A gate whose nearest usable spare lies more than 25 um from its
 aim (``ECO_REACH_UM``) is reported as a finding about the spare plan, and a gate with no free
 spare at all stops the stage.
@@ -771,8 +785,8 @@ removed, resized and moved cells (all 0) and the nets routed again. Only SIGNOFF
 configuration releases the ECO. Its GDS, netlists, SPEF and constraints are then handed off as
 in section 1.1.
 
-The first change, ``01-overrun-clear.patch``, was made on the base r41 (run e02 in
-``runs/eco_metal.rst``). Its figures are listed below.
+The first change, ``01-overrun-clear.patch``, was made on the base r45 of release 1.2 (run e20
+in ``runs/eco_metal.rst``) and signed off by whole run s36. Its figures are listed below.
 
 =============================  ====================================================
 figure                         value
@@ -780,17 +794,22 @@ figure                         value
 differing points               19: done_rdata[0] and [1] (ID), done_resp[1] (the
                                write to OVERRUN_COUNT answered OKAY), and the 16
                                bits of overrun_count
-spare cells taken              25, of which 8 serve as another type with tied
-                               inputs
-cells added, removed, resized  0 by the stage's splice
+spare cells taken              39, of which 10 serve as another type with tied
+                               inputs, six copy base inverters and buffers and
+                               four buffer flops of the base
+spares left out                spare_c84_6, whose B pins the held route could not
+                               reach
+cells added, removed, resized  0 (s36, frozen)
 or moved
-nets routed again              65
-setup, SS, func                +40.2 ps before, +2.8 ps after (stage timer)
-hold, FF, func                 +4.9 ps before and after (stage timer)
+nets routed again              87 (s36, frozen)
+setup, SS, func                +46.0 ps before (s34), +10.7 ps after (s36)
+hold, FF, func                 +4.1 ps before (s34), +4.1 ps after (s36)
 =============================  ====================================================
 
-One NAND2 of the patch found its nearest free spare 25.6 um away, over the 25 um reach, which is
-a finding about the spare plan that this work leaves open.
+One AO21 of the patch found its nearest free spare 25.1 um away, over the 25 um reach, once the
+AO22 beside the register file's read data was left out. That is a finding about the spare plan
+that this work leaves open. A receiver of the base layers who plans a later metal change must
+keep them exactly as the base DEF of ``eco/BASE_COMMIT`` holds them (section 10.4 lists what).
 
 10.3 Spare cells
 ----------------
@@ -831,17 +850,20 @@ routed utilization          58.8% of the outline                 53.8% of the ow
 
 The partition's spare flops are sinks of its core_clk tree. In the top, 73 spare flops within
 15 um of a core_clk register are taken off the net while the tree is built and then each joins
-its nearest leaf outside the bus, and the other 31 are sinks of the tree. Built with every spare
-flop as a sink, the top's tree was one level deeper and about 45 ps later at SS, and bus stage 0,
-clocked one buffer ahead, then stood 47 ps before the mean, over the port registers' limit (run
-s27). Hung on leaves up to 145 um away, the far spare flops broke the clock slew limit at TT
-(run s29).
+its nearest leaf outside the bus, and the other 31 are sinks of the tree. A far spare flop that
+the tree leaves more than 25 ps from the registers' mean at SS then moves to the leaf within
+80 um that brings it nearest (11 of 31 in r45). The tree builder had put three of them on the
+partitions' clock leaves, about 200 ps ahead of the registers. Built with every spare flop as a
+sink, the top's tree was one level deeper and about 45 ps later at SS, and bus stage 0, clocked
+one buffer ahead, then stood 47 ps before the mean, over the port registers' limit (run s27).
+Hung on leaves up to 145 um away, the far spare flops broke the clock slew limit at TT (run s29).
+In r45 the worst clock slew at TT is 46.2 ps, on a far spare flop (s34).
 
 The spare plan of each level is held to the rules below by ``make checks-spares``, which runs
 with the other own checks. Logic cells are the standard cells other than spares, taps, fill,
 decap and tie cells, and the tie cells are not counted as spares. A spare that an ECO took into
 use is a logic cell, and only the free spares count toward the rules. On the changed top of run
-e02, 1,015 of the 1,040 spares remain free, 104 of them flops.
+e20, 1,001 of the 1,040 spares remain free, 104 of them flops.
 
 =============================  ==============================================================
 rule                           limit
@@ -884,11 +906,13 @@ that neighbours could disturb, stays off in the top. Crosstalk is instead measur
 tool's estimate of switching neighbours on wires extracted as sign-off extracts them (``make
 crosstalk-bme_top``, ``tools/README.rst`` section 6). Two cures are part of the base. The bus
 nets route at twice the spacing on M6 and M7, because the bits side by side switch together, and
-the top's ECO stage repairs setup and hold that fail under the estimate in up to two more rounds.
-On the base of run r39 the estimate leaves eight endpoints of the score logic short of setup by
-up to 11.4 ps at SS, and hold passes at both corners (run x02, ``runs/base_1.2.rst``). Whether
-these misses are real has not been checked against a timer with crosstalk, since none is on the
-machine, and glitch noise is not measured.
+the top's ECO stage repairs setup and hold that fail under the estimate in up to two more rounds,
+by sizing alone, since buffering there took the top over its utilization. On the base r45 the
+estimate leaves 121 endpoints short of setup at SS by up to 61.2 ps (bus outputs, covariance
+operands, register file, score lookup) and 197 bits of bus stage 0 short of hold at FF by up to
+4.4 ps (run x04, ``runs/base_1.2.rst``). Double spacing cured the worst net in trial, but no cure
+beyond the two above is part of the base. Whether these misses are real has not been checked
+against a timer with crosstalk, since none is on the machine, and glitch noise is not measured.
 
 A receiver of the base layers must keep the following for a later metal change: every cell in
 place (spares and fill included), the spares' tie cells and tie nets, the clock tree with the

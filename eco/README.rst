@@ -32,6 +32,11 @@ views and partition GDS exist. It only reads the base.
    signoff run signoff/bme_top.eco.toml --record --out build/signoff/bme_top.eco
    signoff run signoff/bme_top.eco.toml --release --out build/signoff/release-bme_top.eco
 
+``make eco-metal-bme_top`` fails when the route of the changed nets leaves a violation. It then
+runs the stage again, with the nets of two symmetric inputs of the spare beside the violation
+traded, then with one of them tied, then with that spare left out (``avoid_spares.txt``,
+``swap_pins.txt`` and ``remap_pins.txt`` in the stage's folder), up to four times.
+
 The own checks and the hand-off of the changed top read its layout and sign-off run as below.
 ``BASE_COMMIT`` names the commit of the base layers, which the hand-off writes into the top's
 folder. It must be changed with the base.

@@ -1,10 +1,10 @@
-Base of release 1.2: spare cells and crosstalk cures (runs r27 to r41)
+Base of release 1.2: spare cells and crosstalk cures (runs r27 to r45)
 =======================================================================
 
 Both levels of release 1.1 were laid out again with clusters of spare cells in their base
 layers (integration notes, section 10.3). The partition took one layout, r27. The top took
-fourteen, r28 to r41, because the spares moved its clock tree, its utilization and, once
-measured, its crosstalk. Each layout below was built by ``make`` from the commit named, and the
+eighteen, r28 to r45, because the spares moved its clock tree, its utilization and, once
+measured, its crosstalk. The base of release 1.2 is r27 with r45, built at commit 45c2405. Each layout below was built by ``make`` from the commit named, and the
 figures of the flow are those of its ECO stage (setup and hold on wires extracted as sign-off
 extracts them) unless a sign-off run is named.
 
@@ -44,6 +44,12 @@ r38    slew repair at 10%                              1,352       +29.0, +2.8  
 r39    clusters of ten with one flop                   1,040       +39.9, +4.7  53.8%       16.9 um
 r40    bus leaves lead by 35 ps at most                1,040       +41.4, +4.2  54.2%
 r41    bus leaves lead by 42 ps at most                1,040       +40.2, +4.9  53.8%       16.9 um
+r42    stage 0 leaves trimmed on extracted wires       1,040       +26.4, -20.5
+r43    crosstalk rounds without slew repair, last      1,040       +46.9, +5.1  54.3%
+       plain round
+r44    crosstalk rounds by sizing alone                1,040       +42.0, +5.2  53.9%       16.9 um
+r45    far spare flops moved, partition leaves at      1,040       +45.2, +4.1  53.9%       16.9 um
+       full drive, SRAM and divider taps trimmed
 =====  ==============================================  ==========  ===========  ==========  ========
 
 The figures of r28 and r29 are the flow's final report on the router's extraction; r29's hold
@@ -75,8 +81,49 @@ Under the crosstalk estimate r41 reads -19.8 ps of setup and 0.0 ps of hold afte
 Whole run s31 on r41 failed the same check by less: 43.8 ps on ``u_bus_stage0.out_data[110]``
 (clocked at 260.2 ps against a mean of 304.0 ps, 62 of 1,223 port registers over), since the cap
 acts on the estimated tree and the routed leads came out larger. Every other check of s31 passed,
-so the base is not signed off by 3.1 ps of port skew. A cap that holds after routing, or a lead
-by a smaller step than one buffer of the deeper tree, is left for the next layout.
+so the base is not signed off by 3.1 ps of port skew.
+
+From r42 the ECO stage measures the port registers on the extracted wires before its rounds, as
+sign-off does (each register's arrival midway between early and late, against the mean of every
+core_clk register that the constraints' helper gives). A leaf buffer whose port registers lead
+that mean by more than 37 ps takes the next smaller drive, with its clock slew held under 60 ps.
+On r41's tree eight leaves of stage 0 went from BUFx6f to BUFx4, and the worst lead fell from
+44.6 to 35.0 ps at once. In r42 the second crosstalk round then added 1,110 cells, among them
+1,104 buffers of a slew repair that read the coupled wires as load, and ended with hold at
+-20.5 ps. The crosstalk rounds therefore leave slews to the plain rounds, and a last plain round
+mends hold left under the floor (r43). Setup repair under crosstalk still buffered (1,370
+buffers) and took r43 to 54.3%, so from r44 it sizes only. r42 and r43 were built from the
+working tree between commits, and r44 from commit 43dc22d. Whole run s33 on r44 gave SIGNOFF PASS, with
+a port skew of 34.6 ps.
+
+The flat check of the base r41, run on sign-off's netlists and parasitics, read a core_clk spread
+of 265.1 ps over every sink at SS against 100 ps (``runs/eco_checks.rst``), which r44 shares. The
+tree builder had clustered three far spare flops with the partitions' clock pins, about 200 ps
+ahead of the registers, and left others 30 to 50 ps late; without them the spread was still
+104.6 ps, between the SRAM clock pins and the divider, led on purpose through taps whose arrival
+the tree stage only estimates (266.6 to 270.6 ps), and the partitions' registers (373.9 ps). In
+r45, after the tree, a spare flop more than 25 ps from the registers' mean moves to the leaf
+within 80 um that brings it nearest (11 of 31 far flops moved, 5 leaves emptied and removed), and
+the partitions' leaves, freed of them, take BUFx12f. On the extracted wires the ECO stage then
+gives a tap of an SRAM clock gate or of the divider the next smaller drive while its sinks lead
+the latest partition register by more than 94 ps. Three taps went from BUFx6f to BUFx4 and moved
+their sinks 11 to 14 ps later, the earliest sink standing at 285.7 ps against about 368.6 ps for
+the latest partition register. r45 routed at 53.9% with +45.2 ps of setup and +4.1 ps of hold on
+the ECO stage's timer, and whole run s34 with ``--record`` gave SIGNOFF PASS. A second build of
+r45 in another folder gave an identical final DEF.
+
+The figures of the two sign-off runs are compared with r41's below.
+
+=========================  ==============  ==============  ==============
+figure                     s31 (r41)       s33 (r44)       s34 (r45)
+=========================  ==============  ==============  ==============
+verdict                    FAIL            PASS            PASS
+setup, SS                  +40.9 ps        +42.5 ps        +46.0 ps
+hold, FF                   +4.9 ps         +4.7 ps         +4.1 ps
+port skew, func SS         43.8 ps         34.6 ps         32.7 ps
+cell area                  6,837.8 um2     6,871.8 um2     6,874.4 um2
+power                      86.8 mW         87.0 mW         87.0 mW
+=========================  ==============  ==============  ==============
 
 3 Crosstalk
 -----------
@@ -102,10 +149,44 @@ The tool's noise cures would have buffered 4,877 nets and resized 966 drivers, w
 cells, of which 1,627 on bus spans, 656 on SRAM buses, 69 over partitions and 2,966 others. They
 were left off, since the misses that crosstalk causes are repaired path by path instead.
 
+Run x03 on r44 stopped in the measurement's first cure trial: the layout tool refuses a cure
+whose driver is kept from repair (RSZ-3003), and the base's clock taps and bus cells now are. The
+measurement releases such cells, spares aside, for its trials alone and keeps them again after
+each, and run x04 on r45 then gave the figures below.
+
+=========  ================  =====================  =====================
+scene      plain setup/hold  crosstalk setup/hold   endpoints that fail
+=========  ================  =====================  =====================
+func SS    +45.25 / +17.61   -61.17 / -0.45         121 setup, 1 hold
+func FF    +244.18 / +1.87   +219.89 / -4.37        197 hold
+shift SS   +582.69 / +17.61  +474.06 / -0.45        1 hold
+shift FF   +790.60 / +1.87   +738.69 / -4.37        197 hold
+=========  ================  =====================  =====================
+
+The estimate on r45 is worse than on r39 or r41, because its crosstalk rounds size cells but add
+no buffer: with buffering, a second round had added 1,370 buffers and taken the top to 54.3%, over
+its utilization (r42, r43). On r45 the rounds took setup under the estimate from -127.5 to
+-61.2 ps and hold from -11.2 to +0.1 ps with 369 added and 118 resized cells, by the stage's
+own reading, and x04 read the finished layout as above. The setup misses are on the bus outputs and bus
+stage 1 (25), the covariance unit's operand and partial-product registers (73), the register
+file (9), the score lookup (6) and the partitions' seed and lag pins (8). The hold misses are 195
+bits of bus stage 0 at FF by up to 4.4 ps. The tool's noise cures would buffer 4,821 nets and
+resize 923 drivers with 5,254 new cells (1,636 on bus spans, 641 on SRAM buses, 47 over
+partitions and 2,930 others). The trials on the eight worst nets show that a cure exists for each
+at its cause: on the worst, ``_08487_`` of bus stage 1, double spacing takes the path from
+-61.2 ps to +90.3 ps, and a repeater at its middle to +23.0 ps. None of these cures is part of the
+base, since the area left under the utilization limit (15 um2) holds no repeater for every
+failing net.
+
 4 Not checked
 -------------
 
-* Sign-off times no crosstalk. The estimate is the layout tool's alone, and its remaining misses
-  of up to 11.4 ps of setup at SS are not cured.
+* Sign-off times no crosstalk. The estimate is the layout tool's alone, and its misses on r45 of
+  up to 61.2 ps of setup at SS and 4.4 ps of hold at FF are not cured.
 * The flow's figures of r28 to r30 come from two extractors (section 2), so only the sign-off
   runs compare across layouts.
+* The partition was not signed off again at commit 45c2405. Its last whole run, s28, was made at
+  an older commit on a layout whose final DEF and GDS every later build repeats.
+* The cells that the top's layout adds, the hold cells spare at every corner and the bus group
+  were not counted on r45.
+* s33 on r44 is superseded by s34 on r45 and its record was overwritten by s34's.

@@ -1,5 +1,5 @@
-Own checks and hand-off of the changed top (runs f10 and h06)
-=============================================================
+Own checks and hand-off of the changed top (runs f10 to f13, h06 and h07)
+=========================================================================
 
 Run f10 ran every own check on the changed top of run e02 (``make -k`` of the seven own check
 targets with ``CHECK_STAGE=routed CHECK_TOP_RUN=bme_top.eco``, the changed top's final DEF and
@@ -121,3 +121,33 @@ Not checked
   changed here.
 * The base top's hand-off and its check were not run on r41, so the shift FF hold gap above is
   not shown on the base.
+
+Runs f11, f13 and h07 on the base r45 and the change e20
+--------------------------------------------------------
+
+Run f11 ran every own check on the base r27 and r45 with the netlists and parasitics of s28 and
+s34, and run f13 on the changed top e20 with those of s36. Both passed every check, the flat
+check's core_clk spread included, since the far spare flops of r45 no longer stand on the
+partitions' clock leaves and the SRAM and divider taps were trimmed (``runs/base_1.2.rst``).
+
+==================  ==========================================  ==========================================
+check               f11, base r45                               f13, changed top e20
+==================  ==========================================  ==========================================
+flat, func SS       setup +32.0, hold +17.6 ps; spread 77.0 ps  setup +10.6, hold +17.6 ps; spread 76.9 ps
+flat, func FF       hold +4.1 ps; spread 65.9 ps                hold +4.1 ps; spread 65.8 ps
+flat, shift SS      setup +563.7 ps; spread 93.1 ps             setup +563.6 ps; spread 93.0 ps
+flat, shift FF      hold +4.1 ps; spread 69.7 ps                hold +4.1 ps; spread 69.7 ps
+lanes, SS and FF    insertion 255.2 to 256.1 ps, skew 24.0 ps   insertion 255.2 to 256.1 ps, skew 24.0 ps
+SLVT                11.5% of the whole                          11.5% of the whole
+scan                ten chains shift                            ten chains shift
+floorplan           58.8% and 53.9%                             58.8% and 53.9%
+spares              288 and 1,040 free                          288 free, and 1,001 free with 39 in use
+==================  ==========================================  ==========================================
+
+Run h07 (``make handoff checks-handoff HANDOFF_TOP=eco`` at commit 554a467, with the documents
+of this record not yet committed, so its manifest reads "+ uncommitted changes") built the
+partition's and the changed top's folders from s28 and s36 and checked every mode and corner. All
+12 checks equal sign-off, with 0 unconstrained endpoints. The shift FF hold of the top reads
++4.095 ps, equal to sign-off's, so the lane path that h06 found worst on e02 is not the worst on
+e20. The lanes' reports had to be written again after s36 ended, since the hand-off refuses
+reports older than the sign-off run.

@@ -94,3 +94,20 @@ s32,bme_top,signoff,24,b483542,,,,+3.0,0,+4.9,,,,partial run of signoff/bme_top.
 s31,bme_top,signoff,24,75fe599,38452,,53.8,+40.9,0,+4.9,0,0,6838,whole run with --record on r41: SIGNOFF FAIL on port skew alone (43.8 ps against 40.7 on bus stage 0; 62 of 1223 port registers); goals 6837.8 of 7500 um2 cells and 86.8 of 94 mW; every other check passes
 f10,flat,own checks,24,7fdcd88,,151202,,+2.8,0,+4.9,,,,changed top e02 on s32 with the chain's s28 (copy of the build): lanes SLVT 10.6% scan of ten chains floorplan and spares (1015 free) pass; flat fails core_clk spread in every mode and corner (265.1 ps func SS) as r41 on s31 does (264.8 ps)
 h06,handoff,handoff check,24,7fdcd88,,,,+3.0,0,+4.9,,,,hand-off of r27 and e02 with HANDOFF_TOP=eco against s28 and s32 (copy of the build): both folders complete with the ECO's files and manifest; 11 of 12 equal to sign-off; bme_top shift FF hold +1.349 against +4.879 on a lane_data path that sign-off leaves untimed
+r42,bme_top,routed,24,,,,,+26.4,0,-20.5,,,,working tree after 64dd7be: port skew trim on extracted wires (8 stage 0 leaves BUFx6f to BUFx4; worst lead 44.6 to 35.0 ps); second crosstalk round added 1110 cells of which 1104 slew buffers
+r43,bme_top,routed,24,,,,54.3,+46.9,0,+5.1,,,,working tree: crosstalk rounds without slew repair and a last plain round; setup repair under crosstalk added 1370 buffers; utilization over
+r44,bme_top,routed,24,43dc22d,38452,,53.9,+42.0,0,+5.2,,,,crosstalk rounds by sizing alone; port skew 34.5 ps on the stage's timer; crosstalk setup -8.8 and hold -30.4 ps by the stage's reading
+s33,bme_top,signoff,24,43dc22d,38452,,53.9,+42.5,0,+4.7,0,0,6872,whole run with --record on r44: SIGNOFF PASS; port skew 34.6 ps; goals 6871.8 of 7500 um2 and 87.0 of 94 mW
+x03,bme_top,crosstalk estimate,24,43dc22d,,,,,,,,,,crosstalk measurement of r44 stopped in its first cure trial (RSZ-3003 on a kept driver); no figures
+r45,bme_top,routed,24,45c2405,38452,,53.9,+45.2,0,+4.1,,,,base of release 1.2: far spare flops moved to leaves nearer the mean (11 of 31); partition leaves BUFx12f; SRAM and divider taps trimmed on extracted wires (3 taps); identical final DEF in a second folder
+s34,bme_top,signoff,24,45c2405,38452,,53.9,+46.0,0,+4.1,0,0,6874,whole run with --record on r45: SIGNOFF PASS; port skew 32.7 ps; clock slew 46.2 ps at TT; IR 0.66% and 0.77%; goals 6874.4 of 7500 um2 and 87.0 of 94 mW
+x04,bme_top,crosstalk estimate,24,1872fc6,,,,-61.2,,-4.4,,,,layout tool's crosstalk estimate of r45: setup -61.2 at SS (121 endpoints); hold -0.5 at SS and -4.4 at FF (197 endpoints of bus stage 0); its noise cures would add 5254 cells; double spacing cures the worst net
+f11,flat,own checks,24,45c2405,,,,+32.0,0,+4.1,,,,base r27 and r45 on s28 and s34: flat timing in both modes at SS and FF (core_clk spread 77.0 ps func SS and 93.1 ps shift SS; insertion 363.4 ps); lanes; SLVT 11.5%; scan of ten chains; floorplan 58.8% and 53.9%; spares: all pass
+e04,bme_top,metal-only ECO,24,45c2405,,,,-38.0,0,+1.9,,,,change of eco/01-overrun-clear.patch on r45: 19 points; 30 spares; 81 nets routed again; proof EQUIVALENT; setup missed through a weak base inverter loaded by the patch (e03 on r44 and e07 alike)
+e12,bme_top,metal-only ECO,24,a24f64f,,,,+11.7,0,+1.7,,3,,change on r45 with the patch ranked by its own slack and ten weak base inverters and buffers copied on spares: 19 points; 39 spares; 90 nets routed again; 0 findings; proof EQUIVALENT; the router had left 3 violations that the stage did not check (e05 to e11 in runs/eco_metal.rst)
+f12,flat,own checks,24,a24f64f,,,,+11.7,0,+4.0,,,,changed top e12 on s35 with the chain's s28: flat timing in both modes at SS and FF (spread 76.9 ps func SS and 93.0 ps shift SS); lanes; SLVT 11.5%; scan of ten chains; floorplan; spares (39 in use and 1001 free): all pass
+s35,bme_top,signoff,24,a24f64f,,,,+11.7,0,,,3,,whole run with --record of signoff/bme_top.eco.toml on e12: routing failed on 3 end-of-line violations between two changed nets at an AO22 spare's B1 and B2 pins; stopped after that check with every earlier check passed; not recorded
+e20,bme_top,metal-only ECO,24,e09010c,,,,+10.6,0,+1.8,,0,,change of release 1.2 on r45: route clean in the fourth attempt after a pin swap and a tied input left the same violations and spare_c84_6 was left out; 39 spares; 87 nets routed again; one gate 25.1 um from its spare; proof EQUIVALENT (e13 to e19 in runs/eco_metal.rst)
+f13,flat,own checks,24,e09010c,,,,+10.6,0,+4.1,,,,changed top e20 on s36 with the chain's s28: flat timing in both modes at SS and FF (spread 76.9 ps func SS and 93.0 ps shift SS); lanes; SLVT 11.5%; scan of ten chains; floorplan; spares (39 in use and 1001 free): all pass
+s36,bme_top,signoff,24,e09010c,38452,,53.9,+10.7,0,+4.1,0,0,6874,whole run with --record of signoff/bme_top.eco.toml on e20: SIGNOFF PASS; frozen 0 added 0 removed 0 resized 0 moved and 87 nets routed again on the base layers clock tree pins outline ports and M8 M9 V7 V8; mutants 30 of 30 and 18 of 20; goals 6874.4 of 7500 um2 and 87.0 of 94 mW
+h07,handoff,handoff check,24,554a467,,,,+10.7,0,+4.1,,,,hand-off of r27 and e20 with HANDOFF_TOP=eco against s28 and s36: both folders complete with both spare inventories the change list the slacks before and after and base commit 45c2405; 12 of 12 equal to sign-off

@@ -11,7 +11,7 @@ stream. The chain partition `bme_chain` is hardened once and placed four times i
 
 ![bme_top after routing](doc/images/bme_top_routed.png)
 
-The picture shows the routed top of the base of release 1.2 (layout r41), drawn from its GDS: the four partitions in a column on the west in lane order, the pass-through bus crossing
+The picture shows the routed changed top of release 1.2 (run e20 on the base r45), drawn from its GDS: the four partitions in a column on the west in lane order, the pass-through bus crossing
 them straight down on M6 and M7, the covariance SRAMs in rows of three on the north and south
 edges, the codebook and score SRAMs in the middle band, and the top's own logic between and east
 of them. Supply wiring is drawn dark grey. `doc/images/bme_chain_routed.png` shows the routed
@@ -19,10 +19,13 @@ partition with its spares (layout r27).
 
 ## Status
 
-Release 1.1 (commit 9b92a35) is the release that is signed off. The work toward release 1.2,
-which adds spare cells to the base layers of both levels and makes one change of function in
-the top on metal alone, is in progress and is described first. Release 1.2 has not been made:
-its run of `make signoff` from an empty build folder has not been run.
+Release 1.1 (commit 9b92a35) is the release that is signed off. Release 1.2 adds planned spare
+cells to the base layers of both levels and makes one change of function in the top on metal
+and vias alone. Its base and its changed top are signed off by whole runs, as listed below, but
+release 1.2 is not made: its single `make signoff` from an empty build folder has not been run.
+The figures of this section and of the table come from the runs named, made at commit 45c2405
+(base r45, s34, f11) and e09010c (change e20, s36, f13, h07); `runs/signoff_excerpts_1.2.txt`
+holds lines of their reports.
 
 * The change of function (ID version 2 and a clearable OVERRUN_COUNT) is the patch
   `eco/01-overrun-clear.patch`, with its bench, model and interface text, so the committed tree
@@ -32,25 +35,25 @@ its run of `make signoff` from an empty build folder has not been run.
 * Both levels carry planned spare cells (`runs/base_1.2.rst`, integration notes section 10.3):
   288 in the partition (36 flops) and 1,040 in the top (104 flops), every logic cell within
   16.9 um of a cluster. `make checks-spares` passes on both.
-* The partition with spares (layout r27) gave SIGNOFF PASS in whole run s28.
-* The top's base (layout r41, commit 75fe599) failed one check in whole run s31: the port skew of
-  core_clk in func mode at SS is 43.8 ps on bus stage 0 against 40.7 ps (62 of 1,223 port
-  registers over), because the spares made the top's tree deeper and one buffer of lead is now
-  worth 27 to 58 ps. Every other check passed. The base is therefore not signed off.
-* Crosstalk by the layout tool's estimate was measured on release 1.1 (run x01) and on the base
-  (run x02). Bus nets at double spacing and ECO rounds under the estimate cure most of it; the
-  base misses the estimate by 11.4 ps of setup at SS on eight endpoints (`runs/base_1.2.rst`).
-* The change was made on the base's spares in metal and vias alone by `make eco-metal-bme_top`
-  (run e02, `runs/eco_metal.rst`): 19 compare points, 25 spare gates, 65 nets routed again,
-  every other wire held, and the changed top's netlist proved equal to the changed design. A
-  partial sign-off of the changed top with `signoff/bme_top.eco.toml` (`--only
-  frozen,equiv,slack`) passed all three (SIGNOFF PARTIAL, run s32): frozen counts 0 cells added, removed, resized
-  and moved and 65 nets routed again, and setup is +3.0 ps at SS and hold +4.9 ps at FF. Its whole run and release run were not made.
-* On s32 the own checks of the changed top (f10) pass but for the flat check's core_clk spread,
-  which the base fails alike, and the spare check counts 1,015 free spares once the 25 in use
-  are taken as logic. Its hand-off (h06), with both spare inventories, the change list, the
-  slacks before and after and the base commit, matched sign-off in 11 of 12 modes and corners
-  (`runs/eco_checks.rst`).
+* The base of release 1.2 is commit 45c2405 (`eco/BASE_COMMIT`): the partition's layout r27 and
+  the top's layout r45. The partition gave SIGNOFF PASS in whole run s28 on a layout whose final
+  DEF and GDS are those that every later build gives. The top's base gave SIGNOFF PASS in whole
+  run s34 with `--record` (setup +46.0 ps at SS, hold +4.1 ps at FF, port skew 32.7 ps against
+  40.7 ps). Its own checks (run f11) all pass on sign-off's netlists and parasitics.
+* The changed top was made from the base's spares in metal and vias alone by
+  `make eco-metal-bme_top` (run e20, commit e09010c, `runs/eco_metal.rst`): 19 compare points,
+  39 spare gates, 87 nets routed again, every other wire held, and the changed top's netlist
+  proved equal to the changed design. Whole run s36 of `signoff/bme_top.eco.toml` with
+  `--record` gave SIGNOFF PASS with frozen counting 0 cells added, removed, resized and moved
+  and 87 nets routed again, setup +10.7 ps at SS and hold +4.1 ps at FF. Its own checks (run
+  f13) all pass. The run before it, s35 on e12, failed routing on three violations that the
+  stage had not checked, which it now does. The hand-off of the partition and the changed top
+  (`make handoff checks-handoff HANDOFF_TOP=eco`, run h07) was built, and every SDC matched
+  sign-off at every mode and corner.
+* Crosstalk by the layout tool's estimate was measured on release 1.1 (x01) and on the bases
+  (x02 on r39, x04 on r45). The base keeps the bus nets at double spacing and repairs under the
+  estimate by sizing. On r45 the estimate still misses setup by 61.2 ps at SS and hold by 4.4 ps
+  at FF, and those misses are not cured (`runs/base_1.2.rst`, section 3).
 
 Release 1.1 is commit 9b92a35. One `make signoff` from an empty build folder at that commit (run
 z02, `runs/release_1.1.rst`) rebuilt both levels to GDS (layouts r25 and r26, whose final DEF
@@ -59,7 +62,8 @@ files are identical to r16's and r24's), ran the whole sign-off of `bme_chain` a
 unchanged), ran every own check (f09, all pass), built the hand-off views and checked them at
 every mode and corner (h05, 12 of 12), and ended with the release runs of both levels on the
 same layout (s24 and s25), which both gave **SIGNOFF PASS** with every release bar met. Release
-1.1 is therefore signed off, and its hand-off manifest names the clean commit 9b92a35. The
+1.1 is therefore signed off, and its hand-off manifest names the clean commit 9b92a35. It is
+rebuilt from its own commit: checking out 9b92a35 and running `make signoff` repeats z02. The
 commits after 9b92a35 add only run records and documents. `make ci` gave 11 passed and 0 failed
 at 9b92a35 in a clean clone with an empty HOME. `runs/signoff_excerpts_1.1.txt` holds the lines
 of z02's reports.
@@ -76,41 +80,43 @@ rebuilt in this work, gave the same final DEF files.
 The RTL is frozen at commit b8bf007. From then on an RTL change needs a reason from a report, a
 review or a failing test, and coverage runs in CI beside the bench and mutant checks.
 
-The following table gives each target with its figure from the runs on layout r24 (s20, s21, f08,
-h04, whose figures z02 repeated) and, where it moved, release 1.0's figure from run z01.
+The following table gives each target with its figure for release 1.2, from the runs on the
+partition r27 (s28), the top's base r45 (s34, f11) and the changed top e20 (s36, f13), and,
+where it moved, release 1.1's figure from the runs on r24 (s20, s21, f08, h04).
 
-| target | required | measured on r24 | release 1.0 | run |
+| target | required | release 1.2 | release 1.1 | run |
 |---|---|---|---|---|
-| setup, SS, 5% OCV | >= 0 | chain +27.9 ps, top +30.4 ps (each level alone) | top +23.5 ps | s20, s21 |
-| hold, FF | >= 0 | chain +6.3 ps, top +0.8 ps (each level alone) | top +5.5 ps | s20, s21 |
-| flat timing across the hierarchy | >= 0 | func SS setup +27.8, hold +10.6 ps; func FF hold +1.9 ps; shift setup +660.4 ps at SS, hold +1.9 ps at FF; 0 unconstrained endpoints and 0 clock sinks without a clock in every mode and corner | setup +23.1, func FF hold +5.5 ps | f08 |
-| core_clk insertion, every sink | <= 595 ps | 382.2 ps at SS in func, 386.6 ps in shift (flat) | 413.7 ps | f08 |
-| core_clk skew | <= 100 ps | spread over every sink 67.9 ps at SS and 51.5 ps at FF in func, 72.3 and 52.3 ps in shift (flat) | 85.6 ps at SS | f08 |
-| port registers against their level's mean | <= 35 ps | top 21.8 ps (bus stage 0, led on purpose), chain 6.2 ps at SS in func | top 20.8 ps | s20, s21 |
-| axi_clk insertion | <= 700 ps | 535.3 ps at SS (flat) | 550.7 ps | f08 |
-| lane clock insertion, per lane | <= 350 ps | 263.0 to 263.8 ps at SS | 263.1 to 263.5 ps | f08 |
-| lane capture skew | <= 30 ps | 22.1 to 22.3 ps at SS | 22.2 ps | f08 |
-| lane data-arrival spread | <= 60 ps | 25.6 to 26.0 ps at SS, 11.5 to 11.9 ps at FF | 30.6 to 32.0 ps at SS | f08 |
-| lane capture setup and hold against the valid window | >= 0 | setup +258.1 ps, hold +134.3 ps at SS; FF passes | setup +220.4, hold +159.1 ps | f08 |
-| static IR drop, top | <= 2.25% per rail | VDD 0.66%, VSS 1.02% at the 16 um pads of the feed points | VDD 1.54%, VSS 1.65% | s21 |
-| static IR drop, partition | <= 0.75% per rail | 0.12% | | s20 |
-| SLVT share | <= 32% of cells | 11.4% of the whole as routed (chain 13.0%, top 7.6%) | 10.2% | f08 |
-| utilization | partitions 58%, top 53% | chain 57.7%, top 53.1% of its own area as routed | | f08 |
-| outline | chain <= 7,300 um2, top <= 62,700 um2 | 7,260.3 and 59,107 um2 | top 62,406 um2 | s20, s21 |
-| outline aspect, channels | <= 1.15, <= 12 um | die 232.1 x 254.6 um, aspect 1.10; channels 8 um | 245.1 x 254.6 um, 1.04 | f08 |
-| top cell area (goal of this work) | <= 7,500 um2 | 6,604.4 um2 | 8,375.0 um2 | s21 |
-| top power (goal of this work) | <= 94 mW | 85.7 mW with the partitions and SRAMs, bench workload at TT | 98.4 mW | s21 |
-| cells added by the top's layout (goal) | <= 12,000 | 4,517 | 24,367 | r24 |
-| hold cells spare at every corner (goal) | <= 200 | 60 | 1,864 | r24 |
-| bus group (goal) | <= 2,052, 4 a bit | 1,837 | 8,820 | r24 |
-| cells | about 113,000 as placed | 144,503 logic cells in sign-off's netlists (4 x 25,559 + 42,267), at LAGS = 24 (`runs/sizing.rst`) | 163,939 | f08 |
-| score_cycles | <= 1,099 | 794 | | s21 |
-| lane_samples_per_kcycle | >= 799 | 800 | | s21 |
-| bus latency | exactly two core cycles | checked in every cycle of every bench run | | s21 |
-| scan shift through every chain | every chain | 2 partition chains and 8 top chains of 3,792 to 3,793 flops shift a flush and a random pattern | | f08 |
-| mutants | 26 of 30, 14 of 20 | chain 30 of 30 and 17 of 20, top 30 of 30 and 18 of 20 | | s20, s21 |
-| coverage | 90% of lines and branches | chain 98.9% of lines and 97.2% of branches, top 97.9% and 97.2% | | s20, s21 |
-| hand-off views | stand alone, no kit file | every SDC of each mode and corner loaded alone: 0 unconstrained endpoints, worst setup and hold at SS, FF and TT equal to sign-off's | | h04 |
+| setup, SS, 5% OCV | >= 0 | chain +32.0 ps, changed top +10.7 ps, base top +46.0 ps (each level alone) | chain +27.9 ps, top +30.4 ps | s28, s36, s34 |
+| hold, FF | >= 0 | chain +7.6 ps, changed top +4.1 ps, base top +4.1 ps (each level alone) | chain +6.3 ps, top +0.8 ps | s28, s36, s34 |
+| flat timing across the hierarchy | >= 0 | changed top: func SS setup +10.6, hold +17.6 ps; func FF hold +4.1 ps; shift setup +563.6 ps at SS, hold +4.1 ps at FF; 0 unconstrained endpoints and 0 clock sinks without a clock in every mode and corner; the 248 tied inputs of free spare flops listed apart | func SS setup +27.8, hold +10.6 ps; func FF hold +1.9 ps; shift setup +660.4 ps | f13 |
+| core_clk insertion, every sink | <= 595 ps | 363.5 ps at SS in func, 379.6 ps in shift (flat) | 382.2 and 386.6 ps | f13 |
+| core_clk skew | <= 100 ps | spread over every sink, spare flops included, 76.9 ps at SS and 65.8 ps at FF in func, 93.0 and 69.7 ps in shift (flat) | 67.9, 51.5, 72.3 and 52.3 ps | f13 |
+| port registers against their level's mean | <= 35 ps | top 32.7 ps (bus stage 0, led on purpose, against sign-off's 40.7 ps window), chain 16.1 ps at SS in func | top 21.8 ps, chain 6.2 ps | s34, s28 |
+| axi_clk insertion | <= 700 ps | 486.0 ps at SS (flat) | 535.3 ps | f13 |
+| lane clock insertion, per lane | <= 350 ps | 255.2 to 256.1 ps at SS | 263.0 to 263.8 ps | f13 |
+| lane capture skew | <= 30 ps | 23.9 to 24.0 ps at SS | 22.1 to 22.3 ps | f13 |
+| lane data-arrival spread | <= 60 ps | 25.5 to 27.1 ps at SS, 11.4 to 12.1 ps at FF | 25.6 to 26.0, 11.5 to 11.9 ps | f13 |
+| lane capture setup and hold against the valid window | >= 0 | setup +221.1 ps, hold +166.0 ps at SS; FF passes | setup +258.1, hold +134.3 ps | f13 |
+| static IR drop, top | <= 2.25% per rail | VDD 0.66%, VSS 0.77% at the 16 um pads of the feed points (base) | VDD 0.66%, VSS 1.02% | s34 |
+| static IR drop, partition | <= 0.75% per rail | 0.10% | 0.12% | s28 |
+| SLVT share | <= 32% of cells | 11.5% of the whole as routed (chain 11.6%, top 11.4%) | 11.4% (13.0%, 7.6%) | f13 |
+| utilization | partitions 58%, top 53%, within one point | chain 58.8% of the outline, top 53.9% of its own area as routed, spares included | 57.7%, 53.1% | f11, f13 |
+| outline | chain <= 7,300 um2, top <= 62,700 um2 | 7,260.3 and 59,107 um2 | | s28, s34 |
+| outline aspect, channels | <= 1.15, <= 12 um | die 232.1 x 254.6 um, aspect 1.10; channels 8 um | | f11 |
+| spare cells | 1% of logic cells (256 and 423 at least), one in ten a flop, every logic cell within 25 um of a cluster | chain 288 (36 flops), top 1,040 (104 flops), 39 of them in use in the changed top; worst distance 16.9 um in both | none | f13 |
+| top cell area (goal) | <= 7,500 um2 | 6,874.4 um2 (base 6,874.4 um2) | 6,604.4 um2 | s36, s34 |
+| top power (goal) | <= 94 mW | 87.0 mW with the partitions and SRAMs, bench workload at TT (base 87.0 mW) | 85.7 mW | s36, s34 |
+| cells added by the top's layout (goal) | <= 12,000 | not counted again with the spares in | 4,517 | r24 |
+| hold cells spare at every corner (goal) | <= 200 | not counted again with the spares in | 60 | r24 |
+| bus group (goal) | <= 2,052, 4 a bit | not counted again with the spares in | 1,837 | r24 |
+| cells | about 113,000 as placed | 148,864 logic cells as the spare check counts them (4 x 26,135 + 44,324), spares and tie cells apart, at LAGS = 24 | 144,503 counted in sign-off's netlists | f13 |
+| score_cycles | <= 1,099 | 794 | | s36 |
+| lane_samples_per_kcycle | >= 799 | 800 | | s36 |
+| bus latency | exactly two core cycles | checked in every cycle of every bench run | | s36 |
+| scan shift through every chain | every chain | 2 partition chains and 8 top chains of 3,792 to 3,793 flops shift a flush and a random pattern; spare flops outside the chains | | f13 |
+| mutants | 26 of 30, 14 of 20 | chain 30 of 30 and 17 of 20, changed top 30 of 30 and 18 of 20 | | s28, s36 |
+| coverage | 90% of lines and branches | chain 98.9% of lines and 97.2% of branches, changed top 97.9% and 97.2% | top 97.9% and 97.2% | s28, s36 |
+| hand-off views | stand alone, no kit file | partition and changed top: every SDC of each mode and corner loaded alone gives 0 unconstrained endpoints and the worst setup and hold of sign-off at SS, FF and TT (12 of 12); the top's folder adds both spare inventories, the change list, the slacks before and after and the base commit | every SDC equal to sign-off (12 of 12) | h07 |
 
 The core_clk skew is judged as the spread of the late arrivals over every register and SRAM
 clock pin of both levels, in both modes, since scan shift is driven on the core_clk pin. The
@@ -122,41 +128,39 @@ describes.
 
 Nothing is pending in sign-off. The following remain, each described where it is named.
 
-* The top's base misses the port skew limit by 3.1 ps on bus stage 0 (run s31), so it is not
-  signed off. A lead cap of 35 ps at the leaves moved only one leaf and took utilization over
-  (r40); 42 ps was not enough (r41).
-* Release 1.2 is not made. Its `make signoff` from an empty build folder, the whole and release
-  runs of the changed top and the record of `runs/signoff.csv` from runs of all three designs on
-  the same layouts were not run. The own checks and the hand-off of the changed top were run
-  only on the partial run s32 (f10, h06, `runs/eco_checks.rst`). The `make signoff` target now
-  holds release 1.2's steps (`eco/README.rst`), and only its dry run (`make -n signoff`) was made.
-* The flat check fails on the core_clk spread over every sink, on the base r41 as on the changed
-  top (265.1 ps at SS in func against 100 ps, f10). Three of the top's spare flops hang near the
-  tree's root at 109.7 to 123.6 ps, and without them the spread is still 104.6 ps.
-* The hand-off check of the changed top fails in shift mode at FF on hold (+1.3 ps against
-  sign-off's +4.9 ps, h06), on a lane_data input of a partition that only the check times in
-  shift mode. The path is untouched by the ECO, and the base's hand-off was not checked.
-* The metal-only change took one NAND2 spare 25.6 um from where it was needed, over the 25 um
-  reach, and the changed top keeps +2.8 ps of setup at SS on the stage's timer (run e02). The
-  spare plan near the register file's write decode was not changed.
-* By the layout tool's crosstalk estimate the base misses setup at SS by up to 19.8 ps after its
-  crosstalk rounds (r41; 11.4 ps on eight endpoints of r39, run x02). No other tool here times
-  crosstalk, and noise is not analysed.
+* Release 1.2 is not made. Its single `make signoff` from an empty build folder, which rebuilds
+  both bases and the change and runs the three whole runs, the own checks on both tops, the
+  hand-off of the changed top with its check and the two release runs, has not been run, so no
+  release run of the partition or of the changed top exists at the commit of release 1.2 and
+  `eco/BASE_COMMIT`'s claim that the base rebuilt there equals r27 and r45 rests on the sources
+  alone. The partition was last signed off by whole run s28 on a layout identical to r27, at an
+  older commit.
+* The metal-only change left one gate 25.1 um from its spare, 0.1 um over the plan's 25 um reach,
+  because the AO22 spare beside the register file's read data (`spare_c84_6`) cannot be reached
+  by the held route at its B pins (`runs/eco_metal.rst`). That is a finding about the spare plan,
+  and the plan was not changed.
+* By the layout tool's crosstalk estimate the base r45 misses setup at SS by 61.2 ps on 121
+  endpoints and hold at FF by 4.4 ps on 197 bits of bus stage 0 (run x04). Cures exist at the
+  nets' cause (double spacing cured the worst net in trial), but none is part of the base, since
+  the top is 15 um2 under its utilization limit. No other tool here times crosstalk, and noise is
+  not analysed.
+* The cells added by the top's layout, the hold cells spare at every corner and the bus group
+  were not counted again on r45 (`make record-inserted-cells`).
+* The hand-off check times the lane_data inputs of the partitions in shift mode through the
+  partition's shift view, which sign-off's merged view leaves unconstrained. On the changed top
+  of e02 that path was the worst hold at FF (+1.3 ps against sign-off's +4.9 ps, h06), so the
+  check failed there. On e20 it is not the worst, and the check passes (h07), but a path that
+  only the check times can still make it fail.
 * Four surviving control mutants (chain 94, 104 and 107, and the top's 90) are neither killed nor
   proved. The top's 95 is proved equivalent. Mutant 107's proof gave no answer in 3,600 s, also
   with registers that no reset sets chosen after the reset (`doc/verification.rst`, section 7).
 * Sign-off's rtl check rests 30 of the partition's and 894 of the top's register compare points on
   random cycles rather than a proof.
 * The SRAMs' timing views are typical only, so sign-off calls paths touching them estimates.
-* The design is 144,503 logic cells against the plan's 113,000, most of them in the synthesized
+* The design is 148,864 logic cells against the plan's 113,000, most of them in the synthesized
   logic of both levels (`runs/sizing.rst`).
-* The top's hold slack is +0.8 ps at FF. The ECO stage repairs hold to a 2 ps margin on its own
-  timer, which reads up to 0.9 ps above sign-off on sign-off's parasitics.
-* The layout tool's buffering against crosstalk is turned off in the top, since no sign-off check
-  asks for it. By the tool's own crosstalk estimate the routed top of release 1.1 misses setup by
-  71.5 ps at SS and hold by 17.6 ps at SS and 13.5 ps at FF, mostly on long nets of x1 scan flops
-  and on the bus stage 0 inputs (run x01, `runs/crosstalk.rst`). No other tool here times
-  crosstalk, and noise is not analysed.
+* The top's hold slack is +4.1 ps at FF on the base. The ECO stage repairs hold to a 5 ps margin
+  on its own timer, which reads up to 0.9 ps above sign-off on sign-off's parasitics.
 * The ECO stage extracts the routed top with OpenROAD, as sign-off does, because the layout
   tool's own extraction read hold up to 4.7 ps better than sign-off (`tools/README.rst`).
 
