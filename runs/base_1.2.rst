@@ -187,6 +187,8 @@ failing net.
   runs compare across layouts.
 * The partition was not signed off again at commit 45c2405. Its last whole run, s28, was made at
   an older commit on a layout whose final DEF and GDS every later build repeats.
-* The cells that the top's layout adds, the hold cells spare at every corner and the bus group
-  were not counted on r45.
+* Two goals of release 1.1's area recovery are missed on r45 (run i01): 399 hold cells are spare
+  at every corner (goal 200) and the bus group holds 2,627 cells (goal 2,052), while the layout
+  adds 6,402 cells (goal 12,000). The port skew repair's smaller lead on bus stage 0 costs hold
+  cells at its inputs.
 * s33 on r44 is superseded by s34 on r45 and its record was overwritten by s34's.

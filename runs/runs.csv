@@ -111,3 +111,4 @@ e20,bme_top,metal-only ECO,24,e09010c,,,,+10.6,0,+1.8,,0,,change of release 1.2 
 f13,flat,own checks,24,e09010c,,,,+10.6,0,+4.1,,,,changed top e20 on s36 with the chain's s28: flat timing in both modes at SS and FF (spread 76.9 ps func SS and 93.0 ps shift SS); lanes; SLVT 11.5%; scan of ten chains; floorplan; spares (39 in use and 1001 free): all pass
 s36,bme_top,signoff,24,e09010c,38452,,53.9,+10.7,0,+4.1,0,0,6874,whole run with --record of signoff/bme_top.eco.toml on e20: SIGNOFF PASS; frozen 0 added 0 removed 0 resized 0 moved and 87 nets routed again on the base layers clock tree pins outline ports and M8 M9 V7 V8; mutants 30 of 30 and 18 of 20; goals 6874.4 of 7500 um2 and 87.0 of 94 mW
 h07,handoff,handoff check,24,554a467,,,,+10.7,0,+4.1,,,,hand-off of r27 and e20 with HANDOFF_TOP=eco against s28 and s36: both folders complete with both spare inventories the change list the slacks before and after and base commit 45c2405; 12 of 12 equal to sign-off
+i01,bme_top,inserted cells,24,554cce8,38452,,,,,,,,,base r45 by make record-spare-hold-cells: 6402 cells added by the layout (goal 12000); 399 hold cells spare at every corner (goal 200: missed); bus group 2627 cells of which 1042 hold cells (goal 2052: missed); spares counted apart

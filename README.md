@@ -106,9 +106,9 @@ where it moved, release 1.1's figure from the runs on r24 (s20, s21, f08, h04).
 | spare cells | 1% of logic cells (256 and 423 at least), one in ten a flop, every logic cell within 25 um of a cluster | chain 288 (36 flops), top 1,040 (104 flops), 39 of them in use in the changed top; worst distance 16.9 um in both | none | f13 |
 | top cell area (goal) | <= 7,500 um2 | 6,874.4 um2 (base 6,874.4 um2) | 6,604.4 um2 | s36, s34 |
 | top power (goal) | <= 94 mW | 87.0 mW with the partitions and SRAMs, bench workload at TT (base 87.0 mW) | 85.7 mW | s36, s34 |
-| cells added by the top's layout (goal) | <= 12,000 | not counted again with the spares in | 4,517 | r24 |
-| hold cells spare at every corner (goal) | <= 200 | not counted again with the spares in | 60 | r24 |
-| bus group (goal) | <= 2,052, 4 a bit | not counted again with the spares in | 1,837 | r24 |
+| cells added by the top's layout (goal) | <= 12,000 | 6,402 (spares counted apart) | 4,517 | i01 |
+| hold cells spare at every corner (goal) | <= 200 | **399, missed** | 60 | i01 |
+| bus group (goal) | <= 2,052, 4 a bit | **2,627, missed** (1,042 of them hold cells) | 1,837 | i01 |
 | cells | about 113,000 as placed | 148,864 logic cells as the spare check counts them (4 x 26,135 + 44,324), spares and tie cells apart, at LAGS = 24 | 144,503 counted in sign-off's netlists | f13 |
 | score_cycles | <= 1,099 | 794 | | s36 |
 | lane_samples_per_kcycle | >= 799 | 800 | | s36 |
@@ -144,8 +144,12 @@ Nothing is pending in sign-off. The following remain, each described where it is
   nets' cause (double spacing cured the worst net in trial), but none is part of the base, since
   the top is 15 um2 under its utilization limit. No other tool here times crosstalk, and noise is
   not analysed.
-* The cells added by the top's layout, the hold cells spare at every corner and the bus group
-  were not counted again on r45 (`make record-inserted-cells`).
+* Two goals of release 1.1's area recovery are missed on the base r45 (run i01,
+  `make record-spare-hold-cells`): 399 hold cells are spare at every corner against at most 200,
+  and the bus group holds 2,627 cells against at most 2,052, 1,042 of them hold cells. The port
+  skew repair took bus stage 0's leaves from 44.6 to 32.7 ps of lead, so its inputs need hold
+  cells that the lead had spared, and the ECO stage's 5 ps hold margin pads endpoints that meet
+  hold without them. Neither goal is a sign-off limit, and the layout was not changed for them.
 * The hand-off check times the lane_data inputs of the partitions in shift mode through the
   partition's shift view, which sign-off's merged view leaves unconstrained. On the changed top
   of e02 that path was the worst hold at FF (+1.3 ps against sign-off's +4.9 ps, h06), so the
