@@ -504,7 +504,9 @@ ci-flow: $(C)/global.odb $(C)/stitched.odb
 # changed top with its check, and the release runs of the partition and the
 # changed top. Every step runs, and the target fails if any of them failed.
 # A failed step is written to SIGNOFF_FAILED rather than kept in the shell,
-# because each $(MAKE) line is run even by make -n and must stand alone.
+# because each $(MAKE) line is run even by make -n and must stand alone. The
+# hand-off and its check are two calls, since goals of one call run side by
+# side under make -j and the check would read a folder still being written.
 SIGNOFF_CORES  ?= 14
 SIGNOFF_FAILED := build/signoff/failed_steps.txt
 OWN_CHECKS     := checks-flat checks-lanes checks-slvt checks-scan-bme_chain checks-scan-bme_top checks-floorplan \
@@ -525,7 +527,8 @@ signoff: gds-bme_chain abstract-routed-bme_chain gds-bme_top
 	  || echo "own checks on the base top" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k $(OWN_CHECKS) CHECK_STAGE=routed CHECK_CHAIN_DEF=$(C)/final.def CHECK_TOP_RUN=bme_top.eco \
 	  CHECK_TOP_DEF=$(E)/final.def CHECKS_BUILD=$(ECO_CHECKS_BUILD) || echo "own checks on the changed top" >> $(SIGNOFF_FAILED)
-	$(MAKE) handoff checks-handoff HANDOFF_TOP=eco || echo "hand-off and its check" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff HANDOFF_TOP=eco || echo "hand-off" >> $(SIGNOFF_FAILED)
+	$(MAKE) checks-handoff HANDOFF_TOP=eco || echo "check of the hand-off" >> $(SIGNOFF_FAILED)
 
 	signoff run signoff/bme_chain.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release-bme_chain \
 	  || echo "release run of bme_chain" >> $(SIGNOFF_FAILED)
