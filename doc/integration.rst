@@ -17,8 +17,12 @@ in the Interface.
 
 The base of release 1.2 adds spare cells to the base layers of both levels (section 10.3) and
 cures of crosstalk to the top (section 10.4), and the first change of function is made on it in
-metal alone (section 10.2). Release 1.2 itself has not been built or handed off, so sections 1
-to 9 describe release 1.1 unless they name a run of the base.
+metal alone (section 10.2). Release 1.2 (commit 2dabdfa, base commit 45c2405) was built from an
+empty build folder in run z05: the partition (layout r46), the top's base (r47) and the changed
+top (e21) gave SIGNOFF PASS in whole runs s38, s39 and s40, and the release runs s41 and s42 of
+the partition and the changed top passed. Sections 1 to 9 still give release 1.1's figures
+unless they name a run of the base; the README's table gives release 1.2's figure beside
+release 1.1's for each that moved.
 
 1.1 Hand-off views
 ------------------

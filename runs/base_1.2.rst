@@ -178,6 +178,11 @@ at its cause: on the worst, ``_08487_`` of bus stage 1, double spacing takes the
 base, since the area left under the utilization limit (15 um2) holds no repeater for every
 failing net.
 
+Run x05 read the top's base r47 of the release run z05 (in the build of z04, whose final DEF is
+z05's) with the same target, and every figure of its report equals x04's: setup -61.17 ps at SS
+on 121 endpoints, hold -0.45 ps at SS and -4.37 ps at FF on 197 endpoints, and the same counts of
+the tool's noise cures by class.
+
 4 Not checked
 -------------
 
@@ -185,8 +190,9 @@ failing net.
   up to 61.2 ps of setup at SS and 4.4 ps of hold at FF are not cured.
 * The flow's figures of r28 to r30 come from two extractors (section 2), so only the sign-off
   runs compare across layouts.
-* The partition was not signed off again at commit 45c2405. Its last whole run, s28, was made at
-  an older commit on a layout whose final DEF and GDS every later build repeats.
+* The partition was not signed off again at commit 45c2405. Its whole run s28 was made at an
+  older commit; at the release commit 2dabdfa the rebuilt partition r46 passed whole run s38 and
+  release run s41 (z05, ``runs/release_1.2.rst``) with the same figures.
 * Two goals of release 1.1's area recovery are missed on r45 (run i01): 399 hold cells are spare
   at every corner (goal 200) and the bus group holds 2,627 cells (goal 2,052), while the layout
   adds 6,402 cells (goal 12,000). The port skew repair's smaller lead on bus stage 0 costs hold

@@ -116,7 +116,8 @@ Not checked
 * s32 is a partial run (frozen, equivalence and slack), so the hand-off was checked against its
   timing folders and figures only. The whole and release runs of the changed top, and the base
   commit's claim that the layouts of ``make signoff`` at this commit equal r27 and r41, wait for
-  the release's ``make signoff``, which was not run.
+  the release's ``make signoff``, which was not run then (it was run later as z05,
+  ``runs/release_1.2.rst``).
 * The top's flat check fails on the core_clk spread on both r41 and e02, and the base is not
   changed here.
 * The base top's hand-off and its check were not run on r41, so the shift FF hold gap above is

@@ -112,3 +112,19 @@ f13,flat,own checks,24,e09010c,,,,+10.6,0,+4.1,,,,changed top e20 on s36 with th
 s36,bme_top,signoff,24,e09010c,38452,,53.9,+10.7,0,+4.1,0,0,6874,whole run with --record of signoff/bme_top.eco.toml on e20: SIGNOFF PASS; frozen 0 added 0 removed 0 resized 0 moved and 87 nets routed again on the base layers clock tree pins outline ports and M8 M9 V7 V8; mutants 30 of 30 and 18 of 20; goals 6874.4 of 7500 um2 and 87.0 of 94 mW
 h07,handoff,handoff check,24,554a467,,,,+10.7,0,+4.1,,,,hand-off of r27 and e20 with HANDOFF_TOP=eco against s28 and s36: both folders complete with both spare inventories the change list the slacks before and after and base commit 45c2405; 12 of 12 equal to sign-off
 i01,bme_top,inserted cells,24,554cce8,38452,,,,,,,,,base r45 by make record-spare-hold-cells: 6402 cells added by the layout (goal 12000); 399 hold cells spare at every corner (goal 200: missed); bus group 2627 cells of which 1042 hold cells (goal 2052: missed); spares counted apart
+z03,release,make signoff,24,c42dfff,,,,,,,,,,release 1.2 attempt in a worktree with no lock beside it: the partition's whole run gave SIGNOFF PASS with the lock check N/A; stopped there
+z04,release,make signoff,24,c42dfff,,,,,,,,,,release 1.2 attempt beside the lock: layouts with the same final DEF as z03; three whole runs SIGNOFF PASS with runs/signoff.csv unchanged; own checks pass; hand-off step failed (make handoff checks-handoff as one call ran the check beside the build under make -j3); stopped in the partition's release run
+h08,handoff,handoff check,24,c42dfff,,,,+10.7,0,+4.1,,,,z04's build: make handoff HANDOFF_TOP=eco then make checks-handoff HANDOFF_TOP=eco run by hand after z04 stopped: 12 of 12 equal to sign-off; not part of a release
+x05,bme_top,crosstalk estimate,24,c42dfff,,,,-61.2,,-4.4,,,,layout tool's crosstalk estimate of the base top in z04's build (final DEF equal to z05's r47): every figure equal to x04 on r45 (setup -61.17 at SS on 121 endpoints; hold -0.45 at SS and -4.37 at FF on 197 endpoints; noise cures 5254 cells)
+r46,bme_chain,routed,24,2dabdfa,22395,,58.8,,,,0,0,,z05: partition from RTL to GDS and routed views; final DEF sha256 a7119cb6 equal to z03 and z04
+r47,bme_top,routed,24,2dabdfa,38452,,53.9,,,,0,0,,z05: base top from RTL to GDS; final DEF sha256 d2c9ee4c equal to z03 and z04
+e21,bme_top,metal-only ECO,24,2dabdfa,,,,,,,,0,,z05: change of eco/01-overrun-clear.patch on r47 as in e20: 19 points; 39 spares; 87 nets routed again; one gate 25.1 um from its spare; proof EQUIVALENT; final DEF sha256 241a0685 equal to z03 and z04
+s38,bme_chain,signoff,24,2dabdfa,22395,,58.8,+32.0,0,+7.6,0,0,4239,z05: whole run with --record on r46: SIGNOFF PASS; runs/signoff.csv unchanged
+s39,bme_top,signoff,24,2dabdfa,38452,,53.9,+46.0,0,+4.1,0,0,6874,z05: whole run with --record on r47: SIGNOFF PASS; runs/signoff.csv unchanged; goals 6874.4 of 7500 um2 and 87.0 of 94 mW
+s40,bme_top,signoff,24,2dabdfa,37942,,53.9,+10.7,0,+4.1,0,0,6874,z05: whole run with --record of signoff/bme_top.eco.toml on e21: SIGNOFF PASS; frozen 0 added 0 removed 0 resized 0 moved and 87 nets routed again; mutants 30 of 30 and 18 of 20; runs/signoff.csv unchanged
+f14,flat,own checks,24,2dabdfa,,,,+32.0,0,+4.1,,,,z05: base r46 and r47 on s38 and s39: flat timing in both modes at SS and FF (spread 77.0 ps func SS and 93.1 ps shift SS); lanes; SLVT 11.5%; scan of ten chains; floorplan 58.8% and 53.9%; spares: all pass
+f15,flat,own checks,24,2dabdfa,,,,+10.6,0,+4.1,,,,z05: changed top e21 on s40 with the partition's s38: flat timing in both modes at SS and FF (spread 76.9 ps func SS and 93.0 ps shift SS); lanes; SLVT 11.5%; scan of ten chains; floorplan; spares (39 in use and 1001 free): all pass
+h09,handoff,handoff check,24,2dabdfa,,,,+10.7,0,+4.1,,,,z05: hand-off of r46 and e21 with HANDOFF_TOP=eco against s38 and s40: manifest names z05 and 2dabdfa for every file; both spare inventories; change list; slacks before and after; base commit 45c2405; no kit file; 12 of 12 equal to sign-off
+s41,bme_chain,signoff,24,2dabdfa,22395,,58.8,+32.0,0,+7.6,0,0,4239,z05: release run on r46 after s38: SIGNOFF PASS with every release bar; lock compared; record 17 of 17
+s42,bme_top,signoff,24,2dabdfa,37942,,53.9,+10.7,0,+4.1,0,0,6874,z05: release run of signoff/bme_top.eco.toml on e21 after s40: SIGNOFF PASS with every release bar; frozen 0 0 0 0 and 87 nets routed again; record 17 of 17
+z05,release,make signoff,24,2dabdfa,,,,,,,,,,release 1.2 from an empty build folder beside the lock: r46 r47 e21 s38 s39 s40 f14 f15 h09 s41 s42 all pass; runs/signoff.csv unchanged; exit 0 after 141 min

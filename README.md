@@ -11,7 +11,7 @@ stream. The chain partition `bme_chain` is hardened once and placed four times i
 
 ![bme_top after routing](doc/images/bme_top_routed.png)
 
-The picture shows the routed changed top of release 1.2 (run e20 on the base r45), drawn from its GDS: the four partitions in a column on the west in lane order, the pass-through bus crossing
+The picture shows the routed changed top of release 1.2 (run e20 on the base r45, whose DEF the release run's e21 on r47 repeats in every figure), drawn from its GDS: the four partitions in a column on the west in lane order, the pass-through bus crossing
 them straight down on M6 and M7, the covariance SRAMs in rows of three on the north and south
 edges, the codebook and score SRAMs in the middle band, and the top's own logic between and east
 of them. Supply wiring is drawn dark grey. `doc/images/bme_chain_routed.png` shows the routed
@@ -19,13 +19,20 @@ partition with its spares (layout r27).
 
 ## Status
 
-Release 1.1 (commit 9b92a35) is the release that is signed off. Release 1.2 adds planned spare
-cells to the base layers of both levels and makes one change of function in the top on metal
-and vias alone. Its base and its changed top are signed off by whole runs, as listed below, but
-release 1.2 is not made: its single `make signoff` from an empty build folder has not been run.
-The figures of this section and of the table come from the runs named, made at commit 45c2405
-(base r45, s34, f11) and e09010c (change e20, s36, f13, h07); `runs/signoff_excerpts_1.2.txt`
-holds lines of their reports.
+Release 1.2 is commit 2dabdfa, and its base commit is 45c2405 (`eco/BASE_COMMIT`). One
+`make signoff` from an empty build folder at that commit (run z05, `runs/release_1.2.rst`)
+rebuilt the partition (layout r46) and the top's base (layout r47) to GDS from committed files,
+made the change of function on the base's spares in metal and vias alone (e21), and ran, one after
+the other, the whole sign-off runs with `--record` of the partition (s38), the base top (s39) and
+the changed top (s40), all three **SIGNOFF PASS** and leaving `runs/signoff.csv` unchanged; every
+own check on the base top (f14) and on the changed top (f15), all passing; the hand-off of the
+partition and the changed top and its check (h09, 12 of 12); and the release runs of the
+partition (s41) and the changed top (s42), both **SIGNOFF PASS** with every release bar met. The
+top's hand-off manifest names run z05 and the clean commit 2dabdfa for every file. `make ci` gave
+14 passed and 0 failed in a clean clone with an empty HOME at c42dfff, whose tree differs from
+2dabdfa only in the order of two calls in the release recipe. The figures of this section and of
+the table come from z05's runs unless they name another; `runs/signoff_excerpts_1.2.txt` holds
+lines of their reports. The commits after 2dabdfa add only run records and documents.
 
 * The change of function (ID version 2 and a clearable OVERRUN_COUNT) is the patch
   `eco/01-overrun-clear.patch`, with its bench, model and interface text, so the committed tree
@@ -35,25 +42,23 @@ holds lines of their reports.
 * Both levels carry planned spare cells (`runs/base_1.2.rst`, integration notes section 10.3):
   288 in the partition (36 flops) and 1,040 in the top (104 flops), every logic cell within
   16.9 um of a cluster. `make checks-spares` passes on both.
-* The base of release 1.2 is commit 45c2405 (`eco/BASE_COMMIT`): the partition's layout r27 and
-  the top's layout r45. The partition gave SIGNOFF PASS in whole run s28 on a layout whose final
-  DEF and GDS are those that every later build gives. The top's base gave SIGNOFF PASS in whole
-  run s34 with `--record` (setup +46.0 ps at SS, hold +4.1 ps at FF, port skew 32.7 ps against
-  40.7 ps). Its own checks (run f11) all pass on sign-off's netlists and parasitics.
-* The changed top was made from the base's spares in metal and vias alone by
-  `make eco-metal-bme_top` (run e20, commit e09010c, `runs/eco_metal.rst`): 19 compare points,
-  39 spare gates, 87 nets routed again, every other wire held, and the changed top's netlist
-  proved equal to the changed design. Whole run s36 of `signoff/bme_top.eco.toml` with
-  `--record` gave SIGNOFF PASS with frozen counting 0 cells added, removed, resized and moved
-  and 87 nets routed again, setup +10.7 ps at SS and hold +4.1 ps at FF. Its own checks (run
-  f13) all pass. The run before it, s35 on e12, failed routing on three violations that the
-  stage had not checked, which it now does. The hand-off of the partition and the changed top
-  (`make handoff checks-handoff HANDOFF_TOP=eco`, run h07) was built, and every SDC matched
-  sign-off at every mode and corner.
+* The base of release 1.2 is commit 45c2405. Built at the release commit, its partition gave
+  SIGNOFF PASS in s38 (setup +32.0 ps at SS, hold +7.6 ps at FF) and its top in s39 (setup
+  +46.0 ps at SS, hold +4.1 ps at FF, port skew 32.7 ps against 40.7 ps), the same figures as the
+  earlier whole runs s28 and s34.
+* The changed top was made from the base's spares by `make eco-metal-bme_top` (e21, the same
+  change as e20 of `runs/eco_metal.rst`): 19 compare points, 39 spare gates, 87 nets routed
+  again, every other wire held, and the changed top's netlist proved equal to the changed design.
+  Whole run s40 of `signoff/bme_top.eco.toml` gave SIGNOFF PASS with frozen counting 0 cells
+  added, removed, resized and moved and 87 nets routed again, setup +10.7 ps at SS and hold
+  +4.1 ps at FF, and release run s42 passed every release bar.
 * Crosstalk by the layout tool's estimate was measured on release 1.1 (x01) and on the bases
-  (x02 on r39, x04 on r45). The base keeps the bus nets at double spacing and repairs under the
-  estimate by sizing. On r45 the estimate still misses setup by 61.2 ps at SS and hold by 4.4 ps
-  at FF, and those misses are not cured (`runs/base_1.2.rst`, section 3).
+  (x02 on r39, x04 on r45, x05 on r47). The base keeps the bus nets at double spacing and repairs
+  under the estimate by sizing. On r47 the estimate still misses setup by 61.2 ps at SS and hold by
+  4.4 ps at FF, the same figures as on r45, and those misses are not cured (`runs/base_1.2.rst`, section 3).
+
+Releases 1.1 and 1.0 are rebuilt from their own commits: checking out 9b92a35 and running `make
+signoff` repeats z02, and checking out 64253a2 repeats z01.
 
 Release 1.1 is commit 9b92a35. One `make signoff` from an empty build folder at that commit (run
 z02, `runs/release_1.1.rst`) rebuilt both levels to GDS (layouts r25 and r26, whose final DEF
@@ -80,43 +85,44 @@ rebuilt in this work, gave the same final DEF files.
 The RTL is frozen at commit b8bf007. From then on an RTL change needs a reason from a report, a
 review or a failing test, and coverage runs in CI beside the bench and mutant checks.
 
-The following table gives each target with its figure for release 1.2, from the runs on the
-partition r27 (s28), the top's base r45 (s34, f11) and the changed top e20 (s36, f13), and,
-where it moved, release 1.1's figure from the runs on r24 (s20, s21, f08, h04).
+The following table gives each target with its figure for release 1.2, from the runs of z05 on
+the partition r46 (s38, s41), the top's base r47 (s39, f14) and the changed top e21 (s40, s42,
+f15, h09), and, where it moved, release 1.1's figure from the runs on r24 (s20, s21, f08, h04).
+The inserted cells (i01) were counted on r45, whose sign-off figures r47 repeats.
 
 | target | required | release 1.2 | release 1.1 | run |
 |---|---|---|---|---|
-| setup, SS, 5% OCV | >= 0 | chain +32.0 ps, changed top +10.7 ps, base top +46.0 ps (each level alone) | chain +27.9 ps, top +30.4 ps | s28, s36, s34 |
-| hold, FF | >= 0 | chain +7.6 ps, changed top +4.1 ps, base top +4.1 ps (each level alone) | chain +6.3 ps, top +0.8 ps | s28, s36, s34 |
-| flat timing across the hierarchy | >= 0 | changed top: func SS setup +10.6, hold +17.6 ps; func FF hold +4.1 ps; shift setup +563.6 ps at SS, hold +4.1 ps at FF; 0 unconstrained endpoints and 0 clock sinks without a clock in every mode and corner; the 248 tied inputs of free spare flops listed apart | func SS setup +27.8, hold +10.6 ps; func FF hold +1.9 ps; shift setup +660.4 ps | f13 |
-| core_clk insertion, every sink | <= 595 ps | 363.5 ps at SS in func, 379.6 ps in shift (flat) | 382.2 and 386.6 ps | f13 |
-| core_clk skew | <= 100 ps | spread over every sink, spare flops included, 76.9 ps at SS and 65.8 ps at FF in func, 93.0 and 69.7 ps in shift (flat) | 67.9, 51.5, 72.3 and 52.3 ps | f13 |
-| port registers against their level's mean | <= 35 ps | top 32.7 ps (bus stage 0, led on purpose, against sign-off's 40.7 ps window), chain 16.1 ps at SS in func | top 21.8 ps, chain 6.2 ps | s34, s28 |
-| axi_clk insertion | <= 700 ps | 486.0 ps at SS (flat) | 535.3 ps | f13 |
-| lane clock insertion, per lane | <= 350 ps | 255.2 to 256.1 ps at SS | 263.0 to 263.8 ps | f13 |
-| lane capture skew | <= 30 ps | 23.9 to 24.0 ps at SS | 22.1 to 22.3 ps | f13 |
-| lane data-arrival spread | <= 60 ps | 25.5 to 27.1 ps at SS, 11.4 to 12.1 ps at FF | 25.6 to 26.0, 11.5 to 11.9 ps | f13 |
-| lane capture setup and hold against the valid window | >= 0 | setup +221.1 ps, hold +166.0 ps at SS; FF passes | setup +258.1, hold +134.3 ps | f13 |
-| static IR drop, top | <= 2.25% per rail | VDD 0.66%, VSS 0.77% at the 16 um pads of the feed points (base) | VDD 0.66%, VSS 1.02% | s34 |
-| static IR drop, partition | <= 0.75% per rail | 0.10% | 0.12% | s28 |
-| SLVT share | <= 32% of cells | 11.5% of the whole as routed (chain 11.6%, top 11.4%) | 11.4% (13.0%, 7.6%) | f13 |
-| utilization | partitions 58%, top 53%, within one point | chain 58.8% of the outline, top 53.9% of its own area as routed, spares included | 57.7%, 53.1% | f11, f13 |
-| outline | chain <= 7,300 um2, top <= 62,700 um2 | 7,260.3 and 59,107 um2 | | s28, s34 |
-| outline aspect, channels | <= 1.15, <= 12 um | die 232.1 x 254.6 um, aspect 1.10; channels 8 um | | f11 |
-| spare cells | 1% of logic cells (256 and 423 at least), one in ten a flop, every logic cell within 25 um of a cluster | chain 288 (36 flops), top 1,040 (104 flops), 39 of them in use in the changed top; worst distance 16.9 um in both | none | f13 |
-| top cell area (goal) | <= 7,500 um2 | 6,874.4 um2 (base 6,874.4 um2) | 6,604.4 um2 | s36, s34 |
-| top power (goal) | <= 94 mW | 87.0 mW with the partitions and SRAMs, bench workload at TT (base 87.0 mW) | 85.7 mW | s36, s34 |
+| setup, SS, 5% OCV | >= 0 | chain +32.0 ps, changed top +10.7 ps, base top +46.0 ps (each level alone) | chain +27.9 ps, top +30.4 ps | s38, s40, s39 |
+| hold, FF | >= 0 | chain +7.6 ps, changed top +4.1 ps, base top +4.1 ps (each level alone) | chain +6.3 ps, top +0.8 ps | s38, s40, s39 |
+| flat timing across the hierarchy | >= 0 | changed top: func SS setup +10.6, hold +17.6 ps; func FF hold +4.1 ps; shift setup +563.6 ps at SS, hold +4.1 ps at FF; 0 unconstrained endpoints and 0 clock sinks without a clock in every mode and corner; the 248 tied inputs of free spare flops listed apart | func SS setup +27.8, hold +10.6 ps; func FF hold +1.9 ps; shift setup +660.4 ps | f15 |
+| core_clk insertion, every sink | <= 595 ps | 363.5 ps at SS in func, 379.6 ps in shift (flat) | 382.2 and 386.6 ps | f15 |
+| core_clk skew | <= 100 ps | spread over every sink, spare flops included, 76.9 ps at SS and 65.8 ps at FF in func, 93.0 and 69.7 ps in shift (flat) | 67.9, 51.5, 72.3 and 52.3 ps | f15 |
+| port registers against their level's mean | <= 35 ps | top 32.7 ps (bus stage 0, led on purpose, against sign-off's 40.7 ps window), chain 16.1 ps at SS in func | top 21.8 ps, chain 6.2 ps | s39, s38 |
+| axi_clk insertion | <= 700 ps | 486.0 ps at SS (flat) | 535.3 ps | f15 |
+| lane clock insertion, per lane | <= 350 ps | 255.2 to 256.1 ps at SS | 263.0 to 263.8 ps | f15 |
+| lane capture skew | <= 30 ps | 23.9 to 24.0 ps at SS | 22.1 to 22.3 ps | f15 |
+| lane data-arrival spread | <= 60 ps | 25.5 to 27.1 ps at SS, 11.4 to 12.1 ps at FF | 25.6 to 26.0, 11.5 to 11.9 ps | f15 |
+| lane capture setup and hold against the valid window | >= 0 | setup +221.1 ps, hold +166.0 ps at SS; FF passes | setup +258.1, hold +134.3 ps | f15 |
+| static IR drop, top | <= 2.25% per rail | VDD 0.66%, VSS 0.77% at the 16 um pads of the feed points (base) | VDD 0.66%, VSS 1.02% | s39 |
+| static IR drop, partition | <= 0.75% per rail | 0.10% | 0.12% | s38 |
+| SLVT share | <= 32% of cells | 11.5% of the whole as routed (chain 11.6%, top 11.4%) | 11.4% (13.0%, 7.6%) | f15 |
+| utilization | partitions 58%, top 53%, within one point | chain 58.8% of the outline, top 53.9% of its own area as routed, spares included | 57.7%, 53.1% | f14, f15 |
+| outline | chain <= 7,300 um2, top <= 62,700 um2 | 7,260.3 and 59,107 um2 | | s38, s39 |
+| outline aspect, channels | <= 1.15, <= 12 um | die 232.1 x 254.6 um, aspect 1.10; channels 8 um | | f14 |
+| spare cells | 1% of logic cells (256 and 423 at least), one in ten a flop, every logic cell within 25 um of a cluster | chain 288 (36 flops), top 1,040 (104 flops), 39 of them in use in the changed top; worst distance 16.9 um in both | none | f15 |
+| top cell area (goal) | <= 7,500 um2 | 6,874.4 um2 (base 6,874.4 um2) | 6,604.4 um2 | s40, s39 |
+| top power (goal) | <= 94 mW | 87.0 mW with the partitions and SRAMs, bench workload at TT (base 87.0 mW) | 85.7 mW | s40, s39 |
 | cells added by the top's layout (goal) | <= 12,000 | 6,402 (spares counted apart) | 4,517 | i01 |
 | hold cells spare at every corner (goal) | <= 200 | **399, missed** | 60 | i01 |
 | bus group (goal) | <= 2,052, 4 a bit | **2,627, missed** (1,042 of them hold cells) | 1,837 | i01 |
-| cells | about 113,000 as placed | 148,864 logic cells as the spare check counts them (4 x 26,135 + 44,324), spares and tie cells apart, at LAGS = 24 | 144,503 counted in sign-off's netlists | f13 |
-| score_cycles | <= 1,099 | 794 | | s36 |
-| lane_samples_per_kcycle | >= 799 | 800 | | s36 |
-| bus latency | exactly two core cycles | checked in every cycle of every bench run | | s36 |
-| scan shift through every chain | every chain | 2 partition chains and 8 top chains of 3,792 to 3,793 flops shift a flush and a random pattern; spare flops outside the chains | | f13 |
-| mutants | 26 of 30, 14 of 20 | chain 30 of 30 and 17 of 20, changed top 30 of 30 and 18 of 20 | | s28, s36 |
-| coverage | 90% of lines and branches | chain 98.9% of lines and 97.2% of branches, changed top 97.9% and 97.2% | top 97.9% and 97.2% | s28, s36 |
-| hand-off views | stand alone, no kit file | partition and changed top: every SDC of each mode and corner loaded alone gives 0 unconstrained endpoints and the worst setup and hold of sign-off at SS, FF and TT (12 of 12); the top's folder adds both spare inventories, the change list, the slacks before and after and the base commit | every SDC equal to sign-off (12 of 12) | h07 |
+| cells | about 113,000 as placed | 148,864 logic cells as the spare check counts them (4 x 26,135 + 44,324), spares and tie cells apart, at LAGS = 24 | 144,503 counted in sign-off's netlists | f15 |
+| score_cycles | <= 1,099 | 794 | | s40 |
+| lane_samples_per_kcycle | >= 799 | 800 | | s40 |
+| bus latency | exactly two core cycles | checked in every cycle of every bench run | | s40 |
+| scan shift through every chain | every chain | 2 partition chains and 8 top chains of 3,792 to 3,793 flops shift a flush and a random pattern; spare flops outside the chains | | f15 |
+| mutants | 26 of 30, 14 of 20 | chain 30 of 30 and 17 of 20, changed top 30 of 30 and 18 of 20 | | s38, s40 |
+| coverage | 90% of lines and branches | chain 98.9% of lines and 97.2% of branches, changed top 97.9% and 97.2% | top 97.9% and 97.2% | s38, s40 |
+| hand-off views | stand alone, no kit file | partition and changed top: every SDC of each mode and corner loaded alone gives 0 unconstrained endpoints and the worst setup and hold of sign-off at SS, FF and TT (12 of 12); the top's folder adds both spare inventories, the change list, the slacks before and after and the base commit | every SDC equal to sign-off (12 of 12) | h09 |
 
 The core_clk skew is judged as the spread of the late arrivals over every register and SRAM
 clock pin of both levels, in both modes, since scan shift is driven on the core_clk pin. The
@@ -128,22 +134,26 @@ describes.
 
 Nothing is pending in sign-off. The following remain, each described where it is named.
 
-* Release 1.2 is not made. Its single `make signoff` from an empty build folder, which rebuilds
-  both bases and the change and runs the three whole runs, the own checks on both tops, the
-  hand-off of the changed top with its check and the two release runs, has not been run, so no
-  release run of the partition or of the changed top exists at the commit of release 1.2 and
-  `eco/BASE_COMMIT`'s claim that the base rebuilt there equals r27 and r45 rests on the sources
-  alone. The partition was last signed off by whole run s28 on a layout identical to r27, at an
-  older commit.
+* The base commit 45c2405 names the layouts r27 and r45, on which s28, s34 and s36 wrote
+  `runs/signoff.csv`. Those layouts were not kept. That the release's r46, r47 and e21 equal them
+  rests on every recorded figure being equal (the release runs' record check), on x05 repeating
+  x04's crosstalk report to the last digit, and on three builds on this machine (z03, z04, z05)
+  giving the same final DEF files, not on a compare of the files themselves.
+* The integration notes' sections 1 to 9 still give release 1.1's figures unless they name a run
+  of the base; release 1.2's figures are in the table above and in section 10.
+* `make signoff` ran the hand-off and its check as one call until commit 2dabdfa; under
+  `make -j3` the check then read a folder still being written, and attempt z04 failed there
+  (`runs/release_1.2.rst`).
 * The metal-only change left one gate 25.1 um from its spare, 0.1 um over the plan's 25 um reach,
   because the AO22 spare beside the register file's read data (`spare_c84_6`) cannot be reached
   by the held route at its B pins (`runs/eco_metal.rst`). That is a finding about the spare plan,
   and the plan was not changed.
 * By the layout tool's crosstalk estimate the base r45 misses setup at SS by 61.2 ps on 121
-  endpoints and hold at FF by 4.4 ps on 197 bits of bus stage 0 (run x04). Cures exist at the
-  nets' cause (double spacing cured the worst net in trial), but none is part of the base, since
-  the top is 15 um2 under its utilization limit. No other tool here times crosstalk, and noise is
-  not analysed.
+  endpoints and hold at FF by 4.4 ps on 197 bits of bus stage 0 (run x04), and the release's
+  r47 gives the same figures (x05). Release 1.2 calls for failing paths to be cured at their cause
+  and made part of the base; that is not done. Cures exist at the nets' cause (double spacing
+  cured the worst net in trial), but none is part of the base, since the top is 15 um2 under its
+  utilization limit. No other tool here times crosstalk, and noise is not analysed.
 * Two goals of release 1.1's area recovery are missed on the base r45 (run i01,
   `make record-spare-hold-cells`): 399 hold cells are spare at every corner against at most 200,
   and the bus group holds 2,627 cells against at most 2,052, 1,042 of them hold cells. The port
@@ -153,7 +163,7 @@ Nothing is pending in sign-off. The following remain, each described where it is
 * The hand-off check times the lane_data inputs of the partitions in shift mode through the
   partition's shift view, which sign-off's merged view leaves unconstrained. On the changed top
   of e02 that path was the worst hold at FF (+1.3 ps against sign-off's +4.9 ps, h06), so the
-  check failed there. On e20 it is not the worst, and the check passes (h07), but a path that
+  check failed there. On e20 and e21 it is not the worst, and the check passes (h07, h09), but a path that
   only the check times can still make it fail.
 * Four surviving control mutants (chain 94, 104 and 107, and the top's 90) are neither killed nor
   proved. The top's 95 is proved equivalent. Mutant 107's proof gave no answer in 3,600 s, also
