@@ -30,7 +30,8 @@ partition and the changed top and its check (h09, 12 of 12); and the release run
 partition (s41) and the changed top (s42), both **SIGNOFF PASS** with every release bar met. The
 top's hand-off manifest names run z05 and the clean commit 2dabdfa for every file. `make ci` gave
 14 passed and 0 failed in a clean clone with an empty HOME at c42dfff, whose tree differs from
-2dabdfa only in the order of two calls in the release recipe. The figures of this section and of
+2dabdfa only in the order of two calls in the release recipe, and again at b5ce547, the commit
+that records z05. The figures of this section and of
 the table come from z05's runs unless they name another; `runs/signoff_excerpts_1.2.txt` holds
 lines of their reports. The commits after 2dabdfa add only run records and documents.
 
