@@ -1460,6 +1460,7 @@ COPY_CELLS = {"INV": "INVx1_ASAP7_75t_R", "BUF": BUFFER_CELL}
 # from the reference to 0
 CRITICAL_WEIGHT = 4.0
 SLACK_REFERENCE_PS = 250.0
+RELOCATE_WIRE_UM = 10.0
 
 # Load a spare drives without a buffer: pins and a wire estimate from the
 # half perimeter, as extraction gave them on the routed top
@@ -1808,6 +1809,59 @@ class Placement:
                     chosen[first], chosen[second] = old_first, old_second
             if not improved:
                 break
+        # a gate left beyond the reach takes a spare within it from another
+        # gate that can move to a free spare within its own reach, where the
+        # slack-weighted wire of the two grows by no more than RELOCATE_WIRE_UM:
+        # the greedy order and the moves above weigh wire alone and once left
+        # three NAND2 gates 26 to 29 um from their spares while a free NAND2
+        # stood within reach of a gate holding a nearer one (run e24); without
+        # the bound on the wire, moves of that kind cost up to 63 ps of setup
+        # (runs e23 and e25). Each gate moves once at most.
+        def near(spare, gate):
+            return distance(self.spare_place(spare), aims[gate]) <= self.reach_um
+
+        def pair_wire(first, second):
+            return sum(self.wire(g, chosen) + self.type_cost(g, netlist.instances[g][0],
+                                                             self.spares.cells[chosen[g][0]][1])
+                       for g in (first, second))
+
+        settled = set()
+        for gate in sorted(chosen):
+            if gate in settled or near(chosen[gate][0], gate):
+                continue
+            cell_name = netlist.instances[gate][0]
+            options = []
+            for other, (held, _map) in sorted(chosen.items()):
+                if other == gate or other in settled or not near(held, gate):
+                    continue
+                gate_map = substitute(self.mapped.cells, cell_name, self.spares.cells[held][1])
+                if gate_map is None:
+                    continue
+                other_name = netlist.instances[other][0]
+                for spare_type, names in sorted(free_by_type.items()):
+                    other_map = substitute(self.mapped.cells, other_name, spare_type)
+                    if other_map is None:
+                        continue
+                    for name in names:
+                        if name in free and near(name, other):
+                            options.append((distance(self.spare_place(name), aims[other]), other, held, gate_map,
+                                            name, other_map))
+            for _distance, other, held, gate_map, name, other_map in sorted(
+                    options, key=lambda item: (item[0], item[1], item[2], item[4])):
+                before = pair_wire(gate, other)
+                old_gate, old_other = chosen[gate], chosen[other]
+                chosen[other] = (name, other_map)
+                chosen[gate] = (held, gate_map)
+                after = pair_wire(gate, other)
+                if after <= before + RELOCATE_WIRE_UM:
+                    print(f"eco patch: {gate} takes {held} within reach from {other}, which moves to {name}; "
+                          f"weighted wire {before:.1f} to {after:.1f} um")
+                    free.add(old_gate[0])
+                    free.discard(name)
+                    settled.update((gate, other))
+                    break
+                chosen[gate], chosen[other] = old_gate, old_other
+
         self.chosen = chosen
         self.free = free
         self.free_by_type = free_by_type

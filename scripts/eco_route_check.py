@@ -17,7 +17,7 @@ import re
 import sys
 from pathlib import Path
 
-VIOLATION = re.compile(r"^violation type: (\S+)\s*$")
+VIOLATION = re.compile(r"^violation type: (\S.*?)\s*$")
 SOURCES = re.compile(r"^\s+srcs: (.*)$")
 BOX = re.compile(r"^\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
 SPARE = re.compile(r"^spare_c\d+_(\d+|ff\d+)$")
@@ -27,6 +27,7 @@ SYMMETRIC_PINS = {
     "AO22": [("A1", "A2"), ("B1", "B2")],
     "AO21": [("A1", "A2")],
     "OA21": [("A1", "A2")],
+    "OAI21": [("A1", "A2")],
     "NAND2": [("A", "B")],
     "NOR2": [("A", "B")],
     "AND2": [("A", "B")],

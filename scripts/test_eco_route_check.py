@@ -66,6 +66,13 @@ class RouteCheck(unittest.TestCase):
         self.assertEqual(swaps.split(), ["spare_c84_6", "B1", "B2"])
         self.assertIsNone(avoid)
 
+    def test_a_violation_type_of_two_words_is_read(self):
+        report = REPORT.replace("violation type: Lef58EolKeepOut", "violation type: Corner Spacing")
+        result, _avoid, swaps = self.run_check(report)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertNotIn("unread line", result.stdout + result.stderr)
+        self.assertEqual(swaps.split(), ["spare_c84_6", "B1", "B2"])
+
     def test_violations_after_the_swap_tie_one_input(self):
         result, avoid, _swaps = self.run_check(REPORT, swapped="spare_c84_6 B1 B2\n")
         self.assertEqual(result.returncode, 1)
