@@ -373,7 +373,8 @@ foreach scene $scene_names {
     }
     set paths {}
     foreach path [read_paths $text] {
-      if {[dict get $path slack] < 0} {
+      # A slack printed as -0.000 fails as the count's (VIOLATED) does (x07)
+      if {[string index [dict get $path slack] 0] eq "-"} {
         lappend paths $path
       }
     }
