@@ -286,9 +286,10 @@ $(T)/placed.odb: $(S)/top-placed
 TOP_ROUTE_COMMON := $(TOP_SDC_FILES) $(FLOW_COMMON) $(TOP_HOOKS) $(TOP_LATE_SETTINGS) $(CHAIN_VIEWS)/bme_chain_FF.lib \
                     flow/common/modes.tcl flow/common/clock_report.tcl flow/bme_top/corners.tcl
 
-.PHONY: cts-bme_top route-bme_top eco-bme_top gds-bme_top
+.PHONY: cts-bme_top route-bme_top eco-bme_top xtalk-bme_top gds-bme_top
 cts-bme_top: $(T)/cts.odb
 eco-bme_top: $(T)/eco.odb
+xtalk-bme_top: $(T)/xtalk.odb
 route-bme_top: $(T)/final.odb
 gds-bme_top: $(T)/final.gds
 
@@ -312,10 +313,17 @@ $(S)/top-eco: $(T)/routed.odb FORCE
 $(T)/eco.odb: $(S)/top-eco
 	$(call layout,bme_top,flow/bme_top/eco.tcl,$(T)/routed.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
 
-$(S)/top-final: $(T)/eco.odb FORCE
-	$(call stamp,$(T)/eco.odb $(TOP_ROUTE_COMMON) flow/bme_top/finish.tcl)
+# Paths that fail under the layout tool's crosstalk estimate are cured in a
+# session of their own, which reads the estimate afresh
+$(S)/top-xtalk: $(T)/eco.odb FORCE
+	$(call stamp,$(T)/eco.odb $(TOP_ROUTE_COMMON) flow/bme_top/crosstalk_cure.tcl flow/bme_top/settings_crosstalk.tcl flow/common/extract.tcl)
+$(T)/xtalk.odb: $(S)/top-xtalk
+	$(call layout,bme_top,flow/bme_top/crosstalk_cure.tcl,$(T)/eco.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
+
+$(S)/top-final: $(T)/xtalk.odb FORCE
+	$(call stamp,$(T)/xtalk.odb $(TOP_ROUTE_COMMON) flow/bme_top/finish.tcl)
 $(T)/final.odb: $(S)/top-final
-	$(call layout,bme_top,flow/bme_top/finish.tcl,$(T)/eco.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
+	$(call layout,bme_top,flow/bme_top/finish.tcl,$(T)/xtalk.odb,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),8)
 
 # GDS: the partition's layout merged in as instances of its own GDS. The kit
 # ships no layout of the SRAMs, so they stay empty cells.

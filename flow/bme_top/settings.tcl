@@ -69,16 +69,23 @@ set TAPCELL_DISTANCE   25
 # ----------------------------------------------------------------------------
 # The mix follows the synthesized netlist's most used cells, with a buffer,
 # NAND, NOR and AO22 (a mux with an inverter) added. Clusters of ten with one
-# flop keep the routed utilization within a point of 53%: AND, OR, XNOR and
-# a second flop are left to the gates that stay.
+# flop keep the routed utilization within a point of 53%: OR, XNOR and a
+# second flop are left to the gates that stay. The change of release 1.2
+# needed seven AND2 gates and found none: AO21, AO22 and OA21 spares served
+# with tied inputs, and the tie wire beside an AO22's driven B pins left it
+# unroutable while every other wire was held (run e12). An AND2 takes the
+# place of the second inverter. With it, the same change ran short of NAND2
+# gates by the register file (three 26 to 29 um from their spares, run e24),
+# so the OR-AND gate is an OAI21, which serves as a NAND2, NOR2 or inverter
+# with tied inputs, where the OA21 had served as an AND2.
 set SPARE_PITCH        22.0           ;# um; every point within one pitch of a cluster
 set SPARE_REACH        18.0           ;# um from every row sample to a cluster's first cell
 set SPARE_CLOCK_NET    core_clk
 set SPARE_TIE_LOW      TIELOx1_ASAP7_75t_R
 set SPARE_TIE_HIGH     TIEHIx1_ASAP7_75t_R
-set SPARE_MIX          {DFFHQNx1_ASAP7_75t_R 1  INVx1_ASAP7_75t_R 2  BUFx2_ASAP7_75t_R 1
-                        NAND2x1_ASAP7_75t_R 1  NOR2x1_ASAP7_75t_R 1  AO21x1_ASAP7_75t_R 1
-                        AO22x1_ASAP7_75t_R 1  OA21x2_ASAP7_75t_R 1  XOR2x2_ASAP7_75t_R 1}
+set SPARE_MIX          {DFFHQNx1_ASAP7_75t_R 1  INVx1_ASAP7_75t_R 1  BUFx2_ASAP7_75t_R 1
+                        AND2x2_ASAP7_75t_R 1   NAND2x1_ASAP7_75t_R 1  NOR2x1_ASAP7_75t_R 1  AO21x1_ASAP7_75t_R 1
+                        AO22x1_ASAP7_75t_R 1  OAI21x1_ASAP7_75t_R 1  XOR2x2_ASAP7_75t_R 1}
 
 # ----------------------------------------------------------------------------
 # Power grid
