@@ -280,10 +280,15 @@ proc read_paths {text} {
   foreach chunk [lrange [split [string map {"\nStartpoint: " "\x01"} "\n$text"] \x01] 1 end] {
     set pins {}
     set slack ""
+    set violated 0
     set net ""
     set arrived 0
     foreach line [split $chunk \n] {
-      if {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> slack] || $arrived} {
+      if {[regexp {^\s*(-?[\d.]+)\s+slack(.*)$} $line -> slack status]} {
+        set violated [string match *VIOLATED* $status]
+        continue
+      }
+      if {$arrived} {
         continue
       }
       if {[regexp {data arrival time} $line]} {
@@ -297,7 +302,7 @@ proc read_paths {text} {
     if {$slack eq "" || [llength $pins] < 2} {
       continue
     }
-    lappend paths [dict create endpoint [lindex $pins end 0] pins $pins slack $slack]
+    lappend paths [dict create endpoint [lindex $pins end 0] pins $pins slack $slack violated $violated]
   }
   return $paths
 }
@@ -373,8 +378,9 @@ foreach scene $scene_names {
     }
     set paths {}
     foreach path [read_paths $text] {
-      # A slack printed as -0.000 fails as the count's (VIOLATED) does (x07)
-      if {[string index [dict get $path slack] 0] eq "-"} {
+      # A path fails as the count's (VIOLATED) says: a slack a little under
+      # zero prints as 0.000 (x07)
+      if {[dict get $path violated]} {
         lappend paths $path
       }
     }
@@ -741,7 +747,7 @@ proc try_cure {kind net delay} {
   set touched [list $net]
   switch -- $kind {
     spacing {
-      assign_ndr -ndr crosstalk_spacing -net $net
+      assign_ndr -ndr crosstalk_trial_spacing -net $net
     }
     layer {
       set_net_routing -layers M6-M7 [get_nets [escaped $net]]
@@ -796,7 +802,7 @@ proc try_cure {kind net delay} {
 
 set cure_results [dict create]
 if {[dict size $tried]} {
-  create_ndr -name crosstalk_spacing -spacing *2
+  create_ndr -name crosstalk_trial_spacing -spacing *2
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   dict for {net check} $tried {
     set delay [expr {$check eq "setup" ? "max" : "min"}]
