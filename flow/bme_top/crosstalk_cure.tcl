@@ -23,6 +23,11 @@
 # misses under the estimate, as the ECO stage pads plain hold. Resized and
 # new cells are legalized with every other cell held, and only their nets
 # and the spaced nets are routed again.
+#
+# The stage first repairs the port registers' lead on its fresh reading, as
+# the ECO stage does on its first: on r51 the ECO stage read a worst lead of
+# 37.0 ps at its end, a fresh session 43.2 ps on the same database, and
+# sign-off 43.3 ps against its 40.7 ps window (run s43).
 
 set here [file dirname [info script]]
 source $here/settings.tcl
@@ -30,7 +35,9 @@ source $here/settings_route.tcl
 source $here/settings_crosstalk.tcl
 source $here/../common/load.tcl
 source $here/../common/modes.tcl
+source $here/../common/clock_report.tcl
 source $here/corners.tcl
+source $here/clock_repair.tcl
 
 define_corner_scenes $LATE_CORNERS
 set ::clock_tree_built 1
@@ -319,6 +326,29 @@ set lines {}
 set spef $reports/crosstalk_cure_wires.spef
 xt_extract $spef
 xt_read $spef 0
+
+# Port registers within their window of the mean, on this fresh reading
+proc port_skew_line {label} {
+  lassign [port_arrivals [port_register_clock_pins] core_clk [lindex $::corners 0] arrivals] mean lead lag count
+  return [format "port skew %-7s core_clk mean %.1f ps, %d port registers, worst lead %.1f ps, worst lag %.1f ps (target %.1f ps)" \
+    $label $mean $count $lead $lag $::PORT_SKEW_TARGET]
+}
+lappend lines [port_skew_line before]
+global_route -start_incremental
+set round_masters [masters]
+set skew_resized [repair_port_skew core_clk [lindex $::corners 0] $PORT_SKEW_TARGET $PORT_SKEW_BUFFERS $PORT_SKEW_SLEW_MAX]
+foreach name $skew_resized {
+  lappend lines "clock    $name [[[$block findInst $name] getMaster] getName] for port skew"
+}
+if {[llength $skew_resized]} {
+  legalize_and_route [changed_since $round_masters] {}
+  xt_extract $spef
+  xt_read $spef 0
+} else {
+  global_route -end_incremental
+}
+lappend lines [port_skew_line after]
+puts "crosstalk: [llength $skew_resized] clock leaf buffers resized for port skew; [lindex $lines end]"
 set plain_before [xt_figures]
 xt_read $spef 1
 xt_on

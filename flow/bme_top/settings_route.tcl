@@ -109,7 +109,9 @@ set ECO_CROSSTALK_ROUNDS 2            ;# under the crosstalk estimate, where a h
 # s31 read 43.8 ps on r41). The slew limit is at the slow corner, against
 # sign-off's 60 ps at the typical one.
 set PORT_SKEW_TARGET     37.0         ;# ps at SS
-set PORT_SKEW_BUFFERS    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# The tree's BUFx8 leaves are in the list too: on r51 four BUFx8 leaves of
+# bus stage 0 led by up to 43.2 ps, and none had a smaller drive in it (r52)
+set PORT_SKEW_BUFFERS    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set PORT_SKEW_SLEW_MAX   60.0         ;# ps
 
 # Spread of core_clk over every sink, the partitions' registers included:
