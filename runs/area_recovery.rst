@@ -32,14 +32,16 @@ run    change                                                      added   bus  
 r18    outline from 7,500 um2; bus cells fixed in the channels;    15,998  2,996   2,753   839 (FF)
        no buffers kept by global placement; no hold repair before
        the ECO stage, which repairs hold to 5 ps
-r19    port buffers on the bus outputs again; setup repair after    15,188  3,008   1,853   5 (FF)
-       placement without buffering; hold padding only where the
-       margin is missed, at 1 ps
+r19    port buffers on the bus outputs again; setup repair         15,188  3,008   1,853   5 (FF)
+       after placement without buffering; hold padding only
+       where the margin is missed, at 1 ps
 r20    limit repair without crosstalk buffering                    5,035   2,234   1,381   15 (FF)
 r21    stage 0 clocked early by taps; 10% slew margin at global    4,934   1,937   1,213   251
        route; hold margin 5 ps
-r22    ECO stage on sign-off's extraction, margin 1 ps             not counted (ECO hold +0.9 ps)
-r23    outline from the recovered area; margin 2 ps                not counted (the taps lost their lead)
+r22    ECO stage on sign-off's extraction, margin 1 ps; not        --      --      --      --
+       counted (ECO hold +0.9 ps)
+r23    outline from the recovered area; margin 2 ps; not counted   --      --      --      --
+       (the taps lost their lead)
 r24    stage 0 leaves moved up one level of the tree               4,517   1,837   1,120   60
 =====  ==========================================================  ======  ======  ======  ========
 

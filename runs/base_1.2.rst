@@ -24,33 +24,33 @@ final DEF identical to r27's.
 
 The table below lists the top's layouts in order, with the cause that each one answered.
 
-=====  ==============================================  ==========  ===========  ==========  ========
-run    change                                          spares      setup, hold  utilization  reach
-=====  ==============================================  ==========  ===========  ==========  ========
-r28    lattice of 22 um, clusters of 15                1,080       +35.9, +0.8              24.0 um
-r29    lattice of 20 um                                1,245       +22.6, -3.8              23.3 um
-r30    row space out of reach gets clusters, ECO       1,350       +13.5, +2.3              23.6 um
+=====  ==============================================  ==========  ============  ===========  ========
+run    change                                          spares      setup, hold   utilization  reach
+=====  ==============================================  ==========  ============  ===========  ========
+r28    lattice of 22 um, clusters of 15                1,080       +35.9, +0.8                24.0 um
+r29    lattice of 20 um                                1,245       +22.6, -3.8                23.3 um
+r30    row space out of reach gets clusters, ECO       1,350       +13.5, +2.3                23.6 um
        hold margin 5 ps
-r31    spare flops hung on leaves after the tree,      1,560       +35.3, +0.2              17.3 um
+r31    spare flops hung on leaves after the tree,      1,560       +35.3, +0.2                17.3 um
        reach samples in every piece of a row
 r32    a second hold round under 2 ps                  1,560       +37.8, +4.6
 r33    bus nets at double spacing, crosstalk round     1,560       +36.7, +4.9
 r34    scan flops free to size, two crosstalk rounds   1,560       +36.7, +4.4
-r35    rounds logged                                   1,560       +36.7, +4.4  54.0%
-r36    no AND or OR in the mix                         1,352       +27.3, +4.8  53.8%       16.5 um
-r37    far spare flops on the tree, slew repair at     1,352       +40.0, +2.6  54.1%
+r35    rounds logged                                   1,560       +36.7, +4.4   54.0%
+r36    no AND or OR in the mix                         1,352       +27.3, +4.8   53.8%        16.5 um
+r37    far spare flops on the tree, slew repair at     1,352       +40.0, +2.6   54.1%
        20% in every round
-r38    slew repair at 10%                              1,352       +29.0, +2.8  54.1%
-r39    clusters of ten with one flop                   1,040       +39.9, +4.7  53.8%       16.9 um
-r40    bus leaves lead by 35 ps at most                1,040       +41.4, +4.2  54.2%
-r41    bus leaves lead by 42 ps at most                1,040       +40.2, +4.9  53.8%       16.9 um
-r42    stage 0 leaves trimmed on extracted wires       1,040       +26.4, -20.5
-r43    crosstalk rounds without slew repair, last      1,040       +46.9, +5.1  54.3%
+r38    slew repair at 10%                              1,352       +29.0, +2.8   54.1%
+r39    clusters of ten with one flop                   1,040       +39.9, +4.7   53.8%        16.9 um
+r40    bus leaves lead by 35 ps at most                1,040       +41.4, +4.2   54.2%
+r41    bus leaves lead by 42 ps at most                1,040       +40.2, +4.9   53.8%        16.9 um
+r42    stage 0 leaves trimmed on extracted wires       1,040       +26.4, -20.5 
+r43    crosstalk rounds without slew repair, last      1,040       +46.9, +5.1   54.3%
        plain round
-r44    crosstalk rounds by sizing alone                1,040       +42.0, +5.2  53.9%       16.9 um
-r45    far spare flops moved, partition leaves at      1,040       +45.2, +4.1  53.9%       16.9 um
+r44    crosstalk rounds by sizing alone                1,040       +42.0, +5.2   53.9%        16.9 um
+r45    far spare flops moved, partition leaves at      1,040       +45.2, +4.1   53.9%        16.9 um
        full drive, SRAM and divider taps trimmed
-=====  ==============================================  ==========  ===========  ==========  ========
+=====  ==============================================  ==========  ============  ===========  ========
 
 The figures of r28 and r29 are the flow's final report on the router's extraction; r29's hold
 miss was on a bus stage 0 input, and the ECO stage's margin went from 2 to 5 ps.

@@ -52,7 +52,8 @@ Own checks
 check                                  figure                             verdict
 =====================================  =================================  ========
 flat, func SS                          setup +23.1 ps, spread 85.6 ps,    pass
-                                       core_clk 413.7 ps, axi_clk 550.7 ps
+                                       core_clk 413.7 ps, axi_clk
+                                       550.7 ps
 flat, func FF                          hold +5.5 ps, spread 55.1 ps       pass
 flat, shift SS                         setup +554.8 ps, spread 85.6 ps    pass
 flat, shift FF                         hold +5.5 ps, spread 56.5 ps       pass

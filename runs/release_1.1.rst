@@ -69,12 +69,14 @@ Own checks
 check                                  figure                             verdict
 =====================================  =================================  ========
 flat, func SS                          setup +27.8 ps, spread 67.9 ps,    pass
-                                       core_clk 382.2 ps, axi_clk 535.3 ps
+                                       core_clk 382.2 ps, axi_clk
+                                       535.3 ps
 flat, func FF                          hold +1.9 ps, spread 51.5 ps       pass
 flat, shift SS                         setup +660.4 ps, spread 72.3 ps    pass
 flat, shift FF                         hold +1.9 ps, spread 52.3 ps       pass
 flat, every session                    0 unconstrained endpoints, 0 of    pass
-                                       30,731 clock sinks without a clock
+                                       30,731 clock sinks without a
+                                       clock
 lanes, SS                              insertion 263.0 to 263.8 ps, skew  pass
                                        22.1 to 22.3 ps, spread 25.6 to
                                        26.0 ps
