@@ -349,13 +349,13 @@ judged again. The static drop of
 the two levels adds, and the 3% budget per rail of the 0.7 V typical supply is shared as in the
 table below.
 
-=========  ===================  ================================  ================================
-level      limit per rail       VDD, worst point                  VSS, worst point
-=========  ===================  ================================  ================================
-bme_chain  0.75% (5.25 mV)      0.117%, 0.82 mV (s20)             0.108%, 0.75 mV (s20)
-bme_top    2.25% (15.75 mV)     0.658%, 4.61 mV at (223.5, 121.2) 1.019%, 7.13 mV at (223.5, 121.5)
-                                (s21)                             (s21)
-=========  ===================  ================================  ================================
+=========  ===================  ==================================  ==================================
+level      limit per rail       VDD, worst point                    VSS, worst point
+=========  ===================  ==================================  ==================================
+bme_chain  0.75% (5.25 mV)      0.117%, 0.82 mV (s20)               0.108%, 0.75 mV (s20)
+bme_top    2.25% (15.75 mV)     0.658%, 4.61 mV at (223.5, 121.2)   1.019%, 7.13 mV at (223.5, 121.5)
+                                (s21)                               (s21)
+=========  ===================  ==================================  ==================================
 
 The partition's figure is taken with ideal supplies on its 44 M5 pin straps of each net. Both
 figures are static and use the power of the workload run at TT, 8.46 mW for a partition (s20)
@@ -815,6 +815,14 @@ AO22 beside the register file's read data was left out. That is a finding about 
 that this work leaves open. A receiver of the base layers who plans a later metal change must
 keep them exactly as the base DEF of ``eco/BASE_COMMIT`` holds them (section 10.4 lists what).
 
+After release 1.2 the top's spare mix changed (section 10.3) and a crosstalk cure stage joined
+the flow (section 10.4). On the resulting candidate base r53 (commit 9084492, not released) the
+same patch ran as e30: 34 spare gates, 81 nets routed again, the route clean, the proof
+EQUIVALENT. Whole run s46 of ``signoff/bme_top.eco.toml`` gave SIGNOFF PASS with frozen counting
+0 cells added, removed, resized and moved and 81 nets routed again, setup +21.2 ps at SS (base
+s45: +27.5 ps) and hold +4.8 ps at FF (base: +4.8 ps). One AO21 lies 25.0 um from its spare,
+over the reach by less than 0.05 um (``runs/crosstalk_cure.rst``).
+
 10.3 Spare cells
 ----------------
 
@@ -827,7 +835,7 @@ two nets, and its output is left open. A metal-only ECO takes a spare into use b
 input off the tie nets or by loading its output. A spare flop taken into use is a functional
 flop outside the scan chains.
 
-The plan of each level is given below (layouts r27 and r39). The lattice points lie one pitch
+The plan of each level is given below (layouts r27 and r51). The lattice points lie one pitch
 apart on alternate rows, so that every point of the core is within one pitch (Manhattan) of a
 point. A point that falls on a macro moves to the nearest free row space, and one that then
 lands on a cluster already there is dropped. Row space farther than the reach from every
@@ -840,17 +848,25 @@ figure                      bme_chain                            bme_top
 ==========================  ===================================  ===================================
 lattice pitch, reach        18 um, 20 um                         22 um, 18 um
 clusters                    18 on the lattice                    72 on the lattice, 32 for reach
-cluster                     DFFHQNx1 x2, INVx1 x2, BUFx2,        DFFHQNx1, INVx1 x2, BUFx2, NAND2x1,
-                            NAND2x1, NOR2x1, AND2x2, OR2x2,      NOR2x1, AO21x1, AO22x1, OA21x2,
-                            AO21x1, AO22x1, AO221x1, OA21x2,     XOR2x2, with TIELOx1 and TIEHIx1
-                            AO32x1, XOR2x2, XNOR2x2, with
+cluster                     DFFHQNx1 x2, INVx1 x2, BUFx2,        DFFHQNx1, INVx1, BUFx2, AND2x2,
+                            NAND2x1, NOR2x1, AND2x2, OR2x2,      NAND2x1, NOR2x1, AO21x1, AO22x1,
+                            AO21x1, AO22x1, AO221x1, OA21x2,     OAI21x1, XOR2x2, with TIELOx1 and
+                            AO32x1, XOR2x2, XNOR2x2, with        TIEHIx1
                             TIELOx1 and TIEHIx1
 spares, flops               288, 36 (12.5%)                      1,040, 104 (10.0%)
-logic cells                 26,135 (1% is 262)                   44,043 (1% is 441)
-worst distance              16.9 um                              16.9 um
-area of the spares          about 32 um2                         about 105 um2
+worst distance              16.9 um                              17.0 um
+area of the spares          about 32 um2                         about 121 um2
 routed utilization          58.8% of the outline                 53.8% of the own area
 ==========================  ===================================  ===================================
+
+Release 1.2's top carried two inverters and an OA21 in each cluster. Its change of function
+needed seven AND2 gates and found none, so AO21, AO22 and OA21 spares served with tied inputs,
+and the tie wire beside an AO22's two driven inputs left that spare unroutable while every other
+wire was held (run e12). With an AND2 in place of the second inverter, the same change ran short
+of NAND2 gates by the register file, because the copies of base inverters then took NAND2 and
+NOR2 spares (run e24, ``runs/crosstalk_cure.rst``). The OR-AND gate of the top's mix is
+therefore an OAI21, which serves as a NAND2, a NOR2 or an inverter with tied inputs, where the
+OA21 had mostly served as an AND2. The partition's mix is that of release 1.2.
 
 The partition's spare flops are sinks of its core_clk tree. In the top, 73 spare flops within
 15 um of a core_clk register are taken off the net while the tree is built and then each joins
@@ -908,18 +924,33 @@ drives      the net that a used spare's output loads, if any
 Sign-off times no crosstalk, and the layout tool's own crosstalk buffering, which takes every net
 that neighbours could disturb, stays off in the top. Crosstalk is instead measured by the layout
 tool's estimate of switching neighbours on wires extracted as sign-off extracts them (``make
-crosstalk-bme_top``, ``tools/README.rst`` section 6). Two cures are part of the base. The bus
-nets route at twice the spacing on M6 and M7, because the bits side by side switch together, and
-the top's ECO stage repairs setup and hold that fail under the estimate in up to two more rounds,
-by sizing alone, since buffering there took the top over its utilization. On the base r45 the
-estimate leaves 121 endpoints short of setup at SS by up to 61.2 ps (bus outputs, covariance
-operands, register file, score lookup) and 197 bits of bus stage 0 short of hold at FF by up to
-4.4 ps (run x04, ``runs/base_1.2.rst``). Double spacing cured the worst net in trial, but no cure
-beyond the two above is part of the base. Whether these misses are real has not been checked
-against a timer with crosstalk, since none is on the machine, and glitch noise is not measured.
+crosstalk-bme_top``, ``tools/README.rst`` section 6), and three cures are part of the base. The
+bus nets route at twice the spacing on M6 and M7, because the bits side by side switch together.
+The top's ECO stage repairs setup and hold that fail under the estimate in up to two more rounds,
+by sizing alone. From release 1.3 a cure stage follows the ECO stage (``make xtalk-bme_top``,
+``flow/bme_top/crosstalk_cure.tcl``, settings in ``flow/bme_top/settings_crosstalk.tcl``). It
+runs in a session of its own, because within the ECO stage the estimate read hold 4.5 ps better
+than a fresh session on the same wires. Each of its rounds takes the paths that fail setup under
+the estimate, times the same pins plain, and cures each net that adds 5 ps or more at its cause:
+the driver takes the next drive of its own function (up to x4), or, where the wire carries most
+of the push or no stronger drive exists, the net is routed again at twice the spacing. The worst
+nets were driven by x1 scan flops and inverters with slews of 140 to 280 ps at SS. The rounds
+stop once setup is met, and a last round pads hold that misses under the estimate to 1 ps.
+
+On the base of release 1.2 (r45, r47) the estimate left 121 endpoints short of setup at SS by up
+to 61.2 ps and 197 bits of bus stage 0 short of hold at FF by up to 4.4 ps (run x04). On the base
+of release 1.3 (r51) the cure took setup under the estimate from -66.6 to +0.05 ps with 341
+drivers one step up, 318 nets spaced and 24 hold cells (9.1 um2 in all), and run x08 measured
++0.05 ps of setup at SS and +1.10 ps of hold at FF, with no endpoint failing in any mode or
+corner (``runs/crosstalk_cure.rst``). Whether the estimate's misses were real has not been
+checked against a timer with crosstalk, since none is on the machine, and glitch noise is not
+measured. With all of its own sign-off terms the tool still reads -166 ps of setup, which no cure
+here aims at.
 
 A receiver of the base layers must keep the following for a later metal change: every cell in
 place (spares and fill included), the spares' tie cells and tie nets, the clock tree with the
-spare flops on it, and the supply layers M8 and M9 with their vias. A spare taken into use is
+spare flops on it, the supply layers M8 and M9 with their vias, and, on the candidate base after
+release 1.2, the nets that the cure stage routed at twice the spacing (DEF rule
+``crosstalk_spacing``). A spare taken into use is
 listed in the level's spare inventory as used, and a spare flop taken into use is a functional
 flop outside the scan chains.

@@ -1,4 +1,4 @@
 # ============================================================================
 # BASE_COMMIT : commit of the base layers that the ECO patches
 # ============================================================================
-45c24051550931861605d47a12750f3c119a087b
+9084492513f4210df256d6c3a431c239b3e132f7

@@ -128,3 +128,35 @@ h09,handoff,handoff check,24,2dabdfa,,,,+10.7,0,+4.1,,,,z05: hand-off of r46 and
 s41,bme_chain,signoff,24,2dabdfa,22395,,58.8,+32.0,0,+7.6,0,0,4239,z05: release run on r46 after s38: SIGNOFF PASS with every release bar; lock compared; record 17 of 17
 s42,bme_top,signoff,24,2dabdfa,37942,,53.9,+10.7,0,+4.1,0,0,6874,z05: release run of signoff/bme_top.eco.toml on e21 after s40: SIGNOFF PASS with every release bar; frozen 0 0 0 0 and 87 nets routed again; record 17 of 17
 z05,release,make signoff,24,2dabdfa,,,,,,,,,,release 1.2 from an empty build folder beside the lock: r46 r47 e21 s38 s39 s40 f14 f15 h09 s41 s42 all pass; runs/signoff.csv unchanged; exit 0 after 141 min
+k01,bme_top,crosstalk cure trial,24,545d41b+,,,,-54.6,,-4.6,,,,cure stage script on r47's ECO database: spacing alone on 341 nets in 3 rounds; setup under the crosstalk estimate -61.2 to -54.6 at SS; plain setup 45.3 to 44.1 (runs/crosstalk_cure.rst)
+k02,bme_top,crosstalk cure trial,24,545d41b+,,,,-55.5,,,,,,drivers one step up or spacing; 3 rounds; hold round at 2 ps: stopped in the hold round; which counted the bus spans after the ECO stage's hold cells (a fault of the stage script)
+k03,bme_top,crosstalk cure trial,24,545d41b+,,,,-58.3,,-13.8,,,,as k02 with that count taken out: 246 added and 534 resized (+28.1 um2); hold under the estimate -4.4 to -13.8 at FF; plain setup 17.8 and hold -0.0; stopped on plain timing
+k04,bme_top,crosstalk cure trial,24,545d41b+,,,,-16.7,,-4.7,,,,arc and wire apart; three paths an endpoint; 4 rounds; margin 5 ps; no hold round: 288 resized (+5.4 um2); 131 nets spaced; plain unchanged (45.2 and 1.9 in a session of its own)
+r48,bme_top,routed,24,545d41b+,,,53.9,+37.4,0,+3.5,0,0,,AND2 for the second inverter of the top's spare mix; cure stage at margin 5 ps and 6 rounds: the estimate -1.5 after the ECO stage and -8.1 after the cure (rounds between -21.2 and +0.7); 79 resized; 44 spaced
+k05,bme_top,crosstalk cure trial,24,545d41b+,,,,+0.2,,+1.0,,,,r48's ECO database; margin 0 ps and hold round at 1 ps: setup under the estimate +0.2 at SS and hold +1.0 at FF; 9 added and 57 resized (+2.3 um2); 4 nets spaced
+k06,bme_top,crosstalk cure trial,24,545d41b+,,,,+0.5,,-0.0,,,,r48's ECO database; margin 0 ps; no hold round: 7 resized (+0.2 um2); 4 nets spaced
+r49,bme_top,routed,24,545d41b+,,,53.9,,,,0,0,,r48 rebuilt with k05's settings: the cure's database equal to k05's; utilization 53.9%
+x06,bme_top,crosstalk estimate,24,545d41b+,,,,+0.2,,+1.0,,,,crosstalk measurement of r49: setup +0.18 at SS and hold +1.04 at FF under the estimate; no endpoint fails
+e22,bme_top,metal-only ECO,24,545d41b+,,,,,,,,,,change of function on r49: two gates 28.5 and 29.9 um from their spares; the route check stopped on an unread 'Corner Spacing' line
+e23,bme_top,metal-only ECO,24,545d41b+,,,,-69.1,,+4.5,,0,,r49 with the patch trading spares to bring gates into reach: 0 findings; setup -69.1 on the stage's timer; proof EQUIVALENT; not kept
+e24,bme_top,metal-only ECO,24,545d41b+,,,,-6.5,,+4.5,,0,,r49 without trades: 3 gates 26.2 to 28.5 um from their spares; setup -6.5; proof EQUIVALENT
+e25,bme_top,metal-only ECO,24,545d41b+,,,,-62.4,,+4.5,,0,,r49 with trades only with gates of no less slack: 2 findings; setup -62.4; proof EQUIVALENT; not kept
+k07,bme_top,crosstalk cure trial,24,545d41b+,,,,-27.5,,-15.0,,,,r47's ECO database with k05's settings: the hold round took the 197 bus stage 0 inputs from -4.4 to -15.0 under the estimate and plain hold to -1.8; stopped on plain timing
+r50,bme_top,routed,24,545d41b+,,,,+42.6,0,+2.4,0,0,,release 1.2's mix and placement (r47) with the cure at margin 0 ps and no hold round: the estimate -61.2 to -26.6 at SS and -4.9 at FF; 240 resized (+4.7 um2); 94 spaced
+e26,bme_top,metal-only ECO,24,545d41b+,,,,-11.6,,+2.0,,0,,change of function on r50: 0 findings; setup -11.6 at u_seq.overrun_count[9]; proof EQUIVALENT
+x07,bme_top,crosstalk estimate,24,545d41b+,,,,,,,,,,crosstalk measurement of r50 stopped: 205 failing paths read at FF min against 206 counted (a slack printed 0.000 with VIOLATED)
+e27,bme_top,metal-only ECO,24,545d41b+,,,,-6.5,,+4.5,,0,,r49 with trades bounded to 10 um of weighted wire: none taken; as e24
+r51,bme_top,routed,24,4840889,,,53.8,+29.2,0,+5.2,0,0,,AND2 for the second inverter and OAI21 for the OA21; cure at margin 0 with hold round at 1 ps: the estimate -66.6 to +0.05 at SS and +1.10 at FF; 24 added and 341 resized (+9.1 um2); 318 spaced; utilization 53.8%; worst spare distance 16.98 um
+x08,bme_top,crosstalk estimate,24,4840889,,,,+0.05,,+1.10,,,,crosstalk measurement of r51: setup +0.05 at SS and hold +1.10 at FF under the estimate; no endpoint failing; the aim -166.0 and -46.2; noise cures 5334 cells (off)
+e28,bme_top,metal-only ECO,24,4840889,,,,+18.2,,+4.7,,0,,change of function on r51: 34 spares; 81 nets routed again; route clean in the second attempt after a pin trade at cluster 81; one AO21 25.0 um from its spare; proof EQUIVALENT
+s43,bme_top,signoff,24,4840889,,,53.8,+32.2,0,+4.7,0,0,,whole run with --record on r51: FAIL on the port skew of core_clk in func mode at SS (43.3 ps against 40.7 on u_bus_stage0.out_data[223]; 51 of 1223 port registers over); the 24 other checks it reached passed; stopped; runs/signoff.csv unchanged
+x09,bme_top,crosstalk estimate,24,f663da1,,,,-26.6,,-4.9,,,,crosstalk measurement of r50 with the mended count and trial rule: -26.57 at SS and -4.85 at FF; the cure stage's own figures
+r52,bme_top,routed,24,9084492-,,,,+24.8,0,+5.2,0,0,,r51's ECO database with the cure stage's port skew repair: no leaf could be resized (BUFx8 leaves outside the drive list; fresh reading 43.2 ps); cure rounds ended at -13.1 ps
+e29,bme_top,metal-only ECO,24,9084492-,,,,+19.0,,+4.9,,0,,change of function on r52: 34 spares; one AO21 25.0 um from its spare; proof EQUIVALENT
+r53,bme_top,routed,24,9084492,,,,,0,,0,0,,BUFx8 among the port skew drives; port skew repaired on the cure stage's fresh reading: ECO stage took 8 leaves down; fresh reading 39.3 ps; the estimate -63.9 to -14.0 at SS and +1.1 at FF; 11 added and 348 resized (+8.3 um2); 320 spaced
+e30,bme_top,metal-only ECO,24,9084492,,,,+18.6,,+4.8,,0,,change of function on r53: 19 points; 34 spares; 81 nets routed again; one AO21 25.0 um from its spare; proof EQUIVALENT
+x10,bme_top,crosstalk estimate,24,9084492,,,,-14.0,,+1.1,,,,crosstalk measurement of r53: setup -14.01 at SS on 4 endpoints of u_cov.product; hold +1.13 at FF; equal to the cure stage's figures
+s45,bme_top,signoff,24,9084492,38452,,53.8,+27.5,0,+4.8,0,0,6828,whole run with --record on r53: SIGNOFF PASS; port skew 39.4 ps against 40.7 (README target 35 missed); cell area 6827.9 um2; power 86.7 mW; rewrote the base top's rows of runs/signoff.csv
+f16,flat,own checks,24,9084492,,,,+27.6,0,+4.8,,,,candidate base r53 on s45 with the partition's s38: flat timing in both modes at SS and FF (spread 82.2 ps func SS and 97.7 ps shift SS; insertion 364.5 ps; axi_clk 508.1 ps); lanes; SLVT 10.3%; scan of ten chains; floorplan 58.8% and 53.8%; spares 16.98 um: all pass
+s46,bme_top,signoff,24,9084492,37942,,53.8,+21.2,0,+4.8,0,0,6828,whole run with --record of signoff/bme_top.eco.toml on e30: SIGNOFF PASS; frozen 0 added 0 removed 0 resized 0 moved and 81 nets routed again; mutants 30 of 30 and 18 of 20; rewrote the changed top's rows of runs/signoff.csv
+f17,flat,own checks,24,9084492,,,,+18.6,0,+4.8,,,,changed top e30 of the candidate base on s46 with the partition's s38: flat timing in both modes at SS and FF (func setup +18.6 and spread 82.2 ps; shift spread 97.7 ps); lanes; SLVT 10.3%; scan of ten chains; floorplan; spares (34 in use and 1006 free; 16.98 um): all pass
