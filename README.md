@@ -99,7 +99,9 @@ e22 to e30, x06 to x10). The flow at HEAD builds the candidate base r53 (`eco/BA
 
 `runs/signoff.csv` therefore holds the candidate's figures for the base top and the changed top
 and release 1.2's for the partition; release 1.2's own file is the one of commit 2dabdfa.
-`runs/signoff_excerpts_candidate.txt` holds the check lines of s43, s45 and s46.
+`runs/signoff_excerpts_candidate.txt` holds the check lines of s43, s45 and s46. `make ci` gave
+14 passed and 0 failed in a clean clone with an empty HOME at d909a3c, the commit that records
+these runs.
 
 The candidate is not released and is short of the table below in one target: its top port
 registers stand 39.4 ps from the mean (bus stage 0, `u_bus_stage0.out_data[223]`), within
