@@ -217,7 +217,7 @@ answered with SLVERR returns 0.
 +====================================================+==========================================+
 | unmapped address                                   | 0x003C to 0x03FC, 0x0C00 to 0x7FFC       |
 +----------------------------------------------------+------------------------------------------+
-| write to a read-only register                      | ID, STATE, OVERRUN_COUNT                 |
+| write to a read-only register                      | ID, STATE                                |
 +----------------------------------------------------+------------------------------------------+
 | write to a read-only window                        | SCORES, COV                              |
 +----------------------------------------------------+------------------------------------------+
@@ -236,7 +236,7 @@ listed below with their byte offsets.
 ===========  ==============  ======  =====================================  ============
 offset       name            access  fields                                 reset
 ===========  ==============  ======  =====================================  ============
-0x0000       ID              RO      0x424D4501 ("BME", version 1)          0x424D4501
+0x0000       ID              RO      0x424D4502 ("BME", version 2)          0x424D4502
 0x0004       CTRL            RW      [0] ENABLE, [7:4] LANE_MASK            0
 0x0008       WINDOW          RW      [11:0] N, writes clamped to 64 to      256
                                      2048
@@ -251,7 +251,7 @@ offset       name            access  fields                                 rese
                                      signed, k = 0 to 3
 0x0030       STATUS          RW1C    sticky event flags                     0
 0x0034       STATE           RO      live state                             0x0000000C
-0x0038       OVERRUN_COUNT   RO      [15:0] resources lost, saturating at   0
+0x0038       OVERRUN_COUNT   WC      [15:0] resources lost, saturating at   0
                                      0xFFFF
 ===========  ==============  ======  =====================================  ============
 
@@ -296,6 +296,11 @@ bits        field         meaning
 [12:10]     QUEUE         stored resources waiting to be scored, 0 to 4
 [13]        SCORING       a pass is running
 ==========  ============  ============================================================
+
+OVERRUN_COUNT adds 1 for each stored resource that is lost before it is scored. A write with
+at least one strobe set clears it to 0, whatever its data, and is answered OKAY. A write with
+wstrb = 0000 has no effect. A resource lost in the cycle of the clearing write is still counted,
+so the register then reads 1, in the same way as an event keeps its STATUS bit.
 
 6 Memory windows
 ================
@@ -524,7 +529,11 @@ The outcomes for register accesses that meet each other or the hardware are list
 | STATUS clear and the bit's event in the  | the bit stays set                                  |
 | same cycle                               |                                                    |
 +------------------------------------------+----------------------------------------------------+
-| OVERRUN_COUNT at 0xFFFF                  | stays at 0xFFFF until a core reset                 |
+| OVERRUN_COUNT at 0xFFFF                  | stays at 0xFFFF until a clearing write or a core   |
+|                                          | reset                                              |
++------------------------------------------+----------------------------------------------------+
+| OVERRUN_COUNT clear and a lost resource  | the count reads 1 after the write                  |
+| in the same cycle                        |                                                    |
 +------------------------------------------+----------------------------------------------------+
 
 11 Resets at the ports

@@ -31,6 +31,7 @@ CODEWORDS  = package_constant("CODEWORDS")
 LANES      = 4
 QUEUE_DEPTH = 4
 
+REG_ID            = 0x0000
 REG_CTRL          = 0x0004
 REG_WINDOW        = 0x0008
 REG_RES_COUNT     = 0x000C
@@ -40,10 +41,17 @@ REG_SHIFTS        = 0x0018
 REG_BETA          = 0x001C
 REG_IQ            = 0x0020
 REG_STATUS        = 0x0030
+REG_STATE         = 0x0034
 REG_OVERRUN_COUNT = 0x0038
 CODEBOOK_BASE     = 0x0400
 SCORES_BASE       = 0x0800
 COV_BASE          = 0x8000
+
+ID_VALUE          = 0x424D4502
+COUNT_MAX         = 0xFFFF
+
+RESP_OKAY         = 0b00
+RESP_SLVERR       = 0b10
 
 SAMPLE_BITS = 25
 SAMPLE_MASK = (1 << SAMPLE_BITS) - 1
@@ -512,6 +520,37 @@ class Registers:
                            self.seed, self.window, self.tap_shift)
 
 
+def write_response(address, strobe):
+    """AXI response to a write of a byte address with the given strobes."""
+    word = address & 0xFFFC
+    if word in (REG_ID, REG_STATE) or REG_OVERRUN_COUNT < word < CODEBOOK_BASE:
+        return RESP_SLVERR
+    if word < CODEBOOK_BASE:
+        return RESP_OKAY
+    if word < SCORES_BASE:
+        return RESP_OKAY if strobe == 0xF else RESP_SLVERR
+    return RESP_SLVERR
+
+
+class OverrunCounter:
+    """OVERRUN_COUNT: stored resources lost before scoring, cleared by a write."""
+
+    def __init__(self):
+        self.value = 0
+
+    def cycle(self, lost=False, strobe=None):
+        """One core cycle, with a loss and a register write (its strobes) in it.
+
+        A write with any strobe clears the count whatever its data, and a loss
+        in the same cycle is still counted.
+        """
+        if strobe:
+            self.value = int(lost)
+        elif lost:
+            self.value = min(self.value + 1, COUNT_MAX)
+        return self.value
+
+
 # ============================================================================
 # Sequencing and score queue
 # ============================================================================
@@ -648,6 +687,7 @@ def run_case(case):
 
     sequencer = Sequencer()
     queue = ScoreQueue()
+    overruns = OverrunCounter()
     sequence = 0
     overrun_pending = False
     for w in range(window_count):
@@ -671,7 +711,7 @@ def run_case(case):
         result.stored.append((w, slot, resource))
         if queue.store((slot, resource, mask)):
             overrun_pending = True
-            result.overrun_count += 1
+            result.overrun_count = overruns.cycle(lost=True)
 
         # scoring passes
         while (waiting := queue.take()) is not None:

@@ -290,6 +290,50 @@ def test_registers_clamp_and_fields():
     assert (registers.iq_gain[2], registers.iq_phase[2]) == (-2048, 1)
 
 
+def test_id_reads_version_two():
+    assert model.ID_VALUE.to_bytes(4, "big")[:3] == b"BME"
+    assert model.ID_VALUE & 0xFF == 2
+
+
+def test_write_responses():
+    okay, slverr = model.RESP_OKAY, model.RESP_SLVERR
+    for address in (model.REG_ID, model.REG_STATE, 0x003C, 0x0100, 0x03FC, 0x0C00, 0x7FFC,
+                    model.SCORES_BASE + 8, model.COV_BASE + 4, 0xFFFC):
+        assert model.write_response(address, 0xF) == slverr, hex(address)
+    for strobe in (0x0, 0x1, 0x4, 0xF):
+        assert model.write_response(model.REG_OVERRUN_COUNT, strobe) == okay
+        assert model.write_response(model.REG_SEED, strobe) == okay
+    assert model.write_response(model.REG_OVERRUN_COUNT + 3, 0x2) == okay
+    assert model.write_response(model.REG_STATUS, 0xF) == okay
+    assert model.write_response(model.CODEBOOK_BASE + 20, 0xF) == okay
+    for strobe in (0x0, 0x7, 0x8):
+        assert model.write_response(model.CODEBOOK_BASE + 20, strobe) == slverr
+
+
+def test_overrun_count_clear():
+    counter = model.OverrunCounter()
+    assert [counter.cycle(lost=True) for _ in range(3)] == [1, 2, 3]
+    assert counter.cycle(strobe=0x0) == 3
+    assert counter.cycle(lost=True, strobe=0x0) == 4
+    assert counter.cycle(strobe=0x4) == 0
+    assert counter.cycle() == 0
+    assert counter.cycle(lost=True) == 1
+    assert counter.cycle(lost=True, strobe=0x1) == 1
+    assert counter.cycle(lost=True, strobe=0xF) == 1
+    assert counter.cycle(strobe=0x8) == 0
+
+
+def test_overrun_count_holds_at_maximum_until_cleared():
+    counter = model.OverrunCounter()
+    counter.value = model.COUNT_MAX - 1
+    assert [counter.cycle(lost=True) for _ in range(3)] == [model.COUNT_MAX] * 3
+    assert counter.cycle(strobe=0x0) == model.COUNT_MAX
+    assert counter.cycle(lost=True, strobe=0x2) == 1
+    counter.value = model.COUNT_MAX
+    assert counter.cycle(strobe=0x1) == 0
+    assert counter.cycle(lost=True) == 1
+
+
 # ============================================================================
 # Generated cases
 # ============================================================================

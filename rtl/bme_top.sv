@@ -128,6 +128,7 @@ module bme_top
   logic             overrun_event;
   logic             overrun_pending;
   logic [15:0]      overrun_count;
+  logic             overrun_clear;
 
   // scoring and report
   logic             entry_read;
@@ -398,6 +399,7 @@ module bme_top
     .store           (store),
     .store_entry     (store_entry),
     .pop             (pop),
+    .overrun_clear   (overrun_clear),
     .queue_valid     (queue_valid),
     .queue_head      (queue_head),
     .queue_level     (queue_level),
@@ -553,6 +555,7 @@ module bme_top
     .queue_level      (queue_level),
     .scoring          (pass_active),
     .overrun_count    (overrun_count),
+    .overrun_clear    (overrun_clear),
     .cov_read         (axi_cov_read),
     .cov_address      (axi_cov_address),
     .cov_matrix       (axi_cov_matrix),

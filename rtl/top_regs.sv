@@ -41,6 +41,7 @@ module top_regs (
   input  logic [2:0]       queue_level,
   input  logic             scoring,
   input  logic [15:0]      overrun_count,
+  output logic             overrun_clear,
   output logic             cov_read,
   output logic [7:0]       cov_address,
   output logic             cov_matrix,
@@ -60,7 +61,7 @@ module top_regs (
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
-  localparam logic [31:0] ID_VALUE = 32'h424d_4501;
+  localparam logic [31:0] ID_VALUE = 32'h424d_4502;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -133,10 +134,7 @@ module top_regs (
         register_value    = {18'd0, scoring, queue_level, resource, slot, armed, aligned};
         register_writable = 1'b0;
       end
-      4'd14: begin
-        register_value    = {16'd0, overrun_count};
-        register_writable = 1'b0;
-      end
+      4'd14: register_value = {16'd0, overrun_count};
       default: begin
         register_value    = 32'd0;
         register_writable = 1'b0;
@@ -318,6 +316,9 @@ module top_regs (
       endcase
     end
   end
+
+  // overrun count, cleared by a write with any strobe
+  assign overrun_clear = state == DECODE && is_registers && write_q && req && register_index == 4'd14 && req_wstrb_q != 4'd0;
 
   // status, write one to clear, a new event wins
   assign status_set = {saturation_event, extra_event, overlap_event, overrun_event, realign_event, underflow_event, overflow_event};

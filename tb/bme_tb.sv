@@ -46,7 +46,7 @@ module bme_tb;
   localparam logic [15:0] WIN_SCORES    = 16'h0800;
   localparam logic [15:0] WIN_COV       = 16'h8000;
 
-  localparam logic [31:0] ID_VALUE      = 32'h424D_4501;
+  localparam logic [31:0] ID_VALUE      = 32'h424D_4502;
 
   localparam logic [1:0]  RESP_OKAY     = 2'b00;
   localparam logic [1:0]  RESP_SLVERR   = 2'b10;
@@ -237,6 +237,8 @@ module bme_tb;
   bit          lane_held [4];
   bit          lane_word_start = 1'b0;
 
+  longint      marker_cycles [$];
+
   int          strobe_at [$];
   int          strobe_next = 0;
   int          strobe_pending = 0;
@@ -268,6 +270,9 @@ module bme_tb;
           sample[24] = 1'b1;
         end
         lane_pos[lane]++;
+        if (lane == 0 && sample[24]) begin
+          marker_cycles.push_back(cycle);
+        end
         if (lane == 0) begin
           while (strobe_next < strobe_at.size() && strobe_at[strobe_next] == index) begin
             strobe_pending++;
@@ -2740,6 +2745,194 @@ module bme_tb;
     check_cov_window();
     extra_strobe_window.delete();
     rpt_mode = RPT_NONE;
+
+    overrun_clear();
+  endtask
+
+  // ==========================================================================
+  // OVERRUN_COUNT cleared while resources are lost
+  // ==========================================================================
+
+  // With the report stream held and the queue full, every store loses a
+  // waiting entry, at a fixed delay after the marker of the window at the
+  // lane pins. A restarted stream may realign at its first marker, so with a
+  // strobe in every window it stores from window 2 on at the latest.
+  int probe_marker = 0;
+
+  task automatic loss_window(output longint marker);
+    if (probe_marker >= marker_pos[0].size()) begin
+      while (!lanes_done()) @(negedge core_clk);
+      marker_cycles.delete();
+      restart_streams();
+      probe_marker = 2;
+    end
+    while (marker_cycles.size() <= probe_marker) @(negedge core_clk);
+    marker = marker_cycles[probe_marker];
+    probe_marker++;
+  endtask
+
+  // One window: STATUS cleared and the count read after the marker, a write
+  // to OVERRUN_COUNT presented `offset` cycles after it, both read again
+  // `settle` cycles after it.
+  task automatic loss_probe(input int offset, input logic [3:0] strobe, input int settle, output int count_before,
+                            output int count);
+    longint      marker;
+    logic [31:0] value;
+    logic [31:0] status;
+    loss_window(marker);
+    clear_status();
+    read_value(REG_OVERRUN, value);
+    count_before = value;
+    if (cycle >= marker + offset) begin
+      fail($sformatf("write planned %0d cycles after a marker, already %0d cycles past it", offset, cycle - marker));
+    end
+    while (cycle < marker + offset) @(negedge core_clk);
+    write_check(REG_OVERRUN, $urandom, strobe);
+    while (cycle < marker + settle) @(negedge core_clk);
+    read_value(REG_OVERRUN, value);
+    read_status(status);
+    if (!status[ST_OVERRUN]) begin
+      fail($sformatf("no resource lost in the window of the marker at cycle %0d", marker));
+    end
+    count = value;
+  endtask
+
+  task automatic overrun_clear();
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [1:0]  read_response;
+    logic [1:0]  write_response;
+    longint      read_edge;
+    longint      write_edge;
+    longint      marker;
+    longint      before_rise;
+    longint      after_rise;
+    int          lost;
+    int          count;
+    int          previous;
+    int          low;
+    int          high;
+    int          middle;
+    int          settle;
+    int          reports;
+
+    // losses counted with the queue full, then cleared
+    activity = "OVERRUN_COUNT with the queue full";
+    load_case("short");
+    skip_codebook = 1'b1;
+    begin_case(RPT_FREE);
+    skip_codebook = 1'b0;
+    rpt_hold = 1'b1;
+    finish_case(0, 1500);
+
+    // one entry held in its pass and four waiting
+    lost = stored_windows.size() - 5;
+    read_check(REG_OVERRUN, lost);
+    write_check(REG_OVERRUN, 32'hFFFF_FFFF, 4'b0000);
+    read_check(REG_OVERRUN, lost);
+    axi_read_write(REG_OVERRUN, REG_OVERRUN, 32'h0000_0000, read_data, read_response, write_response, read_edge,
+                   write_edge);
+    if (read_response !== RESP_OKAY || write_response !== RESP_OKAY || read_data !== lost) begin
+      fail($sformatf("OVERRUN_COUNT read and cleared together: read %b %08h, write %b, %0d lost", read_response,
+                     read_data, write_response, lost));
+    end
+    read_check(REG_OVERRUN, 32'h0);
+    expect_status_bits(32'h1 << ST_OVERRUN, "OVERRUN_COUNT cleared");
+
+    // The count cannot be brought to 0xFFFF here: every loss needs a store,
+    // at most one a window of 640 cycles, so 65,535 losses take 42 million
+    // cycles.
+
+    // a loss located by polling after a clear well ahead of it
+    activity = "OVERRUN_COUNT cleared across losses";
+    strobe_every_window = 1'b1;
+    probe_marker = marker_pos[0].size();
+    loss_window(marker);
+    clear_status();
+    write_check(REG_OVERRUN, 32'h0, 4'hF);
+    before_rise = cycle - marker;
+    after_rise = before_rise;
+    value = 0;
+    while (value == 0 && cycle < marker + 2000) begin
+      before_rise = after_rise;
+      read_value(REG_OVERRUN, value);
+      after_rise = axi_accept_cycle - marker;
+    end
+    wait_cycles(100);
+    read_check(REG_OVERRUN, 32'h1);
+    if (value != 1) begin
+      fail($sformatf("OVERRUN_COUNT %0d while polled for one loss", value));
+    end
+    note($sformatf("loss seen between reads accepted %0d and %0d cycles after the marker", before_rise, after_rise));
+
+    // bisection for the first write offset whose clear comes after the loss
+    low = before_rise - 64;
+    high = after_rise + 16;
+    settle = high + 40;
+    loss_probe(low, 4'b0001, settle, previous, count);
+    if (count != 1) fail($sformatf("clear %0d cycles after the marker, ahead of the loss: count %0d, 1 expected", low, count));
+    loss_probe(high, 4'b1000, settle, previous, count);
+    if (count != 0) fail($sformatf("clear %0d cycles after the marker, after the loss: count %0d, 0 expected", high, count));
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      loss_probe(middle, 4'(1 << $urandom_range(0, 3)), settle, previous, count);
+      if (count == 1) low = middle;
+      else if (count == 0) high = middle;
+      else begin
+        fail($sformatf("clear %0d cycles after the marker: count %0d, 0 or 1 expected", middle, count));
+        break;
+      end
+    end
+    note($sformatf("first clear after the loss at offset %0d", high));
+
+    // around the boundary, where one offset meets the loss in its cycle
+    for (int round = 0; round < 2; round++) begin
+      int    outcomes [2] = '{0, 0};
+      string counts = "";
+      for (int step = -3; step <= 3; step++) begin
+        loss_probe(high + step, 4'(1 << ((step + 3) % 4)), settle, previous, count);
+        counts = {counts, $sformatf(" %0d", count)};
+        if (count > 1) fail($sformatf("clear %0d cycles after the marker: count %0d", high + step, count));
+        else outcomes[count]++;
+      end
+      note($sformatf("clears at offsets %0d to %0d leave counts%s", high - 3, high + 3, counts));
+      if (outcomes[0] == 0 || outcomes[1] == 0) begin
+        fail($sformatf("clears around offset %0d gave %0d counts of 0 and %0d of 1, both expected", high, outcomes[0],
+                       outcomes[1]));
+      end
+    end
+
+    // a write without strobes, ahead of the loss and after it, clears nothing
+    loss_probe(low - 32, 4'b0000, settle, previous, count);
+    if (count != previous + 1) begin
+      fail($sformatf("write without strobes ahead of a loss: count %0d, %0d expected", count, previous + 1));
+    end
+    loss_probe(high + 32, 4'b0000, settle + 32, previous, count);
+    if (count != previous + 1) begin
+      fail($sformatf("write without strobes after a loss: count %0d, %0d expected", count, previous + 1));
+    end
+
+    // The held pass and the four waiting entries are reported once the
+    // streams have ended, and only the first report after the losses
+    // carries bit 62.
+    while (!lanes_done()) @(negedge core_clk);
+    wait_cycles(1500);
+    read_value(REG_OVERRUN, value);
+    reports = groups_received();
+    rpt_hold = 1'b0;
+    drain_reports();
+    if (groups_received() != reports + 5) begin
+      fail($sformatf("%0d reports after the hold, 5 expected", groups_received() - reports));
+    end
+    for (int group = reports; group < groups_received(); group++) begin
+      if (logged_beat(group, 0)[62] != (group == reports + 1)) begin
+        fail($sformatf("report %0d after the hold has bit 62 %b", group - reports, logged_beat(group, 0)[62]));
+      end
+    end
+    read_check(REG_OVERRUN, value);
+    stop_streams();
+    strobe_every_window = 1'b0;
+    rpt_mode = RPT_NONE;
   endtask
 
   // ==========================================================================
@@ -2825,7 +3018,7 @@ module bme_tb;
     end
     write_check(REG_ID, 32'h0, 4'hF, RESP_SLVERR);
     write_check(REG_STATE, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
-    write_check(REG_OVERRUN, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    write_check(REG_OVERRUN, 32'hFFFF_FFFF);
     write_check(WIN_SCORES + 16'd8, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
     write_check(WIN_COV + 16'd4, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
     write_check(16'hFFFC, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
