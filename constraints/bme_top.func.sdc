@@ -73,6 +73,13 @@ set_input_delay  {*}$forwarded -min 0 $axi_inputs
 set_output_delay {*}$forwarded -max [expr {0.5 * $axi_period}] $axi_outputs
 set_output_delay {*}$forwarded -min 0 $axi_outputs
 
+# The AXI reset, a core_clk signal, also holds the valid and ready outputs low
+# at the pins, since the core reset may have stopped axi_clk. It turns on only
+# while axi_rst_n is low, and off only after those outputs' own flops have
+# cleared, so the master never samples a port that it moves.
+set_false_path -from [get_clocks core_clk] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
+
 # ----------------------------------------------------------------------------
 # Lanes, centre-aligned DDR: valid 330 ps either side of each edge at the pin
 # ----------------------------------------------------------------------------

@@ -61,6 +61,7 @@ module bme_top
   logic [3:0]       chain_rst_n;
   logic [5:0]       core_reset;
   logic             axi_reset;
+  logic             core_reset_entry;
   logic             axi_phase;
 
   // lanes
@@ -95,13 +96,13 @@ module bme_top
   // configuration
   logic             ctrl_enable;
   logic [3:0]       lane_mask;
-  logic [11:0]      window;
+  logic [11:0]      run_window;
   logic [6:0]       res_count;
-  logic [30:0]      seed;
+  logic [30:0]      run_seed;
   logic [3:0]       dc_shift;
-  logic [3:0]       tap_shift;
-  logic [4:0]       rx_shift;
-  logic [4:0]       rs_shift;
+  logic [3:0]       run_tap_shift;
+  logic [4:0]       run_rx_shift;
+  logic [4:0]       run_rs_shift;
   logic [7:0]       beta;
   logic [3:0][11:0] iq_gain;
   logic [3:0][11:0] iq_phase;
@@ -109,6 +110,7 @@ module bme_top
   // sequencing
   logic             aligned;
   logic             realign;
+  logic             marker_read;
   logic [3:0]       overflow_event;
   logic [3:0]       underflow_event;
   logic             window_first;
@@ -146,7 +148,6 @@ module bme_top
   logic [3:0][31:0] best_score;
   logic [3:0][7:0]  best_code;
   logic [11:0]      report_entry;
-  logic             report_overrun;
   logic             report_saturated;
   logic             report_done;
 
@@ -199,16 +200,17 @@ module bme_top
   assign lane_rst_n = {lane_rst_n3, lane_rst_n2, lane_rst_n1, lane_rst_n0};
 
   top_clkrst u_clkrst (
-    .core_clk    (core_clk),
-    .core_rst_n  (core_rst_n),
-    .axi_rst_n   (axi_rst_n),
-    .scan_mode   (scan_mode),
-    .axi_clk     (axi_clk),
-    .axi_clk_out (axi_clk_out),
-    .chain_rst_n (chain_rst_n),
-    .core_reset  (core_reset),
-    .axi_reset   (axi_reset),
-    .axi_phase   (axi_phase)
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .axi_rst_n        (axi_rst_n),
+    .scan_mode        (scan_mode),
+    .axi_clk          (axi_clk),
+    .axi_clk_out      (axi_clk_out),
+    .chain_rst_n      (chain_rst_n),
+    .core_reset       (core_reset),
+    .core_reset_entry (core_reset_entry),
+    .axi_reset        (axi_reset),
+    .axi_phase        (axi_phase)
   );
 
   // ==========================================================================
@@ -229,9 +231,9 @@ module bme_top
     .cfg_dc_shift   (dc_shift),
     .cfg_iq_gain    (iq_gain[0]),
     .cfg_iq_phase   (iq_phase[0]),
-    .cfg_seed       (seed),
-    .cfg_window     (window),
-    .cfg_tap_shift  (tap_shift),
+    .cfg_seed       (run_seed),
+    .cfg_window     (run_window),
+    .cfg_tap_shift  (run_tap_shift),
     .eb_align       (eb_align[0]),
     .eb_read        (eb_read[0]),
     .eb_level       (eb_level[0]),
@@ -265,9 +267,9 @@ module bme_top
     .cfg_dc_shift   (dc_shift),
     .cfg_iq_gain    (iq_gain[1]),
     .cfg_iq_phase   (iq_phase[1]),
-    .cfg_seed       (seed),
-    .cfg_window     (window),
-    .cfg_tap_shift  (tap_shift),
+    .cfg_seed       (run_seed),
+    .cfg_window     (run_window),
+    .cfg_tap_shift  (run_tap_shift),
     .eb_align       (eb_align[1]),
     .eb_read        (eb_read[1]),
     .eb_level       (eb_level[1]),
@@ -301,9 +303,9 @@ module bme_top
     .cfg_dc_shift   (dc_shift),
     .cfg_iq_gain    (iq_gain[2]),
     .cfg_iq_phase   (iq_phase[2]),
-    .cfg_seed       (seed),
-    .cfg_window     (window),
-    .cfg_tap_shift  (tap_shift),
+    .cfg_seed       (run_seed),
+    .cfg_window     (run_window),
+    .cfg_tap_shift  (run_tap_shift),
     .eb_align       (eb_align[2]),
     .eb_read        (eb_read[2]),
     .eb_level       (eb_level[2]),
@@ -337,9 +339,9 @@ module bme_top
     .cfg_dc_shift   (dc_shift),
     .cfg_iq_gain    (iq_gain[3]),
     .cfg_iq_phase   (iq_phase[3]),
-    .cfg_seed       (seed),
-    .cfg_window     (window),
-    .cfg_tap_shift  (tap_shift),
+    .cfg_seed       (run_seed),
+    .cfg_window     (run_window),
+    .cfg_tap_shift  (run_tap_shift),
     .eb_align       (eb_align[3]),
     .eb_read        (eb_read[3]),
     .eb_level       (eb_level[3]),
@@ -378,6 +380,7 @@ module bme_top
     .eb_read         (eb_read),
     .aligned         (aligned),
     .realign         (realign),
+    .marker_read     (marker_read),
     .overflow_event  (overflow_event),
     .underflow_event (underflow_event)
   );
@@ -399,6 +402,7 @@ module bme_top
     .store           (store),
     .store_entry     (store_entry),
     .pop             (pop),
+    .overrun_taken   (report_start),
     .overrun_clear   (overrun_clear),
     .queue_valid     (queue_valid),
     .queue_head      (queue_head),
@@ -412,9 +416,9 @@ module bme_top
     .clk               (core_clk),
     .reset             (core_reset[2]),
     .lane_mask         (lane_mask),
-    .cfg_window        (window),
-    .rx_shift          (rx_shift),
-    .rs_shift          (rs_shift),
+    .cfg_window        (run_window),
+    .rx_shift          (run_rx_shift),
+    .rs_shift          (run_rs_shift),
     .dec_valid         (dec_valid),
     .dec_first         (dec_first),
     .dec_i             (dec_i),
@@ -442,7 +446,6 @@ module bme_top
     .beta             (beta),
     .queue_valid      (queue_valid),
     .queue_head       (queue_head),
-    .overrun_pending  (overrun_pending),
     .pop              (pop),
     .entry_read       (entry_read),
     .entry_address    (entry_address),
@@ -461,7 +464,6 @@ module bme_top
     .best_score       (best_score),
     .best_code        (best_code),
     .report_entry     (report_entry),
-    .report_overrun   (report_overrun),
     .report_saturated (report_saturated),
     .report_done      (report_done)
   );
@@ -473,7 +475,7 @@ module bme_top
     .best_score       (best_score),
     .best_code        (best_code),
     .report_entry     (report_entry),
-    .report_overrun   (report_overrun),
+    .overrun_pending  (overrun_pending),
     .report_saturated (report_saturated),
     .rpt_valid        (rpt_valid),
     .rpt_data         (rpt_data),
@@ -486,34 +488,35 @@ module bme_top
   // ==========================================================================
 
   top_axi u_axi (
-    .clk           (axi_clk),
-    .axi_reset     (axi_reset),
-    .core_up       (core_up),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .req           (req),
-    .req_write     (req_write),
-    .req_address   (req_address),
-    .req_wdata     (req_wdata),
-    .req_wstrb     (req_wstrb),
-    .ack           (ack),
-    .ack_resp      (ack_resp),
-    .ack_rdata     (ack_rdata)
+    .clk              (axi_clk),
+    .axi_reset        (axi_reset),
+    .core_up          (core_up),
+    .core_reset_entry (core_reset_entry),
+    .s_axi_awaddr     (s_axi_awaddr),
+    .s_axi_awvalid    (s_axi_awvalid),
+    .s_axi_awready    (s_axi_awready),
+    .s_axi_wdata      (s_axi_wdata),
+    .s_axi_wstrb      (s_axi_wstrb),
+    .s_axi_wvalid     (s_axi_wvalid),
+    .s_axi_wready     (s_axi_wready),
+    .s_axi_bresp      (s_axi_bresp),
+    .s_axi_bvalid     (s_axi_bvalid),
+    .s_axi_bready     (s_axi_bready),
+    .s_axi_araddr     (s_axi_araddr),
+    .s_axi_arvalid    (s_axi_arvalid),
+    .s_axi_arready    (s_axi_arready),
+    .s_axi_rdata      (s_axi_rdata),
+    .s_axi_rresp      (s_axi_rresp),
+    .s_axi_rvalid     (s_axi_rvalid),
+    .s_axi_rready     (s_axi_rready),
+    .req              (req),
+    .req_write        (req_write),
+    .req_address      (req_address),
+    .req_wdata        (req_wdata),
+    .req_wstrb        (req_wstrb),
+    .ack              (ack),
+    .ack_resp         (ack_resp),
+    .ack_rdata        (ack_rdata)
   );
 
   top_regs u_regs (
@@ -531,13 +534,14 @@ module bme_top
     .core_up          (core_up),
     .ctrl_enable      (ctrl_enable),
     .lane_mask        (lane_mask),
-    .window           (window),
     .res_count        (res_count),
-    .seed             (seed),
     .dc_shift         (dc_shift),
-    .tap_shift        (tap_shift),
-    .rx_shift         (rx_shift),
-    .rs_shift         (rs_shift),
+    .marker_read      (marker_read),
+    .run_window       (run_window),
+    .run_seed         (run_seed),
+    .run_tap_shift    (run_tap_shift),
+    .run_rx_shift     (run_rx_shift),
+    .run_rs_shift     (run_rs_shift),
     .beta             (beta),
     .iq_gain          (iq_gain),
     .iq_phase         (iq_phase),

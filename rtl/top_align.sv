@@ -17,11 +17,16 @@ module top_align (
   output logic [3:0]     eb_read,
   output logic           aligned,
   output logic           realign,
+  output logic           marker_read,
   output logic [3:0]     overflow_event,
   output logic [3:0]     underflow_event
 );
 
-  localparam int HIGH_LEVEL = 24;
+  // A waiting marker is dropped well before its lane fills, because the
+  // drop reaches the write side only after the level synchronizer and the
+  // read loop, some 13 samples later.
+  localparam int STALE_LEVEL = 16;
+  localparam int HIGH_LEVEL  = 24;
 
   logic [3:0][5:0] level_q;
   logic [3:0]      marker_q;
@@ -35,6 +40,7 @@ module top_align (
   logic [3:0][2:0] in_flight;
   logic [3:0]      available;
   logic [3:0]      high;
+  logic [3:0]      waited;
   logic [3:0]      head_marker;
   logic [3:0]      stale;
 
@@ -66,6 +72,7 @@ module top_align (
       in_flight[k]   = 3'(read_history[k][0]) + 3'(read_history[k][1]) + 3'(read_history[k][2]) + 3'(read_history[k][3]);
       available[k]   = level_q[k] > 6'(in_flight[k]);
       high[k]        = level_q[k] >= 6'(HIGH_LEVEL);
+      waited[k]      = level_q[k] >= 6'(STALE_LEVEL);
       head_marker[k] = (level_q[k] != 6'd0) & marker_q[k] & ~(|read_history[k]);
     end
   end
@@ -73,7 +80,7 @@ module top_align (
   // alignment decisions
   assign all_markers     = &(head_marker | ~lane_mask);
   assign any_missing     = |(~head_marker & lane_mask);
-  assign stale           = lane_mask & head_marker & high & {4{any_missing}};
+  assign stale           = lane_mask & head_marker & waited & {4{any_missing}};
   assign go_run          = ~aligned & ctrl_enable & (lane_mask != 4'd0) & (lane_mask == mask_q) & all_markers;
 
   assign all_available   = &(available | ~lane_mask);
@@ -83,6 +90,7 @@ module top_align (
   assign leave_run       = aligned & (lane_fault | marker_mismatch | (lane_mask != mask_q) | ~ctrl_enable);
   assign common_read     = aligned & ~leave_run & (all_available | any_high);
   assign realign         = leave_run;
+  assign marker_read     = |(read_marker_q & lane_mask);
 
   // disabled lanes drain continuously
   always_comb begin

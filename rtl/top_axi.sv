@@ -9,6 +9,7 @@ module top_axi (
   input  logic        clk,
   input  logic        axi_reset,
   input  logic        core_up,
+  input  logic        core_reset_entry,
   input  logic [15:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -48,24 +49,33 @@ module top_axi (
   state_t state;
   logic   arready_q;
   logic   write_ready_q;
+  logic   bvalid_q;
+  logic   rvalid_q;
   logic   allowed;
   logic   read_taken;
   logic   write_taken;
 
   // Ready only while the core logic is up. core_up is a core_clk flop, so it
   // is sampled on axi_clk before it gates the ready outputs, which must leave
-  // from axi_clk flops to meet their budget at the pin.
+  // from axi_clk flops to meet their budget at the pin. The first stage of the
+  // core reset pipeline takes the readies down by the edge at which the core
+  // logic enters reset.
   always_ff @(posedge clk) begin
     if (axi_reset) begin
       allowed <= 1'b0;
     end else begin
-      allowed <= core_up;
+      allowed <= core_up & ~core_reset_entry;
     end
   end
 
-  assign s_axi_arready = arready_q & allowed;
-  assign s_axi_awready = write_ready_q & allowed;
-  assign s_axi_wready  = write_ready_q & allowed;
+  // The core reset stops axi_clk, so an AXI reset that falls meanwhile
+  // reaches these flops only at the restart, which is the master's first
+  // edge too. The reset therefore also holds the outputs low at the pins.
+  assign s_axi_arready = arready_q & allowed & ~axi_reset;
+  assign s_axi_awready = write_ready_q & allowed & ~axi_reset;
+  assign s_axi_wready  = write_ready_q & allowed & ~axi_reset;
+  assign s_axi_bvalid  = bvalid_q & ~axi_reset;
+  assign s_axi_rvalid  = rvalid_q & ~axi_reset;
   assign read_taken    = s_axi_arvalid & s_axi_arready;
   assign write_taken   = s_axi_awvalid & s_axi_wvalid & s_axi_awready;
 
@@ -76,8 +86,8 @@ module top_axi (
       write_ready_q <= 1'b0;
       req           <= 1'b0;
       req_write     <= 1'b0;
-      s_axi_bvalid  <= 1'b0;
-      s_axi_rvalid  <= 1'b0;
+      bvalid_q      <= 1'b0;
+      rvalid_q      <= 1'b0;
       s_axi_bresp   <= 2'b00;
       s_axi_rresp   <= 2'b00;
     end else begin
@@ -126,23 +136,23 @@ module top_axi (
             state <= RESPONSE;
             req   <= 1'b0;
             if (req_write) begin
-              s_axi_bvalid <= 1'b1;
+              bvalid_q     <= 1'b1;
               s_axi_bresp  <= ack_resp;
             end else begin
-              s_axi_rvalid <= 1'b1;
+              rvalid_q     <= 1'b1;
               s_axi_rresp  <= ack_resp;
               s_axi_rdata  <= ack_rdata;
             end
           end
         end
         RESPONSE: begin
-          if (s_axi_bvalid && s_axi_bready) begin
-            state        <= IDLE;
-            s_axi_bvalid <= 1'b0;
+          if (bvalid_q && s_axi_bready) begin
+            state    <= IDLE;
+            bvalid_q <= 1'b0;
           end
-          if (s_axi_rvalid && s_axi_rready) begin
-            state        <= IDLE;
-            s_axi_rvalid <= 1'b0;
+          if (rvalid_q && s_axi_rready) begin
+            state    <= IDLE;
+            rvalid_q <= 1'b0;
           end
         end
         default: begin

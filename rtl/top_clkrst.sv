@@ -11,6 +11,7 @@ module top_clkrst (
   output logic       axi_clk_out,
   output logic [3:0] chain_rst_n,
   output logic [5:0] core_reset,
+  output logic       core_reset_entry,
   output logic       axi_reset,
   output logic       axi_phase
 );
@@ -102,5 +103,7 @@ module top_clkrst (
   end
 
   assign axi_reset = ~axi_rst_sync_n | axi_reset_hold;
+
+  assign core_reset_entry = reset_stage;
 
 endmodule

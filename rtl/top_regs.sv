@@ -17,13 +17,14 @@ module top_regs (
   output logic             core_up,
   output logic             ctrl_enable,
   output logic [3:0]       lane_mask,
-  output logic [11:0]      window,
   output logic [6:0]       res_count,
-  output logic [30:0]      seed,
   output logic [3:0]       dc_shift,
-  output logic [3:0]       tap_shift,
-  output logic [4:0]       rx_shift,
-  output logic [4:0]       rs_shift,
+  input  logic             marker_read,
+  output logic [11:0]      run_window,
+  output logic [30:0]      run_seed,
+  output logic [3:0]       run_tap_shift,
+  output logic [4:0]       run_rx_shift,
+  output logic [4:0]       run_rs_shift,
   output logic [7:0]       beta,
   output logic [3:0][11:0] iq_gain,
   output logic [3:0][11:0] iq_phase,
@@ -58,6 +59,12 @@ module top_regs (
   input  logic             score_grant,
   input  logic [31:0]      score_data
 );
+
+  logic [11:0] window;
+  logic [30:0] seed;
+  logic [3:0]  tap_shift;
+  logic [4:0]  rx_shift;
+  logic [4:0]  rs_shift;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -314,6 +321,25 @@ module top_regs (
         default: begin
         end
       endcase
+    end
+  end
+
+  // Settings of a window, taken once when its marker is read from the lane
+  // buffers. The partitions and the covariance unit both latch them from
+  // here at their own window start, so a write never splits a window.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_window    <= 12'd256;
+      run_seed      <= 31'd0;
+      run_tap_shift <= 4'd0;
+      run_rx_shift  <= 5'd0;
+      run_rs_shift  <= 5'd0;
+    end else if (marker_read) begin
+      run_window    <= window;
+      run_seed      <= seed;
+      run_tap_shift <= tap_shift;
+      run_rx_shift  <= rx_shift;
+      run_rs_shift  <= rs_shift;
     end
   end
 

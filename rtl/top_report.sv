@@ -9,7 +9,7 @@ module top_report (
   input  logic [3:0][31:0] best_score,
   input  logic [3:0][7:0]  best_code,
   input  logic [11:0]      report_entry,
-  input  logic             report_overrun,
+  input  logic             overrun_pending,
   input  logic             report_saturated,
   output logic             rpt_valid,
   output logic [63:0]      rpt_data,
@@ -55,9 +55,9 @@ module top_report (
   // beats 1..3 wait in a shift register behind the output register
   always_ff @(posedge clk) begin
     if (report_start) begin
-      rpt_data <= beat(best_score[0], best_code[0], 2'd0, report_entry, sequence_number, report_overrun, report_saturated);
+      rpt_data <= beat(best_score[0], best_code[0], 2'd0, report_entry, sequence_number, overrun_pending, report_saturated);
       for (int r = 1; r < 4; r++) begin
-        waiting[r - 1] <= beat(best_score[r], best_code[r], 2'(r), report_entry, sequence_number, report_overrun, report_saturated);
+        waiting[r - 1] <= beat(best_score[r], best_code[r], 2'(r), report_entry, sequence_number, overrun_pending, report_saturated);
       end
     end else if (accepted) begin
       rpt_data   <= waiting[0];

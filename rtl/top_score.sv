@@ -10,7 +10,6 @@ module top_score
   input  logic [7:0]       beta,
   input  logic             queue_valid,
   input  logic [11:0]      queue_head,
-  input  logic             overrun_pending,
   output logic             pop,
   output logic             entry_read,
   output logic [7:0]       entry_address,
@@ -29,7 +28,6 @@ module top_score
   output logic [3:0][31:0] best_score,
   output logic [3:0][7:0]  best_code,
   output logic [11:0]      report_entry,
-  output logic             report_overrun,
   output logic             report_saturated,
   input  logic             report_done
 );
@@ -133,7 +131,6 @@ module top_score
       spacing          <= 2'd0;
       report_start     <= 1'b0;
       report_entry     <= 12'd0;
-      report_overrun   <= 1'b0;
       run_beta         <= 8'd0;
     end else begin
       report_start <= 1'b0;
@@ -142,7 +139,6 @@ module top_score
           if (queue_valid) begin
             state          <= ENTRY_REQUEST;
             report_entry   <= queue_head;
-            report_overrun <= overrun_pending;
             run_beta       <= beta;
           end
         end

@@ -19,6 +19,7 @@ module top_seq (
   input  logic        store,
   input  logic [11:0] store_entry,
   input  logic        pop,
+  input  logic        overrun_taken,
   input  logic        overrun_clear,
   output logic        queue_valid,
   output logic [11:0] queue_head,
@@ -148,7 +149,7 @@ module top_seq (
       entry           <= next_entry;
       queue_level     <= 3'(next_valid[0]) + 3'(next_valid[1]) + 3'(next_valid[2]) + 3'(next_valid[3]);
       overrun_event   <= overrun_found;
-      overrun_pending <= overrun_found | (overrun_pending & ~pop);
+      overrun_pending <= overrun_found | (overrun_pending & ~overrun_taken);
       if (overrun_clear) begin
         overrun_count <= {15'd0, overrun_event};
       end else if (overrun_event && overrun_count != 16'hffff) begin
