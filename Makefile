@@ -27,7 +27,7 @@ handoff_layout = $(if $(filter bme_top,$(1)),$(HANDOFF_TOP_LAYOUT),$(BUILD)/$(1)
 handoff_run    = $(if $(filter bme_top,$(1)),$(HANDOFF_TOP_RUN),$(1))
 
 include tools/tools.mk tools/equiv.mk tools/eco.mk tools/reset_sim.mk tools/checks.mk tools/records.mk tools/handoff.mk \
-        tools/crosstalk.mk tools/eco_bench.mk
+        tools/crosstalk.mk tools/eco_bench.mk tools/bench.mk
 
 .PHONY: all synth floorplan place ci ci-flow signoff eco-tree check-bme_top clean FORCE \
         synth-bme_chain floorplan-bme_chain place-bme_chain abstract-bme_chain \
