@@ -505,13 +505,11 @@ ci-flow: $(C)/global.odb $(C)/stitched.odb
 	  --settings flow/bme_chain/settings.tcl --platform $(PLATFORM_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/test_check_floorplan.py
 
-# Release 1.2: both bases to GDS and the metal-only ECO of the top on them,
-# then one after the other the whole sign-off runs of the partition, the
-# base top and the changed top with the figures recorded, the own checks on
-# the base top and on the changed top, the hand-off of the partition and the
-# changed top with its check, and the release runs of the partition and the
-# changed top. Every step runs, and the target fails if any of them failed.
-# A failed step is written to SIGNOFF_FAILED rather than kept in the shell,
+# Release: both levels to GDS, then one after the other the whole sign-off
+# runs of the partition and the top with the figures recorded, the own checks
+# on the top, the hand-off with its check, and the release runs of both
+# levels. Every step runs, and the target fails if any of them failed. A
+# failed step is written to SIGNOFF_FAILED rather than kept in the shell,
 # because each $(MAKE) line is run even by make -n and must stand alone. The
 # hand-off and its check are two calls, since goals of one call run side by
 # side under make -j and the check would read a folder still being written.
@@ -520,28 +518,22 @@ SIGNOFF_FAILED := build/signoff/failed_steps.txt
 OWN_CHECKS     := checks-flat checks-lanes checks-slvt checks-scan-bme_chain checks-scan-bme_top checks-floorplan \
                   checks-spares
 signoff: gds-bme_chain abstract-routed-bme_chain gds-bme_top
-	$(MAKE) eco-tree
-	$(MAKE) eco-metal-bme_top
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
 
 	signoff run signoff/bme_chain.toml -j $(SIGNOFF_CORES) --record --out build/signoff/bme_chain \
 	  || echo "whole run of bme_chain" >> $(SIGNOFF_FAILED)
 	signoff run signoff/bme_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/bme_top \
-	  || echo "whole run of the base top" >> $(SIGNOFF_FAILED)
-	signoff run signoff/bme_top.eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/bme_top.eco \
-	  || echo "whole run of the changed top" >> $(SIGNOFF_FAILED)
+	  || echo "whole run of the top" >> $(SIGNOFF_FAILED)
 
 	$(MAKE) -k $(OWN_CHECKS) CHECK_STAGE=routed CHECK_CHAIN_DEF=$(C)/final.def CHECK_TOP_DEF=$(T)/final.def \
-	  || echo "own checks on the base top" >> $(SIGNOFF_FAILED)
-	$(MAKE) -k $(OWN_CHECKS) CHECK_STAGE=routed CHECK_CHAIN_DEF=$(C)/final.def CHECK_TOP_RUN=bme_top.eco \
-	  CHECK_TOP_DEF=$(E)/final.def CHECKS_BUILD=$(ECO_CHECKS_BUILD) || echo "own checks on the changed top" >> $(SIGNOFF_FAILED)
-	$(MAKE) handoff HANDOFF_TOP=eco || echo "hand-off" >> $(SIGNOFF_FAILED)
-	$(MAKE) checks-handoff HANDOFF_TOP=eco || echo "check of the hand-off" >> $(SIGNOFF_FAILED)
+	  || echo "own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff || echo "hand-off" >> $(SIGNOFF_FAILED)
+	$(MAKE) checks-handoff || echo "check of the hand-off" >> $(SIGNOFF_FAILED)
 
 	signoff run signoff/bme_chain.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release-bme_chain \
 	  || echo "release run of bme_chain" >> $(SIGNOFF_FAILED)
-	signoff run signoff/bme_top.eco.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release-bme_top.eco \
-	  || echo "release run of the changed top" >> $(SIGNOFF_FAILED)
+	signoff run signoff/bme_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release-bme_top \
+	  || echo "release run of the top" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
 

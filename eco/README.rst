@@ -11,6 +11,11 @@ this folder to the copy. It fails on a patch that does not apply. The changed to
 from the released base in metal and vias alone, and signed off with its own configuration,
 ``signoff/bme_top.eco.toml``, as the integration notes describe in section 10.2.
 
+The RTL, model, bench and interface of the tree hold patch 01 from commit dcd25c4 on, and the
+top is laid out again from that RTL, so the patch no longer applies and neither ``make signoff``
+nor CI runs this stage. The stage and its scripts run at release 1.2 (commit 2dabdfa, base
+45c2405) and at commit fa51959, the last commit whose tree keeps release 1.1's function.
+
 The patches are listed below.
 
 =============================  ===========================================================
@@ -48,4 +53,4 @@ folder. It must be changed with the base.
      CHECK_TOP_RUN=bme_top.eco CHECK_TOP_DEF=build/flow/bme_top_eco/final.def CHECKS_BUILD=build/checks/eco
    make handoff checks-handoff HANDOFF_TOP=eco
 
-``make signoff`` runs all of it for the release, after both bases and the ECO.
+At those commits ``make signoff`` runs all of it for the release, after both bases and the ECO.

@@ -27,10 +27,9 @@ step() {
 # First the model's tests, the chain through global placement with its flow
 # and floorplan checks, and the views that the top's checks read
 # ----------------------------------------------------------------------------
-order=(model eco-scripts flow-bme_chain synth-bme_top equiv-bme_chain early-bme_chain early-bme_top reset-sim scan-test
-       handoff-script eco-slacks spare-check)
+order=(model flow-bme_chain synth-bme_top equiv-bme_chain early-bme_chain early-bme_top reset-sim scan-test
+       handoff-script bench-gate spare-check)
 step model          python3 -m pytest model -q
-step eco-scripts    bash -c 'python3 scripts/test_eco_patch.py && python3 scripts/test_eco_route_check.py'
 step flow-bme_chain make ci-flow
 step synth-bme_top  make abstract-bme_chain synth-bme_top CHAIN_VIEWS=build/flow/bme_chain
 
@@ -48,8 +47,9 @@ step function-bme_chain signoff run signoff/bme_chain.toml --only "$FUNCTION_CHE
 # ----------------------------------------------------------------------------
 # Meanwhile: the chain's equivalence with its RTL, the early runs of both
 # levels, the four-state reset simulation, the scan harness's own test, the
-# tests of the hand-off's clock gate script and of the ECO's slack table, and
-# the spare check's tests on the partition's global placement
+# test of the hand-off's clock gate script, the AXI reset gate's checker on
+# the RTL and on RTL that must fail it, and the spare check's tests on the
+# partition's global placement
 # ----------------------------------------------------------------------------
 step equiv-bme_chain make equiv-bme_chain
 step early-bme_chain signoff run signoff/bme_chain.toml --early build/flow/bme_chain/stitched.def \
@@ -59,7 +59,7 @@ step early-bme_top   signoff run signoff/bme_top.toml --early build/flow/bme_top
 step reset-sim       make reset-sim
 step scan-test       make checks-scan-test
 step handoff-script  make handoff-script-test
-step eco-slacks      python3 scripts/test_eco_slacks.py
+step bench-gate      make bench-gate-check bench-gate-bad
 step spare-check     make checks-spares-test checks-spares-bad SPARES_BAD_DEF=build/flow/bme_chain/global.def
 wait
 
