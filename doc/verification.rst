@@ -19,6 +19,12 @@ Every run checks the following in every cycle:
 - the AXI and report handshakes keep their rules (valid held until taken, data stable)
 - no port accepts a transfer while the logic behind it is in reset
 
+Every run starts with both resets asserted together from power-up and released together. The
+AXI slave's valid and ready outputs must be low from the 6th core_clk edge of that reset, where
+it has acted, until the release, and at the master's first axi_clk_out edge after it. An
+unknown value is accepted until the 9th edge, because in four states the axi_clk divider starts
+unknown until the core reset holds it.
+
 The bench has at most twelve runs, selected by ``+test=NAME``, and they take under 40 s together
 in the simulator. One of them is the sustained workload, which measures the two figures of
 section 4 and gives the activity for power. Sign-off runs the bench on the RTL and the netlists
@@ -42,35 +48,56 @@ iq                A lane with Q weaker than I and a phase error, and a DC offset
                   after a core reset with a window of two input samples, so the next window
                   starts with the stage-2 history one output off its phase. The lane clocks
                   are held once the runt is in the buffers, and a strobe in the hold arms
-                  the engine far from both markers.
+                  the engine far from both markers. A fourth (settings) writes SHIFTS, and
+                  then WINDOW, so that the response comes a set number of core cycles after
+                  the last lane's marker at the pins, one offset a window, and writes the old
+                  value back within the window. Offsets 0 to 40 in steps of 5 come first, then
+                  every offset between the latest that applied to its window and the first
+                  that did not. All four lane clocks are delayed by one core period where the
+                  offset's parity against axi_clk_out needs it. Every report must equal the
+                  model's with the old value or with the new one, and the two offsets must
+                  be adjacent. They are printed as NOTE lines.
 core_reset        The core reset alone at its minimum length in mid-traffic, started in each
                   core cycle of an AXI access from its start to its response. An access in
                   flight when axi_clk_out stops is answered with SLVERR, one answered before
-                  is kept, axi_clk_out has no runt
-                  pulse, and an access and a slot strobe in the first cycle after the reset
-                  are taken.
-axi_reset         The AXI reset alone at its minimum length during an access and with a
-                  response held. The slave's outputs fall, nothing else changes, and an access
-                  in the first cycle after completes.
+                  is kept, axi_clk_out has no runt pulse, and an access and a slot strobe in
+                  the first cycle after the reset are taken. Twelve more core resets fall at
+                  six phases of a core period while a report beat is held and reads and
+                  writes run back to back. From the edge that withdraws the beat until
+                  axi_clk_out restarts, no address channel may show its ready with its
+                  valid, and every access is answered as the Interface, section 11.2, gives.
+axi_reset         The AXI reset alone at its minimum length during an access, started in
+                  each of 12 core cycles from its acceptance, and with a response held. The
+                  slave's outputs fall, nothing else changes, and an access in the first
+                  cycle after completes.
 lane_reset        Each lane reset alone at its minimum length in mid-traffic, started at
                   stepped phases over two lane periods. The engine realigns, clears ARMED and
                   stores again after the next strobe.
-all_resets        Every reset at its minimum length, together and at random offsets, from a
-                  random state (configuration, traffic and queue). The ports during and after
-                  each, then clean results against the model.
+all_resets        Every reset asserted at once at a random point of a core period, each
+                  released at its own minimum length, from a random state (configuration,
+                  traffic and queue). The ports during and after each, then clean results
+                  against the model. A response held by bready or rready low, then the core
+                  reset, the AXI reset 10 to 13 cycles later with axi_clk_out stopped, and
+                  both released together 18 to 34 cycles after the first. No axi_clk_out
+                  edge may find bvalid or rvalid high until a new access is accepted.
 skew              Lane skew of 8 samples aligns, and the full buffer drains at one sample a
                   cycle with R_x still right. A skew of 28 samples never aligns. One lane's
                   marker moved by a sample realigns. A lane clock faster than 1,627.6 ps
-                  overflows, and a lane disabled by LANE_MASK is ignored. With ENABLE clear,
-                  a lane stopped at a marker keeps the 16 words from the marker's word
-                  without overflow and a 17th word overflows, with the marker's word at
-                  both parities of the read pointer.
-pause             One lane clock paused for 10 ns makes the other lanes overflow, and one
-                  paused for 30 ns also underflows. Both realign, with STATUS.OVERFLOW or
-                  UNDERFLOW and REALIGN set, and numbering restarts at the next strobe.
+                  overflows, and a lane disabled by LANE_MASK is ignored. Lane 2 without
+                  markers while the others show one every 700 samples never aligns, and the
+                  waiting markers go stale without an overflow. With ENABLE clear, a lane
+                  stopped at a marker keeps the 16 words from the marker's word without
+                  overflow and a 17th word overflows, with the marker's word at both
+                  parities of the read pointer.
+pause             One lane clock paused for 10 ns sets no lane flag, and the slip is found at
+                  the next marker, which sets REALIGN alone. A pause of 20 ns makes the other
+                  lanes overflow, and one of 30 ns also underflows the paused lane. Each
+                  realigns, and numbering restarts at the next strobe.
 backpressure      rpt_ready held low and toggled. Back-to-back short windows fill the queue
                   and give OVERRUN, OVERRUN_COUNT and bit 62. A store onto a waiting entry,
-                  and a marker too early for OVERLAP.
+                  and a marker too early for OVERLAP. With RES_COUNT 1, a loss while a pass
+                  is scoring sets bit 62 of that pass's report, and not of the one held at
+                  its first beat before the loss.
 axi_windows       Every register, reset value, clamp, wstrb case and SLVERR case. A codebook
                   write and SCORES and COV reads during a pass and during a store. A codebook
                   entry rewritten between two passes in a row, then the SCORES window read
@@ -83,10 +110,11 @@ lanes_strobe      Slot strobes during a window, in consecutive cycles, while not
 3 Test vectors
 ==============
 
-Each case is a folder ``tests/cases/CASE/`` written by ``tests/cases/generate.py``, which is
-seeded so that it gives the same files on every run. Every file is text that ``$readmemh``
-reads, one value a line, with the first line ``// generated by tests/cases/generate.py``. The
-files are listed below.
+Each case is a folder ``tests/cases/CASE/`` written by ``tests/cases/generate.py``, except the
+settings case, which ``tests/cases/generate_settings.py`` writes with the same code and its own
+variants. Both are seeded so that they give the same files on every run. Every file is text
+that ``$readmemh`` reads, one value a line, with a first line that names its generator (``//
+generated by tests/cases/generate.py``). The files are listed below.
 
 ======================  ==========================  ============================================
 file                    one line per                format
@@ -98,6 +126,8 @@ regs.hex                register write, in order    48-bit hex {address[15:0], d
 codebook.hex            codeword 0 to 255           32-bit hex
 strobes.hex             slot strobe                 16-bit hex window index w (w >= 1)
 report.hex              expected beat, in order     64-bit hex
+report_NAME.hex         expected beat, in order     64-bit hex, with the register writes of
+                                                    variant NAME made for every window
 cov.hex                 expected COV window word    48-bit hex {address[15:0], data[31:0]}, by
                                                     entry then value
 scores.hex              codeword 0 to 255           32-bit hex score of the last scored resource
@@ -141,13 +171,17 @@ is 800 a lane.
 =============
 
 Each reset is tested at its minimum length (Specification, section 6.5), which is 16 core_clk
-periods for the core reset, one axi_clk_out period for the AXI reset and 3 lane_clk periods for
-a lane reset. The tests are the following.
+periods for the core reset, 4 axi_clk_out periods (8 core_clk periods) for the AXI reset and 3
+lane_clk periods for a lane reset. The tests are the following.
 
 - Each reset alone in mid-traffic, with an access or input in the first cycle after the reset
   ends (``core_reset``, ``axi_reset``, ``lane_reset``).
-- Every reset together, from a random start state, with all three kinds asserted at once and at
-  random offsets (``all_resets``).
+- Every reset together, from a random start state, with all three kinds asserted at once at a
+  random point of a core period and each released at its own minimum length, the lane resets
+  first, then the AXI reset, then the core reset (``all_resets``).
+- The core reset at six phases of a core period while a report beat is held and accesses run
+  back to back (``core_reset``), and the AXI reset after axi_clk_out has stopped for a core
+  reset, with a response held (``all_resets``).
 - Each reset started in each cycle of a transfer between clocks. For the AXI crossing this is
   every core cycle from the acceptance of an access to its response. For a lane crossing it is a
   sweep of the reset's start over two lane periods in steps of a quarter core period, which

@@ -338,7 +338,7 @@ def test_overrun_count_holds_at_maximum_until_cleared():
 # Generated cases
 # ============================================================================
 
-@pytest.mark.parametrize("name", ["workload", "iq", "skew", "short", "phase"])
+@pytest.mark.parametrize("name", ["workload", "iq", "skew", "short", "phase", "settings"])
 def test_generated_case_matches_model(name):
     folder = CASES_DIR / name
     if not (folder / "report.hex").exists():
@@ -347,3 +347,12 @@ def test_generated_case_matches_model(name):
     assert result.report == model.read_hex(folder / "report.hex")
     assert [a << 32 | d for a, d in result.cov_words()] == model.read_hex(folder / "cov.hex")
     assert [model.unsigned(s, 32) for s in result.scores] == model.read_hex(folder / "scores.hex")
+
+
+@pytest.mark.parametrize("name, writes", [("shifts", [(model.REG_SHIFTS, 0x000C0E01)]),
+                                          ("window", [(model.REG_WINDOW, 96)])])
+def test_settings_variant_matches_model(name, writes):
+    folder = CASES_DIR / "settings"
+    case = model.load_case(folder)
+    case.regs = case.regs[:-1] + writes + case.regs[-1:]
+    assert model.run_case(case).report == model.read_hex(folder / f"report_{name}.hex")

@@ -18,7 +18,7 @@ module bme_tb;
   // minimum reset lengths of the specification (core and AXI in core
   // periods, lane in lane periods)
   localparam int  CORE_RESET_CYCLES = 16;
-  localparam int  AXI_RESET_CYCLES  = 2;
+  localparam int  AXI_RESET_CYCLES  = 8;
   localparam int  LANE_RESET_CYCLES = 3;
 
   // core cycles within which a core reset silences the ports, and the
@@ -221,7 +221,18 @@ module bme_tb;
   real         lane_pause_ns [4];
   real         lane_period [4];
   int          lane_extra_marker [4];
+  real         lane_delay_ns [4];
   bit          lane_garbage [4];
+  bit          lane_no_marker [4];
+
+  // Random samples with a marker every lane_marker_every samples, while the
+  // lane does not stream a file
+  int          lane_marker_every [4];
+  int          lane_marker_count [4];
+
+  // core cycle of each marker at the pins, taken at its capture edge
+  longint      lane_marker_cycle [4][$];
+  int          marker_base [4];
 
   // Requests carried out by the driver on its own edges: a stream start
   // on a rising-edge sample, a lane reset, a marker on a given rising
@@ -282,6 +293,12 @@ module bme_tb;
       end else begin
         lane_streaming[lane] = 1'b0;
       end
+    end else if (lane_marker_every[lane] > 0) begin
+      sample[24] = (lane_marker_count[lane] % lane_marker_every[lane] == 0);
+      lane_marker_count[lane]++;
+    end
+    if (lane_no_marker[lane]) begin
+      sample[24] = 1'b0;
     end
     if (lane_garbage[lane]) begin
       sample = {($urandom_range(0, 99) == 0), 24'($urandom)};
@@ -314,6 +331,12 @@ module bme_tb;
         lane_pause_ns[lane] = 0.0;
       end
 
+      // A delay moves the clock and the samples after it later, losing none.
+      if (step % 4 == 0 && lane_delay_ns[lane] > 0.0) begin
+        next_time += lane_delay_ns[lane];
+        lane_delay_ns[lane] = 0.0;
+      end
+
       // A hold stops the clock low and loses no sample. The clock then
       // resumes on its own grid.
       if (step % 4 == 0 && lane_hold_due(lane)) begin
@@ -337,10 +360,12 @@ module bme_tb;
         1: begin
           lane_clk[lane] = 1'b1;
           lane_edges[lane]++;
+          if (lane_frame[lane]) lane_marker_cycle[lane].push_back(cycle);
         end
         2: {lane_frame[lane], lane_data[lane]} = lane_next(lane);
         3: begin
           lane_clk[lane] = 1'b0;
+          if (lane_frame[lane]) lane_marker_cycle[lane].push_back(cycle);
           if (lane_reset_left[lane] > 0) begin
             lane_reset_left[lane]--;
             lane_rst_n[lane] = (lane_reset_left[lane] == 0);
@@ -363,7 +388,12 @@ module bme_tb;
       lane_pause_ns[lane] = 0.0;
       lane_period[lane] = LANE_PERIOD_NS;
       lane_extra_marker[lane] = -10;
+      lane_delay_ns[lane] = 0.0;
       lane_garbage[lane] = 1'b0;
+      lane_no_marker[lane] = 1'b0;
+      lane_marker_every[lane] = 0;
+      lane_marker_count[lane] = 0;
+      marker_base[lane] = 0;
       lane_edges[lane] = 0;
       lane_start_pending[lane] = 1'b0;
       lane_reset_left[lane] = 0;
@@ -380,6 +410,33 @@ module bme_tb;
       lane_run(3);
     join_none
   end
+
+  // Cycle of the last lane's marker of window `window` of the current
+  // streams, or -1 while one of them is still to come
+  function automatic longint marker_cycle(input int window);
+    longint latest;
+    latest = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_marker_cycle[lane].size() <= marker_base[lane] + window) return -1;
+      if (lane_marker_cycle[lane][marker_base[lane] + window] > latest) begin
+        latest = lane_marker_cycle[lane][marker_base[lane] + window];
+      end
+    end
+    return latest;
+  endfunction
+
+  task automatic wait_marker(input int window, output longint marker);
+    longint stop;
+    stop = cycle + 4000;
+    marker = marker_cycle(window);
+    while (marker < 0 && cycle < stop) begin
+      @(negedge core_clk);
+      marker = marker_cycle(window);
+    end
+    if (marker < 0) begin
+      fail($sformatf("marker of window %0d not seen on every lane", window));
+    end
+  endtask
 
   function automatic bit lanes_done();
     for (int lane = 0; lane < 4; lane++) begin
@@ -718,6 +775,7 @@ module bme_tb;
 
   bit          axi_busy = 1'b0;
   int          axi_generation = 0;
+  int          axi_access_count = 0;
 
   // slave rules: a response stays until taken, awready with wready
   logic        held_bvalid = 1'b0;
@@ -786,10 +844,12 @@ module bme_tb;
   bit          stop_accepted = 1'b0;
   bit          stop_answered = 1'b0;
   bit          stop_offered = 1'b0;
+  int          stop_access = 0;
 
   always @(negedge core_clk) begin
     if (axi_clk_out === 1'b1) begin
       stop_cycle = cycle;
+      stop_access = axi_busy ? axi_access_count : -1;
       stop_accepted = (axi_accept_cycle >= 0);
       stop_answered = axi_answered;
       stop_offered = (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1);
@@ -817,6 +877,7 @@ module bme_tb;
       @(negedge core_clk);
     end
     axi_busy = 1'b1;
+    axi_access_count++;
     axi_wait = 0;
     axi_address = address;
     axi_accept_cycle = -1;
@@ -1572,6 +1633,7 @@ module bme_tb;
   task automatic start_streams();
     @(negedge core_clk);
     for (int lane = 0; lane < 4; lane++) begin
+      marker_base[lane] = lane_marker_cycle[lane].size();
       lane_extra_marker[lane] = (overlap_window >= 0) ? marker_pos[lane][overlap_window] + 400 : -10;
       lane_pos[lane] = 0;
       lane_lead[lane] = lane_extra_lead[lane];
@@ -1877,6 +1939,207 @@ module bme_tb;
     run_case_exact("phase");
 
     run_runt_case();
+
+    // the window that a write of WINDOW or SHIFTS applies to
+    window_settings();
+  endtask
+
+  // ==========================================================================
+  // iq: the window that a write of WINDOW or SHIFTS applies to
+  // ==========================================================================
+
+  logic [63:0] variant_beats [$];
+
+  function automatic void load_variant(input string name);
+    logic [64:0] lines [256];
+    foreach (lines[index]) lines[index] = {1'b1, 64'h0};
+    $readmemh({"tests/cases/", case_name, "/report_", name, ".hex"}, lines);
+    variant_beats.delete();
+    for (int index = 0; index < 256 && !lines[index][64]; index++) variant_beats.push_back(lines[index][63:0]);
+    if (variant_beats.size() != report_count) begin
+      fail($sformatf("case %s: report_%s.hex has %0d beats, report.hex %0d", case_name, name, variant_beats.size(),
+                     report_count));
+    end
+  endfunction
+
+  // Score, codeword and rank of a group's four beats against a file's
+  function automatic bit group_matches(input int group, input logic [63:0] beats [$], input int expected_group);
+    for (int rank = 0; rank < 4; rank++) begin
+      if (logged_beat(group, rank)[41:0] != beats[4 * expected_group + rank][41:0]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Register `address` is written with `value` so that its response comes a
+  // chosen number of core cycles after the marker of a window, counted from
+  // the last lane's marker at the pins, and is written back 800 samples
+  // into the window. Offsets SWEEP_FIRST to SWEEP_LAST in steps of
+  // SWEEP_STEP come first, and once their reports are in, every offset
+  // between the latest that applied to its window and the first that did
+  // not. Each report must be the case's own or the variant's, whole.
+  localparam int SWEEP_FIRST = 0;
+  localparam int SWEEP_LAST  = 40;
+  localparam int SWEEP_STEP  = 5;
+
+  // report of `window`: 1 the new value, 0 the old one, -1 neither, -2 none yet
+  function automatic int sweep_outcome(input int window, input logic [63:0] old_beats [$]);
+    for (int group = 0; group < groups_received(); group++) begin
+      if (int'(logged_beat(group, 0)[47:42]) + 1 == window) begin
+        if (group_matches(group, variant_beats, window - 1)) return 1;
+        if (group_matches(group, old_beats, window - 1)) return 0;
+        return -1;
+      end
+    end
+    return -2;
+  endfunction
+
+  task automatic settings_sweep(input logic [15:0] address, input logic [31:0] value, input string name,
+                                input string variant);
+    logic [31:0] old;
+    logic [31:0] status;
+    logic [63:0] old_beats [$];
+    longint      marker;
+    longint      next_marker;
+    longint      drive;
+    int          latency;
+    int          axi_phase;
+    int          spacing;
+    int          wanted [$];
+    int          offset [int];
+    int          outcome;
+    int          coarse_windows;
+    int          latest_this;
+    int          first_next;
+    int          window;
+    bit          reported;
+    bit          seen;
+    string       text;
+
+    activity = {"settings sweep of ", name};
+    load_case("settings");
+    load_variant(variant);
+    for (int index = 0; index < report_count; index++) old_beats.push_back(file_report[index][63:0]);
+    begin_case(RPT_FREE);
+    old = reg_model[address];
+    spacing = int'((marker_pos[0][1] - marker_pos[0][0]) * LANE_PERIOD_NS / 2.0 / period_ns);
+
+    // from a drive in the high phase of axi_clk_out to bvalid high
+    latency = 0;
+    repeat (2) begin
+      while (axi_clk_out !== 1'b1) @(negedge core_clk);
+      drive = cycle;
+      axi_immediate = 1'b1;
+      write_check(address, old);
+      if (axi_offered_cycle - drive > latency) latency = axi_offered_cycle - drive;
+    end
+    axi_phase = int'(drive & 1);
+
+    for (int step = SWEEP_FIRST; step <= SWEEP_LAST; step += SWEEP_STEP) wanted.push_back(step);
+    coarse_windows = wanted.size();
+    for (window = 1; window < marker_pos[0].size(); window++) begin
+      wait_marker(window - 1, marker);
+
+      // every offset inside the coarse bracket, once its reports are in
+      if (coarse_windows > 0 && window > coarse_windows) begin
+        reported = 1'b1;
+        latest_this = SWEEP_FIRST - 1;
+        first_next = SWEEP_LAST + 1;
+        for (int coarse = 1; coarse <= coarse_windows; coarse++) begin
+          outcome = sweep_outcome(coarse, old_beats);
+          reported &= (outcome != -2);
+          if (outcome == 1 && offset[coarse] > latest_this) latest_this = offset[coarse];
+          if (outcome == 0 && offset[coarse] < first_next) first_next = offset[coarse];
+        end
+        if (reported) begin
+          for (int step = latest_this + 1; step < first_next; step++) begin
+            seen = 1'b0;
+            foreach (offset[written]) seen |= (offset[written] == step);
+            if (!seen) wanted.push_back(step);
+          end
+          coarse_windows = 0;
+        end
+      end
+      if (wanted.size() == 0) continue;
+
+      // The response can only rise on an axi_clk_out edge, so a lane delay
+      // of one core period moves the marker when the offset's parity needs it.
+      next_marker = marker + spacing;
+      if (((next_marker + wanted[0] - latency - axi_phase) & 1) != 0) begin
+        foreach (lane_delay_ns[lane]) lane_delay_ns[lane] = period_ns;
+        next_marker++;
+      end
+      while (cycle < next_marker + wanted[0] - latency || axi_clk_out !== 1'b1) @(negedge core_clk);
+      void'(wanted.pop_front());
+      axi_immediate = 1'b1;
+      write_check(address, value);
+      wait_marker(window, marker);
+      offset[window] = axi_offered_cycle - marker;
+      wait_lane0(marker_pos[0][window] + 800);
+      write_check(address, old);
+    end
+    finish_case(report_count, 200);
+    if (wanted.size() > 0 || coarse_windows > 0) begin
+      fail($sformatf("settings sweep of %s: the case ran out of windows with %0d offsets to go", name,
+                     wanted.size() + coarse_windows));
+    end
+
+    // whole old or whole new, never a mix
+    latest_this = SWEEP_FIRST - 1;
+    first_next = SWEEP_LAST + 1;
+    for (window = 1; window <= report_count / 4; window++) begin
+      outcome = sweep_outcome(window, old_beats);
+      case (outcome)
+        1:       text = "the new value";
+        0:       text = "the old value";
+        -1:      text = "neither value";
+        default: text = "no report";
+      endcase
+      if (!offset.exists(window)) begin
+        if (outcome != 0) begin
+          fail($sformatf("settings sweep of %s: window %0d, not written, matches %s", name, window, text));
+        end
+        continue;
+      end
+      note($sformatf("settings sweep of %s: window %0d, response %0d cycles after its marker, matches %s", name,
+                     window, offset[window], text));
+      if (outcome == 1 && offset[window] > latest_this) latest_this = offset[window];
+      if (outcome == 0 && offset[window] < first_next) first_next = offset[window];
+      if (outcome < 0) begin
+        fail($sformatf("settings sweep of %s: window %0d, answered %0d cycles after its marker, is %s, not all %08h or all %08h",
+                       name, window, offset[window], text, old, value));
+      end
+    end
+    if (groups_received() != report_count / 4) begin
+      fail($sformatf("settings sweep of %s: %0d reports, %0d expected", name, groups_received(), report_count / 4));
+    end
+    for (int group = 0; group < groups_received(); group++) begin
+      if (logged_beat(group, 0)[49:48] != 2'd0 || int'(logged_beat(group, 0)[47:42]) >= report_count / 4) begin
+        fail($sformatf("settings sweep of %s: report %0d names slot %0d resource %0d", name, group,
+                       logged_beat(group, 0)[49:48], logged_beat(group, 0)[47:42]));
+      end
+    end
+
+    // the boundary found, with both parities swept
+    if (latest_this >= first_next) begin
+      fail($sformatf("settings sweep of %s: a write at %0d cycles applied to its window, one at %0d did not", name,
+                     latest_this, first_next));
+    end else if (first_next - latest_this != 1 || latest_this < SWEEP_FIRST || first_next > SWEEP_LAST) begin
+      fail($sformatf("settings sweep of %s: no boundary in %0d to %0d, latest %0d applied, first %0d did not", name,
+                     SWEEP_FIRST, SWEEP_LAST, latest_this, first_next));
+    end
+    $display("NOTE window_settings %s latest_this=%0d first_next=%0d", name, latest_this, first_next);
+    read_status(status);
+    if (status[8:0] != 0) begin
+      fail($sformatf("settings sweep of %s: STATUS %08h", name, status));
+    end
+    rpt_mode = RPT_NONE;
+  endtask
+
+  task automatic window_settings();
+    settings_sweep(REG_SHIFTS, 32'h000C_0E01, "SHIFTS", "shifts");
+    skip_codebook = 1'b1;
+    settings_sweep(REG_WINDOW, 32'd96, "WINDOW", "window");
+    skip_codebook = 1'b0;
   endtask
 
   // The runt case opens with a window of two input samples, which gives
@@ -2179,8 +2442,195 @@ module bme_tb;
     free_hold();
     rpt_mode = RPT_NONE;
 
+    // AXI transfers as the core logic enters reset
+    core_reset_entry();
+
     // clean measurement against the model
     run_case_exact("iq");
+  endtask
+
+  // ==========================================================================
+  // core_reset: AXI transfers at the core logic's reset entry
+  // ==========================================================================
+
+  // The ports a quarter period after each falling core edge, once the
+  // bench's own drives of that edge have settled. The core logic's reset
+  // entry is the rising edge that withdraws a held report beat, and from
+  // that edge to the restart of axi_clk_out no address channel may show
+  // its ready with its valid.
+  bit     entry_snap = 1'b0;
+  bit     entry_watch = 1'b0;
+  bit     entry_withdrawn = 1'b0;
+  bit     entry_restarted = 1'b0;
+  longint entry_fall = 0;
+  longint entry_edge = -1;
+  int     entry_late = 0;
+  string  entry_transfers = "";
+  logic   snap_axi = 1'b0;
+  logic   snap_rpt_valid = 1'b0;
+  bit     snap_together = 1'b0;
+
+  always @(negedge core_clk) begin
+    logic axi_now;
+    logic rpt_now;
+    bit   together;
+    if (entry_snap) begin
+      #(period_ns / 4.0);
+      axi_now = axi_clk_out;
+      rpt_now = rpt_valid;
+      together = (s_axi_arvalid && s_axi_arready === 1'b1) ||
+                 (s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1);
+      if (entry_watch && !entry_restarted) begin
+        if (snap_together && snap_axi === 1'b0 && axi_now === 1'b1) begin
+          entry_transfers = {entry_transfers, $sformatf(" %0d", cycle - entry_fall)};
+        end
+        if (!entry_withdrawn && !core_rst_n && snap_rpt_valid === 1'b1 && rpt_now === 1'b0) begin
+          entry_withdrawn = 1'b1;
+          entry_edge = cycle;
+          if (snap_together && snap_axi === 1'b0 && axi_now === 1'b1) begin
+            entry_late++;
+            fail($sformatf("AXI transfer at core edge %0d after core_rst_n fell, the edge that withdrew the held beat",
+                           cycle - entry_fall));
+          end
+        end
+        if (entry_withdrawn) begin
+          if (core_rst_n && snap_axi === 1'b0 && axi_now === 1'b1) begin
+            entry_restarted = 1'b1;
+          end else if (together) begin
+            entry_late++;
+            fail($sformatf("AXI ready with its valid after core edge %0d of a core reset, beat withdrawn at %0d (ar %b%b aw %b%b)",
+                           cycle - entry_fall, entry_edge - entry_fall, s_axi_arvalid, s_axi_arready,
+                           s_axi_awvalid, s_axi_awready));
+          end
+        end
+      end
+      snap_axi = axi_now;
+      snap_rpt_valid = rpt_now;
+      snap_together = together;
+    end
+  end
+
+  // Back-to-back reads of ID and writes of BETA, with bready and rready
+  // high. The access in flight when axi_clk_out stopped is judged by its
+  // state then (Interface, section 11.2), every other one must complete.
+  bit entry_master_on = 1'b0;
+  bit entry_master_running = 1'b0;
+  int entry_done = 0;
+  int entry_slverr = 0;
+  int entry_stop_id = -1;
+  bit entry_stop_accepted = 1'b0;
+  bit entry_stop_answered = 1'b0;
+  bit entry_stop_offered = 1'b0;
+
+  function automatic string access_name(input bit write);
+    string name;
+    if (write) name = "write";
+    else name = "read";
+    return name;
+  endfunction
+
+  task automatic entry_master();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          complete;
+    bit          write;
+    bit          okay;
+    int          id;
+    entry_master_running = 1'b1;
+    write = 1'b0;
+    while (entry_master_on) begin
+      axi_immediate = 1'b1;
+      if (write) axi_write(REG_BETA, 32'($urandom_range(0, 255)), 4'hF, response, complete);
+      else axi_read(REG_ID, data, response, complete);
+      id = axi_access_count;
+      okay = !(id == entry_stop_id && entry_stop_accepted && !entry_stop_answered && !entry_stop_offered);
+      if (!complete) begin
+        fail($sformatf("%s across a core reset did not complete", access_name(write)));
+      end else if (okay && (response !== RESP_OKAY || (!write && data !== ID_VALUE))) begin
+        fail($sformatf("%s %0d, the one in flight %0d when axi_clk_out stopped: response %b data %08h, OKAY expected",
+                       access_name(write), id, entry_stop_id, response, data));
+      end else if (!okay && (response !== RESP_SLVERR || (!write && data !== 32'h0))) begin
+        fail($sformatf("%s accepted and unanswered when axi_clk_out stopped: response %b data %08h, SLVERR expected",
+                       access_name(write), response, data));
+      end
+      entry_slverr += !okay;
+      entry_done++;
+      write = !write;
+    end
+    entry_master_running = 1'b0;
+  endtask
+
+  task automatic core_reset_entry();
+    longint stop;
+    int     done;
+
+    load_case("short");
+    strobe_every_window = 1'b1;
+    rpt_hold = 1'b1;
+    begin_case(RPT_NONE);
+    entry_slverr = 0;
+    entry_snap = 1'b1;
+    for (int round = 0; round < 12; round++) begin
+      activity = $sformatf("core reset entry, round %0d", round);
+
+      // a beat offered and held
+      stop = cycle + 8000;
+      while (rpt_valid !== 1'b1 && cycle < stop) begin
+        if (lanes_done()) restart_streams();
+        @(negedge core_clk);
+      end
+      if (rpt_valid !== 1'b1) begin
+        fail($sformatf("core reset entry round %0d: no report beat held", round));
+      end
+
+      // the pin falls at one of six phases of a core period
+      entry_stop_id = -1;
+      entry_master_on = 1'b1;
+      fork
+        entry_master();
+      join_none
+      wait_cycles($urandom_range(10, 40));
+      #((round % 6) * period_ns / 6.0 + $urandom_range(0, 99) * period_ns / 600.0);
+      entry_withdrawn = 1'b0;
+      entry_restarted = 1'b0;
+      entry_transfers = "";
+      entry_fall = cycle;
+      entry_watch = 1'b1;
+      core_rst_n = 1'b0;
+      #(CORE_RESET_CYCLES * period_ns);
+      @(negedge core_clk);
+      entry_stop_id = stop_access;
+      entry_stop_accepted = stop_accepted;
+      entry_stop_answered = stop_answered;
+      entry_stop_offered = stop_offered;
+      if (!entry_withdrawn) begin
+        fail($sformatf("core reset entry round %0d: the held beat was not withdrawn", round));
+      end
+      core_rst_n = 1'b1;
+      reg_model_reset();
+
+      // two more accesses after the restart
+      stop = cycle + 200;
+      while (!entry_restarted && cycle < stop) @(negedge core_clk);
+      if (!entry_restarted) begin
+        fail($sformatf("core reset entry round %0d: axi_clk_out did not restart", round));
+      end
+      done = entry_done;
+      while (entry_done < done + 2 && cycle < stop + 400) @(negedge core_clk);
+      entry_master_on = 1'b0;
+      while (entry_master_running) @(negedge core_clk);
+      entry_watch = 1'b0;
+      note($sformatf("core reset entry round %0d: beat withdrawn at edge %0d, transfers at edges%s", round,
+                     entry_edge - entry_fall, entry_transfers));
+      reconfigure();
+    end
+    note($sformatf("core reset entry: %0d accesses, %0d answered SLVERR, %0d late transfers", entry_done, entry_slverr,
+                   entry_late));
+    entry_snap = 1'b0;
+    stop_streams();
+    core_reset();
+    rpt_hold = 1'b0;
+    strobe_every_window = 1'b0;
   endtask
 
   // ==========================================================================
@@ -2337,12 +2787,11 @@ module bme_tb;
       core_rst_n = 1'b0;
       assert_axi_reset();
       lane_rst_n = '0;
-      #(AXI_RESET_CYCLES * period_ns);
-      axi_rst_n = 1'b1;
-      #(LANE_RESET_CYCLES * LANE_PERIOD_NS - AXI_RESET_CYCLES * period_ns);
-      lane_rst_n = '1;
-      #(CORE_RESET_CYCLES * period_ns - LANE_RESET_CYCLES * LANE_PERIOD_NS);
-      core_rst_n = 1'b1;
+      fork
+        #(LANE_RESET_CYCLES * LANE_PERIOD_NS) lane_rst_n = '1;
+        #(AXI_RESET_CYCLES * period_ns) axi_rst_n = 1'b1;
+        #(CORE_RESET_CYCLES * period_ns) core_rst_n = 1'b1;
+      join
       release_time = $realtime;
       rpt_hold = 1'b0;
       reg_model_reset();
@@ -2377,8 +2826,100 @@ module bme_tb;
     free_hold();
     rpt_mode = RPT_NONE;
 
+    // a held response through resets that meet a stopped axi_clk_out
+    stopped_clock_resets();
+
     // clean results against the model
     run_case_exact("iq");
+  endtask
+
+  // ==========================================================================
+  // all_resets: a held response through resets that meet a stopped clock
+  // ==========================================================================
+
+  // From the release of both resets until a new access is accepted, no
+  // axi_clk_out edge may find bvalid or rvalid high.
+  bit stale_watch = 1'b0;
+  int stale_edges = 0;
+
+  always @(posedge axi_clk_out) begin
+    if (stale_watch) begin
+      stale_edges++;
+      if (pre_bvalid !== 1'b0 || pre_rvalid !== 1'b0) begin
+        fail($sformatf("bvalid %b rvalid %b at axi_clk_out edge %0d after both resets, before a new access (%s)",
+                       pre_bvalid, pre_rvalid, stale_edges, activity));
+      end
+    end
+  end
+
+  // A write or read answered and held by bready or rready low, then the
+  // core reset, then the AXI reset 10 to 13 cycles later with axi_clk_out
+  // stopped, both released together 18 to 34 cycles after the first fall.
+  // The master leaves its reset at the 8th core edge after the release.
+  task automatic stopped_clock_resets();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          complete;
+    bit          write;
+    int          axi_delay;
+    int          release_delay;
+    longint      fall;
+
+    rpt_mode = RPT_FREE;
+    for (int round = 0; round < 8; round++) begin
+      write = (round % 2 == 0);
+      axi_delay = 10 + (round / 2) % 4;
+      release_delay = 18 + (16 * round) / 7;
+      activity = $sformatf("held %s response, AXI reset %0d and release %0d cycles after the core reset",
+                           access_name(write), axi_delay, release_delay);
+
+      // response offered and held
+      if (write) bready_delay = 1000;
+      else rready_delay = 1000;
+      fork
+        if (write) axi_write(REG_BETA, 32'h0000_00A5, 4'hF, response, complete);
+        else axi_read(REG_WINDOW, data, response, complete);
+      join_none
+      wait (axi_busy);
+      wait (axi_offered_cycle >= 0);
+      wait_cycles(2 + round % 3);
+
+      // both resets, the AXI reset once axi_clk_out has stopped
+      core_rst_n = 1'b0;
+      fall = cycle;
+      repeat (axi_delay) @(negedge core_clk);
+      if (stop_cycle > cycle - 2) begin
+        fail($sformatf("axi_clk_out still running %0d cycles into a core reset", cycle - fall));
+      end
+      assert_axi_reset();
+      while (cycle < fall + release_delay) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+      reg_model_reset();
+      bready_delay = 0;
+      rready_delay = 0;
+      stale_edges = 0;
+      stale_watch = 1'b1;
+
+      // the master out of reset, ready for responses, then a new access
+      repeat (8) @(posedge core_clk);
+      @(negedge core_clk);
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+      while (stale_edges < 6) @(negedge core_clk);
+      fork
+        axi_read(REG_ID, data, response, complete);
+      join_none
+      wait (axi_busy);
+      wait (axi_accept_cycle >= 0 || !axi_busy);
+      stale_watch = 1'b0;
+      wait (!axi_busy);
+      if (!complete || response !== RESP_OKAY || data !== ID_VALUE) begin
+        fail($sformatf("read after both resets: %b %08h", response, data));
+      end
+    end
+    rpt_mode = RPT_NONE;
+    free_groups.delete();
   endtask
 
   // ==========================================================================
@@ -2452,6 +2993,12 @@ module bme_tb;
     end
     lane_extra_lead[0] = 0;
 
+    // Lane 2 with no marker while the others show one every 700 samples,
+    // all at the nominal rate and without skew: each waiting marker goes
+    // stale and is dropped before its lane overflows.
+    activity = "stale markers";
+    stale_markers();
+
     // With ENABLE clear an enabled lane stops at a marker and keeps the 16
     // words from the marker's word on, and a 17th word overflows. Each
     // marker comes a set number of rising edges after a lane reset, or one
@@ -2493,6 +3040,37 @@ module bme_tb;
     clear_status();
   endtask
 
+  task automatic stale_markers();
+    logic [31:0] status;
+    logic [31:0] state;
+    int          base;
+    longint      stop;
+    @(negedge core_clk);
+    base = lane_marker_cycle[0].size();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_marker_count[lane] = 0;
+      lane_marker_every[lane] = 700;
+    end
+    lane_no_marker[2] = 1'b1;
+    clear_status();
+    for (int group = 1; group <= 3; group++) begin
+      stop = cycle + 2000;
+      while (lane_marker_cycle[0].size() < base + group && cycle < stop) @(negedge core_clk);
+      wait_cycles(200);
+      read_status(status);
+      if (status[7:0] != 0) begin
+        fail($sformatf("stale markers, group %0d: STATUS %08h, no overflow or underflow expected", group, status));
+        clear_status();
+      end
+      read_value(REG_STATE, state);
+      if (state[0]) begin
+        fail($sformatf("stale markers, group %0d: STATE %08h, aligned without lane 2's marker", group, state));
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) lane_marker_every[lane] = 0;
+    lane_no_marker[2] = 1'b0;
+  endtask
+
   // every lane reset by its driver, from a falling edge for the minimum length
   task automatic reset_lanes();
     for (int lane = 0; lane < 4; lane++) lane_reset_left[lane] = LANE_RESET_CYCLES + 1;
@@ -2517,15 +3095,19 @@ module bme_tb;
   // pause
   // ==========================================================================
 
-  // A pause beyond the skew limit overflows the other enabled lanes,
-  // underflows the paused one, or both, and realigns either way.
-  function automatic void check_pause_status(input logic [31:0] status, input int lane, input string what);
+  // A pause long enough to overflow the other enabled lanes, and one long
+  // enough to underflow the paused lane as well, realign either way.
+  function automatic void check_pause_status(input logic [31:0] status, input int lane, input bit underflow,
+                                             input string what);
     logic [3:0] paused;
     logic [3:0] others;
+    string      flags;
     paused = 4'b1 << lane;
     others = ctrl_value[7:4] & ~paused;
-    if (!status[ST_REALIGN] || status[7:0] == 8'h0) begin
-      fail($sformatf("%s: STATUS %08h, REALIGN and OVERFLOW or UNDERFLOW expected", what, status));
+    flags = "REALIGN and OVERFLOW of another lane";
+    if (underflow) flags = {flags, " and UNDERFLOW of the paused one"};
+    if (!status[ST_REALIGN] || (status[3:0] & others) == 4'h0 || (underflow && (status[7:4] & paused) == 4'h0)) begin
+      fail($sformatf("%s: STATUS %08h, %s expected", what, status, flags));
     end
     if ((status[3:0] & ~others) != 4'h0) begin
       fail($sformatf("%s: STATUS %08h, OVERFLOW expected of other enabled lanes only (%b)", what, status, others));
@@ -2537,7 +3119,9 @@ module bme_tb;
 
   task automatic test_pause();
     logic [31:0] status;
-    bit          short_underflow;
+    logic [31:0] first_status;
+    logic [31:0] state;
+    int          first_seen;
     int          expected_slot [$];
     int          expected_resource [$];
     int          checked;
@@ -2547,14 +3131,44 @@ module bme_tb;
     begin_case(RPT_FREE);
     free_checker_on = 1'b1;
 
-    // lane 2 paused for 10 ns in window 2
+    // Lane 2 paused for 10 ns in window 2 falls behind by less than the
+    // buffer's margin, so no lane flag is set and the slip is found at the
+    // next marker, where the markers differ.
     activity = "10 ns pause";
     wait_lane0(marker_pos[0][2] + 300);
     lane_pause_ns[2] = 10.0;
-    wait_lane0(marker_pos[0][3] + 200);
+    first_seen = 1 << 30;
+    do begin
+      read_status(status);
+      if (status[8:0] != 9'h0 && first_seen == 1 << 30) begin
+        first_seen = lane_pos[0] - marker_pos[0][3];
+        first_status = status;
+      end
+    end while (lane_pos[0] < marker_pos[0][3] + 200);
+    if (first_seen != 1 << 30) begin
+      note($sformatf("10 ns pause of lane 2: STATUS %08h first read %0d samples from the next marker of lane 0",
+                     first_status, first_seen));
+    end
+    if (first_seen < 0) begin
+      fail($sformatf("10 ns pause of lane 2: STATUS %08h %0d samples before the next marker, nothing expected",
+                     first_status, -first_seen));
+    end
+    if (status[8:0] != 9'h100) begin
+      fail($sformatf("10 ns pause of lane 2: STATUS %08h after the next marker, REALIGN alone expected", status));
+    end
+    clear_status();
+
+    // lane 3 paused for 20 ns in window 4, once aligned again
+    activity = "20 ns pause";
+    wait_lane0(marker_pos[0][4] + 200);
+    read_value(REG_STATE, state);
+    if (!state[0]) begin
+      fail($sformatf("STATE %08h before the 20 ns pause, ALIGNED expected", state));
+    end
+    lane_pause_ns[3] = 20.0;
+    wait_lane0(marker_pos[0][4] + 600);
     read_status(status);
-    short_underflow = status[6];
-    check_pause_status(status, 2, "10 ns pause of lane 2");
+    check_pause_status(status, 3, 1'b0, "20 ns pause of lane 3");
     clear_status();
 
     // lane 1 paused for 30 ns in window 7: its buffer runs empty while
@@ -2564,16 +3178,16 @@ module bme_tb;
     lane_pause_ns[1] = 30.0;
     wait_lane0(marker_pos[0][8] + 100);
     read_status(status);
-    check_pause_status(status, 1, "30 ns pause of lane 1");
+    check_pause_status(status, 1, 1'b1, "30 ns pause of lane 1");
     finish_case(0);
     wait_free_checked(groups_received());
 
     // window 1 exact, window 2 only if it was stored before the first
-    // realignment, which an underflow within the pause rules out, then
-    // numbering from 0 after the strobes of windows 6 and 9
+    // realignment, then numbering from 0 after the strobes of windows 6
+    // and 9
     expected_slot = '{0};
     expected_resource = '{0};
-    if (!short_underflow && groups_received() > 3) begin
+    if (groups_received() > 3) begin
       expected_slot.push_back(0);
       expected_resource.push_back(1);
     end
@@ -2746,7 +3360,98 @@ module bme_tb;
     extra_strobe_window.delete();
     rpt_mode = RPT_NONE;
 
+    // bit 62 of the pass that sees a loss before its first beat
+    overrun_first_beat();
+
     overrun_clear();
+  endtask
+
+  // ==========================================================================
+  // backpressure: bit 62 taken when the first beat is offered
+  // ==========================================================================
+
+  // RES_COUNT 1 and a strobe before windows 1 to 3 store W1 to W3 in slots
+  // 0 to 2. W1's pass holds at its first beat, and four strobes put W4 on
+  // slot 2 again, where W3 still waits. rpt_ready rises 70 cycles before
+  // W4's store, so W2's pass is scoring when W3 is lost. A first round
+  // measures the store's delay after the marker and the time from a pass
+  // start to its first beat.
+  task automatic overrun_first_beat();
+    logic [31:0] status;
+    longint      marker;
+    longint      first_beat_delay;
+    longint      store_delay;
+    longint      raise;
+    longint      stop;
+    longint      clear_read;
+    longint      loss_read;
+    longint      pass_start;
+    int          expected_slot [3] = '{0, 1, 2};
+    string       names [3] = '{"W1", "W2", "W4"};
+
+    activity = "bit 62, delays";
+    load_case("short");
+    override_res_count = 1;
+    skip_codebook = 1'b1;
+    extra_strobe_window = '{2};
+    rpt_hold = 1'b1;
+    begin_case(RPT_FREE);
+    stop = cycle + 6000;
+    while (group_valid_cycle.size() == 0 && cycle < stop) @(negedge core_clk);
+    wait_lane0(marker_pos[0][2] + 400);
+    rpt_hold = 1'b0;
+    wait_groups(2);
+    first_beat_delay = group_valid_cycle[1] - beat_cycle[measure_start_beat + 3];
+    store_delay = group_valid_cycle[0] - marker_cycle(1) - first_beat_delay;
+    note($sformatf("bit 62: store %0d cycles after the marker, first beat %0d cycles after a pass start", store_delay,
+                   first_beat_delay));
+
+    activity = "bit 62, a loss while the next pass scores";
+    extra_strobe_window = '{2, 3, 4, 4, 4, 4};
+    rpt_hold = 1'b1;
+    begin_case(RPT_FREE);
+    wait_marker(4, marker);
+    raise = marker + store_delay - 70;
+    if (cycle >= raise) begin
+      fail($sformatf("bit 62: marker of W4 seen %0d cycles after rpt_ready was due to rise", cycle - raise));
+    end
+    while (cycle < raise) @(negedge core_clk);
+    rpt_hold = 1'b0;
+
+    // the loss between two reads of STATUS
+    clear_read = -1;
+    loss_read = -1;
+    stop = cycle + 2000;
+    while (loss_read < 0 && cycle < stop) begin
+      read_status(status);
+      if (status[ST_OVERRUN]) loss_read = axi_offered_cycle;
+      else clear_read = axi_accept_cycle;
+    end
+    wait_groups(3);
+    pass_start = beat_cycle[measure_start_beat + 3];
+    note($sformatf("bit 62: W2's pass from cycle %0d, loss after %0d and by %0d, first beat offered at %0d", pass_start,
+                   clear_read, loss_read, group_valid_cycle[1]));
+    if (group_valid_cycle[0] >= clear_read || clear_read < pass_start || loss_read < 0 ||
+        loss_read >= group_valid_cycle[1]) begin
+      fail("bit 62: the loss did not fall between the start of W2's pass and its first beat");
+    end
+
+    // W1's first beat came before the loss, W2's after it
+    for (int group = 0; group < 3; group++) begin
+      if (logged_beat(group, 0)[49:48] != 2'(expected_slot[group]) || logged_beat(group, 0)[47:42] != 6'd0) begin
+        fail($sformatf("bit 62: report %0d is slot %0d resource %0d, %s expected in slot %0d", group,
+                       logged_beat(group, 0)[49:48], logged_beat(group, 0)[47:42], names[group], expected_slot[group]));
+      end
+      if (logged_beat(group, 0)[62] != (group == 1)) begin
+        fail($sformatf("bit 62: %s's report has bit 62 = %b, expected %b", names[group], logged_beat(group, 0)[62],
+                       group == 1));
+      end
+    end
+    stop_streams();
+    extra_strobe_window.delete();
+    override_res_count = 0;
+    skip_codebook = 1'b0;
+    rpt_mode = RPT_NONE;
   endtask
 
   // ==========================================================================
@@ -3298,6 +4003,57 @@ module bme_tb;
   endtask
 
   // ==========================================================================
+  // Power-up
+  // ==========================================================================
+
+  // Both resets are asserted from time 0 and released together, so the AXI
+  // flops may see no clock edge until axi_clk_out restarts. The core reset
+  // acts on the 6th core edge (the 7th only when a synchronizer loses an
+  // edge, which no simulation does), so the slave's outputs are judged from
+  // that edge to the release, and at the master's first axi_clk_out edge
+  // after its own reset ends on the 8th core edge after the release.
+  //
+  // In four states the divider starts unknown, and so does the load enable
+  // of the AXI reset synchronizer, until the core reset holds the divider at
+  // the 9th edge. An X is therefore taken as a fault only from that edge,
+  // and a 1 from the 6th.
+  localparam int POWERUP_KNOWN_EDGE = 9;
+
+  longint powerup_release = -1;
+
+  function automatic bit axi_outputs_low();
+    return s_axi_awready === 1'b0 && s_axi_wready === 1'b0 && s_axi_arready === 1'b0 &&
+           s_axi_bvalid === 1'b0 && s_axi_rvalid === 1'b0;
+  endfunction
+
+  function automatic bit axi_outputs_high();
+    return s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1 ||
+           s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1;
+  endfunction
+
+  initial begin
+    bit reported;
+    reported = 1'b0;
+    repeat (6) @(posedge core_clk);
+    @(negedge core_clk);
+    while (powerup_release < 0) begin
+      if (!reported && (axi_outputs_high() || (cycle >= POWERUP_KNOWN_EDGE && !axi_outputs_low()))) begin
+        fail($sformatf("power-up: AXI outputs at core edge %0d of the reset: aw %b w %b ar %b b %b r %b", cycle,
+                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+        reported = 1'b1;
+      end
+      @(negedge core_clk);
+    end
+    while (cycle < powerup_release + 8) @(negedge core_clk);
+    @(posedge axi_clk_out);
+    if (pre_awready !== 1'b0 || pre_wready !== 1'b0 || pre_arready !== 1'b0 || pre_bvalid !== 1'b0 ||
+        pre_rvalid !== 1'b0) begin
+      fail($sformatf("power-up: AXI outputs at the master's first edge: aw %b w %b ar %b b %b r %b", pre_awready,
+                     pre_wready, pre_arready, pre_bvalid, pre_rvalid));
+    end
+  end
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3325,9 +4081,10 @@ module bme_tb;
     axi_rst_n = 1'b0;
     repeat (4) @(negedge lane_clk[0]);
     lane_rst_n = '1;
-    axi_rst_n = 1'b1;
     wait_cycles(CORE_RESET_CYCLES);
     core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    powerup_release = cycle;
     wait_cycles(8);
     read_check(REG_ID, ID_VALUE);
     case (test_name)
