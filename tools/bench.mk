@@ -9,7 +9,7 @@ BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split('=', 1)[1]
 # RTL before the repairs of report bit 62, the window settings, stale
 # markers and the AXI readies and valids at reset
 BENCH_BEFORE_COMMIT ?= dcd25c43b2cbe2de5f852c99cf1015807274cc37
-BENCH_BEFORE_RUNS   ?= $(BENCH_RUNS)
+BENCH_BEFORE_FAILS  := backpressure iq skew pause core_reset all_resets
 
 # Runs that put the AXI reset gate through its closes and opens
 BENCH_GATE_RUNS ?= axi_reset all_resets
@@ -26,12 +26,12 @@ define bench_build
 	  || { grep -i error $(2)/build.log | head -5; exit 1; }
 endef
 
-# $(call bench_runs,FOLDER,RUNS): each run, a line each with its verdicts;
+# $(call bench_runs,FOLDER,RUNS,ARGS): each run, a line each with its verdicts;
 # FOLDER/failed lists the runs without exit 0 and BENCH PASS, and
 # FOLDER/gate_failed those whose gate check did not pass
 define bench_runs
 	@: > $(1)/failed; : > $(1)/gate_failed; for run in $(2); do \
-	  $(abspath $(1))/obj/bench +verilator+seed+1 +test=$$run +period_ns=0.8138 > $(1)/$$run.log 2>&1; status=$$?; \
+	  $(abspath $(1))/obj/bench +verilator+seed+1 $(3) +test=$$run +period_ns=0.8138 > $(1)/$$run.log 2>&1; status=$$?; \
 	  verdict=$$(grep -hE '^(BENCH|AXI GATE CHECK) (PASS|FAIL)' $(1)/$$run.log | tr '\n' ' '); \
 	  printf '%-13s exit %d  %s\n' $$run $$status "$$verdict"; \
 	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(1)/$$run.log; then echo $$run >> $(1)/failed; fi; \
@@ -41,19 +41,27 @@ endef
 
 .PHONY: bench-before bench-gate-check bench-gate-bad
 
-# The bench on the RTL before the repairs: the runs that hold the new cases
-# must fail there, and the others must pass
+# The bench on the RTL before the repairs. From the default start the runs
+# that hold the new cases must fail and the others pass, and from all ones
+# every run must fail the power-up check.
 bench-before:
 	@rm -rf $(BENCH_OUT)/before-tree && mkdir -p $(BENCH_OUT)/before-tree
 	@git archive $(BENCH_BEFORE_COMMIT) rtl designs | tar -x -C $(BENCH_OUT)/before-tree
 	$(call bench_build,$(abspath $(BENCH_OUT)/before-tree),$(BENCH_OUT)/before,)
-	$(call bench_runs,$(BENCH_OUT)/before,$(BENCH_BEFORE_RUNS))
-	@echo "bench-before: runs failed on the RTL before the repairs: $$(cat $(BENCH_OUT)/before/failed | tr '\n' ' ')"
+	$(call bench_runs,$(BENCH_OUT)/before,$(BENCH_RUNS),)
+	@failed=$$(sort $(BENCH_OUT)/before/failed | tr '\n' ' '); expected=$$(echo $(BENCH_BEFORE_FAILS) | tr ' ' '\n' | sort | tr '\n' ' '); \
+	if [ "$$failed" != "$$expected" ]; then echo "bench-before: failed $$failed, expected $$expected"; exit 1; fi
+	@mkdir -p $(BENCH_OUT)/before-ones && cp -r $(BENCH_OUT)/before/obj $(BENCH_OUT)/before-ones/
+	$(call bench_runs,$(BENCH_OUT)/before-ones,$(BENCH_RUNS),+verilator+rand+reset+1)
+	@if [ $$(grep -c . $(BENCH_OUT)/before-ones/failed) -ne $(words $(BENCH_RUNS)) ] || \
+	  [ $$(grep -l 'power-up: AXI outputs' $(BENCH_OUT)/before-ones/*.log | wc -l) -ne $(words $(BENCH_RUNS)) ]; then \
+	  echo "bench-before: from all ones, not every run failed the power-up check"; exit 1; fi
+	@echo "bench-before: on the RTL before the repairs $(BENCH_BEFORE_FAILS) failed, and from all ones every run failed the power-up check"
 
 # The gate check on this tree's RTL must pass in every run
 bench-gate-check:
 	$(call bench_build,$(CURDIR),$(BENCH_OUT)/gate,tb/bme_axi_gate_check.sv)
-	$(call bench_runs,$(BENCH_OUT)/gate,$(BENCH_GATE_RUNS))
+	$(call bench_runs,$(BENCH_OUT)/gate,$(BENCH_GATE_RUNS),)
 	@if [ -s $(BENCH_OUT)/gate/failed ] || [ -s $(BENCH_OUT)/gate/gate_failed ]; then \
 	  echo "bench-gate-check: failed runs: $$(cat $(BENCH_OUT)/gate/failed $(BENCH_OUT)/gate/gate_failed | sort -u | tr '\n' ' ')"; exit 1; fi
 	@echo "bench-gate-check: every run passed with the gate check"
@@ -67,7 +75,7 @@ bench-gate-bad:
 	  $(BENCH_OUT)/gate-bad-tree/rtl/top_clkrst.sv
 	@! cmp -s rtl/top_clkrst.sv $(BENCH_OUT)/gate-bad-tree/rtl/top_clkrst.sv || { echo "bench-gate-bad: the RTL was not changed"; exit 1; }
 	$(call bench_build,$(abspath $(BENCH_OUT)/gate-bad-tree),$(BENCH_OUT)/gate-bad,tb/bme_axi_gate_check.sv)
-	$(call bench_runs,$(BENCH_OUT)/gate-bad,$(BENCH_GATE_RUNS))
+	$(call bench_runs,$(BENCH_OUT)/gate-bad,$(BENCH_GATE_RUNS),)
 	@if [ ! -s $(BENCH_OUT)/gate-bad/gate_failed ]; then \
 	  echo "bench-gate-bad: the gate check passed on the bad RTL"; exit 1; fi
 	@echo "bench-gate-bad: the gate check failed on the bad RTL, as it must"
