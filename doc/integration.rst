@@ -535,23 +535,24 @@ lengths at the pin are those of the Specification, section 6.5, and are listed b
 ==============  ========================  ========  =============================================
 reset           minimum at the pin        ns        after the release
 ==============  ========================  ========  =============================================
-core_rst_n      16 core_clk periods       13.02     core logic runs from the 8th core_clk edge.
-                                                    axi_clk_out restarts within 12 core cycles
-                                                    with a full low phase.
-axi_rst_n       1 axi_clk_out period      1.63      an access from the first axi_clk_out edge is
-                (2 core_clk periods)                accepted within 8 axi_clk_out cycles
+core_rst_n      16 core_clk periods       13.02     core logic leaves reset on the 6th core_clk
+                                                    edge (7th with a lost edge). axi_clk_out
+                                                    restarts at the 9th edge with a full low
+                                                    phase.
+axi_rst_n       4 axi_clk_out periods     3.26      an access from the first axi_clk_out edge is
+                (8 core_clk periods)                accepted within 8 axi_clk_out cycles
 lane_rst_nk     3 lane_clkk periods       6.10      lane k's samples are kept from the 4th
                                                     lane_clkk edge
 ==============  ========================  ========  =============================================
 
 No order is required between the three kinds, and all of them at once behave as each alone.
 At power-up they are asserted together, and the AXI protocol logic then leaves reset at least
-two axi_clk_out edges after axi_clk_out restarts. Its bvalid, bresp, rvalid and rresp are
-undefined until the 8th core_clk edge after core_rst_n rises, so the master must hold its own
-reset until then. A lane whose clock is stopped during a core reset misses the write-side
-reset of its buffer and must be given its own lane reset once its clock runs again. The
-pass-through bus has no reset. What each reset does at the ports is given in the Interface,
-section 11.
+two axi_clk_out edges after axi_clk_out restarts. The AXI reset holds the slave's ready and
+valid outputs low at the pins from the 4th core_clk edge, and the master may leave its own reset
+from the 8th core_clk edge after core_rst_n rises. A lane whose clock is stopped during a core
+reset misses the write-side reset of its buffer and must be given its own lane reset once its
+clock runs again. The pass-through bus has no reset. What each reset does at the ports is given
+in the Interface, section 11.
 
 7 Scan
 ======

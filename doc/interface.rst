@@ -168,29 +168,43 @@ every enabled lane, eb_level less its own reads in flight is at least 1.
 Each lane carries one sample per edge of its clock, center-aligned, valid from 330 ps before to
 330 ps after each edge at the pin, with a clock duty cycle of 47 to 53%. The sample taken on a
 rising edge comes first in time. A sample is {lane_frame, lane_data[23:12] (Q),
-lane_data[11:0] (I)}, 12-bit two's complement.
+lane_data[11:0] (I)}, 12-bit two's complement. The four lane clocks share one frequency and
+differ only in phase. The engine keeps up with a lane period from 1,627.6 ps up, and a lane with
+a shorter period overflows.
 
 A frame marker (lane_frame high) marks the first input sample of a window and must be present on
 every enabled lane. The next marker must come no sooner than N + 2 LAGS + 16 decimated samples
 (4 (N + 2 LAGS + 16) input samples) after the last, which is 512 input samples at N = 64 and 24
 lags. The markers of any two enabled lanes may be up to 8 samples apart at the pins, and the
-engine aligns on them. A larger skew is outside the specification. From 28 samples on the engine
-never aligns, because the first marker goes stale before the last one arrives, and between the
-two it may align and then realign. Lanes outside LANE_MASK are
-drained and may carry anything, or have their clock stopped.
+engine aligns on them. The skew is the difference in time between the two markers at the pins,
+at most 8 sample periods (8.1 ns). A larger skew is outside the specification. From 12 samples
+on the engine never aligns, because the first marker goes stale before the last one arrives, and
+between the two it may align and then realign. After a marker mismatch the engine aligns at the
+group of markers after the one whose read showed it. Lanes outside LANE_MASK are drained and may
+carry anything, or have their clock stopped.
 
-A lane clock that pauses puts that lane behind the others by the samples it missed. If that is
-more than the skew limit, the other enabled lanes overflow (STATUS.OVERFLOW) once reading
-resumes, or, for a pause long enough that another lane reaches 24 samples while the paused lane
-is still empty, the paused lane underflows (STATUS.UNDERFLOW). Either way REALIGN is set, the
-engine realigns at the next markers and nothing is stored until the next strobe in RUN. Which
-flag comes first depends on the pause's length and phase. A pause of 10 ns (about 10 samples)
-gives an overflow, and one of 30 ns gives an overflow and an underflow. Note that the loss is
-seen only at the next marker or overflow, so the resource whose window contains the pause is
-stored and reported if its entry is written before then, with the paused lane's samples
-missing from it. A lane can also
-overflow if it delivers more than one sample per core cycle, that is with its clock period
-below 1,627.6 ps.
+A lane clock that pauses puts that lane behind the others by the samples it missed. A lane left
+behind by less than about 17 samples, the 32 entries of a buffer less the 13 or so samples of
+the read loop (Specification, section 2.3), sets no lane flag. The engine stays in RUN, finds
+the slip at the next marker, where the markers differ, and sets REALIGN. A longer pause makes
+the other enabled lanes overflow (STATUS.OVERFLOW) once reading resumes, and one long enough
+that another lane reaches 24 samples while the paused lane is still empty also makes the paused
+lane underflow (STATUS.UNDERFLOW). REALIGN is set in every case, and nothing is stored until the
+next strobe in RUN. At the nominal rate the outcomes are as follows.
+
+==================  ===================================================================
+pause               flags
+==================  ===================================================================
+up to 16 ns         REALIGN at the next marker
+17 to 21 ns         OVERFLOW of some of the other enabled lanes, and REALIGN
+22 to 24 ns         OVERFLOW of every other enabled lane, and REALIGN
+25 ns and longer    OVERFLOW of every other enabled lane, UNDERFLOW of the paused lane,
+                    and REALIGN
+==================  ===================================================================
+
+Note that the loss is seen only at the next marker or overflow, so the resource whose window
+contains the pause is stored and reported if its entry is written before then, with the paused
+lane's samples missing from it.
 
 4 AXI4-Lite
 ===========
@@ -200,17 +214,20 @@ The slave takes one access at a time, with a 16-bit byte address and 32-bit data
 
 - A write is accepted only with both AW and W valid, and awready and wready rise together for
   one cycle.
-- When a read and a write are both valid in the same cycle, the read is taken first. The write is
-  accepted after the read's response has been accepted.
+- The slave chooses in a cycle in which it is idle, the read if both are valid then. A write
+  found valid alone is accepted in the next cycle even if a read arrives in it. The other access
+  is accepted after the first one's response has been accepted.
 - The next access is accepted only after the response of the last one has been accepted.
 - A register access is answered within 16 axi_clk_out cycles of its acceptance. A window access
   can wait longer, as section 10 gives.
 - Registers honour wstrb. The written bytes are merged with the register's value before any
-  clamp is applied, and a write with wstrb = 0000 has no effect and is answered OKAY.
+  clamp is applied, and a write with wstrb = 0000 to a writable register has no effect and is
+  answered OKAY.
 - Reserved bits read as 0 and ignore writes.
 
 The cases answered with SLVERR are listed below. None of them has any effect, and a read
-answered with SLVERR returns 0.
+answered with SLVERR returns 0. A write to a read-only register, a read-only window or an
+unmapped address is answered SLVERR whatever its strobes.
 
 +----------------------------------------------------+------------------------------------------+
 | case                                               | addresses                                |
@@ -401,6 +418,9 @@ A pass runs from its start until its fourth beat is accepted (STATE.SCORING).
 |                                          | so it never waits on rpt_ready. Every pass uses    |
 |                                          | one codebook throughout.                           |
 +------------------------------------------+----------------------------------------------------+
+| pass start between a codebook write's    | the pass may or may not use the write. A pass that |
+| acceptance and its response              | starts after the response uses it.                 |
++------------------------------------------+----------------------------------------------------+
 | codebook read during a pass              | served between score reads, returns the word as    |
 |                                          | written                                            |
 +------------------------------------------+----------------------------------------------------+
@@ -424,7 +444,8 @@ A pass runs from its start until its fourth beat is accepted (STATE.SCORING).
 
 The queue holds up to four stored resources, each as {slot, resource, lane mask}. The outcomes
 where a store meets the queue or the scorer are listed below. A lost resource sets
-STATUS.OVERRUN, adds 1 to OVERRUN_COUNT and sets bit 62 of the next report.
+STATUS.OVERRUN, adds 1 to OVERRUN_COUNT and sets bit 62 of the next report whose first beat is
+offered after the loss (section 7).
 
 +------------------------------------------+----------------------------------------------------+
 | case                                     | outcome                                            |
@@ -454,10 +475,17 @@ STATUS.OVERRUN, adds 1 to OVERRUN_COUNT and sets bit 62 of the next report.
 10.4 Configuration written while running
 ----------------------------------------
 
-When each register takes effect is listed below. A window start is the cycle in which the
-window's first decimated sample reaches the top. At the lane pins, a write that completes at
-least 100 core cycles before the window's marker sample is presented applies to that window. A
-write that completes after the marker is presented applies from the next window, and one in
+When each register takes effect is listed below. A write completes when its response is first
+offered (bvalid high at an axi_clk_out edge), and the intervals of this section count from that
+edge. A window start is the cycle in which the window's first decimated sample reaches the top.
+The settings of a window (WINDOW, SEED and SHIFTS) are taken once, when its marker is read from
+the lane buffers, and both levels use them throughout that window, so a window uses either the
+old or the new value of every field of a write. Counted from the core_clk edge at which the
+last enabled lane presents the window's marker at its pins, a write of these registers that
+completes up to 16 core cycles after the marker applies to that window, and one that
+completes 17 core cycles or more after it applies from the next window. For RES_COUNT, a
+write that completes at least 100 core cycles before the marker applies to that window, one
+that completes more than 100 core cycles after it applies from the next window, and one in
 between applies to either.
 
 ======================  ====================================================================
@@ -466,7 +494,7 @@ register                takes effect
 DC_SHIFT, IQ_k          at a sample boundary no later than 8 core cycles after the write's
                         response, at the same sample in every chain. Which sample in that
                         interval is the first to use it is free.
-WINDOW, SEED, SHIFTS    at the next window start
+WINDOW, SEED, SHIFTS    at the next marker read from the lane buffers
 RES_COUNT               at the next window start, where it is compared with the resource
                         index
 BETA                    at the start of a pass. Every pass uses one value throughout, and a
@@ -474,7 +502,12 @@ BETA                    at the start of a pass. Every pass uses one value throug
                         first to use it is free when the write completes within 8 core
                         cycles of a pass start.
 CTRL                    at once. Clearing ENABLE or changing LANE_MASK forces a realignment,
-                        and a write that leaves both unchanged does nothing.
+                        and a write that leaves both unchanged does nothing. A write that
+                        enables lanes aligns the engine at the first markers presented at
+                        least 100 core cycles after it completes, and may or may not use
+                        markers within 100 core cycles of it. With LANE_MASK set while
+                        ENABLE is clear, the lanes wait at their markers and overflow, and
+                        setting ENABLE then starts from the markers they hold.
 STATUS                  at once (write 1 to clear)
 ======================  ====================================================================
 
@@ -524,6 +557,9 @@ The outcomes for register accesses that meet each other or the hardware are list
 | read and write valid in the same cycle,  | the read is taken first and returns the value      |
 | same address                             | before the write                                   |
 +------------------------------------------+----------------------------------------------------+
+| read one cycle after a write to the same | the write is taken first and the read returns the  |
+| address                                  | written value                                      |
++------------------------------------------+----------------------------------------------------+
 | AW valid without W, or W without AW      | nothing is accepted until both are valid           |
 +------------------------------------------+----------------------------------------------------+
 | STATUS clear and the bit's event in the  | the bit stays set                                  |
@@ -548,20 +584,24 @@ does at the ports is listed below. Edge counts are rising edges after the reset 
 ==============  ======================================  ======================================
 reset           during the reset                        after the release
 ==============  ======================================  ======================================
-core_rst_n      rpt_valid low within 8 core cycles,     The core logic runs from the 8th
-                and a beat not yet transferred is       core_clk edge, where a slot_strobe is
-                withdrawn. slot_strobe is ignored.      taken. axi_clk_out restarts within 12
-                axi_clk_out stops low after a complete  core cycles with a full low phase.
-                high phase, so no AXI transfer takes    Lane samples are kept from 24 core
-                place. Lane samples are dropped. The    cycles on, and the engine aligns at
-                bus runs on.                            the next markers. STATUS, STATE and
-                                                        the sequence number read as after
+core_rst_n      The core logic enters reset on the 6th  The core logic leaves reset on the 6th
+                core_clk edge after the fall, or the    core_clk edge, or the 7th when an edge
+                7th when an edge is lost to             is lost. A slot_strobe at the 6th or
+                metastability. There rpt_valid falls    7th edge may or may not be taken, and
+                and a beat not yet transferred is       one from the 8th edge on is taken.
+                withdrawn, and the AXI ready outputs    axi_clk_out restarts at the 9th edge
+                are low from that edge. slot_strobe is  (10th) with a full low phase. Lane
+                ignored. axi_clk_out stops low after a  samples are kept from 24 core cycles
+                complete high phase, so no AXI          on, and the engine aligns at the next
+                transfer takes place. Lane samples are  markers. STATUS, STATE and the
+                dropped. The bus runs on.               sequence number read as after
                                                         power-up, and the SRAM contents are
                                                         unchanged.
-axi_rst_n       From the 4th axi_clk_out edge after     An access presented from the first
-                the reset falls, every ready and valid  axi_clk_out edge is accepted within 8
-                output of the slave is low. The access  axi_clk_out cycles and completes
-                in flight and any held response are     normally.
+axi_rst_n       From the 4th core_clk edge after the    An access presented from the first
+                reset falls, every ready and valid      axi_clk_out edge is accepted within 8
+                output of the slave is low, whether     axi_clk_out cycles and completes
+                axi_clk_out runs or not. The access in  normally.
+                flight and any held response are
                 dropped, and a write among them may or
                 may not have taken effect. The master
                 keeps its valid signals low, as AXI
@@ -575,17 +615,19 @@ lane_rst_nk     samples of lane k are dropped. If lane  samples of lane k are ke
 Every reset at once behaves as each alone, and the AXI protocol logic then leaves reset at least
 two axi_clk_out edges after axi_clk_out restarts. Note that at power-up, with both resets
 asserted together, the AXI protocol logic sees no clock edge until the core reset is released.
-Its ready outputs are low throughout, but bvalid, bresp, rvalid and rresp are undefined until
-the 8th core_clk edge after ``core_rst_n`` rises. The master must hold its own reset until then.
+The AXI reset holds its ready and valid outputs low at the pins from the 4th core_clk edge, and
+bresp, rresp and rdata are undefined until the first response. The master may leave its own
+reset from the 8th core_clk edge after ``core_rst_n`` rises.
 
 11.2 AXI during and after a core reset
 --------------------------------------
 
 A core reset stops axi_clk_out, so the master sees no clock edge while the core logic is in
-reset. The core logic enters reset on the 4th core_clk edge after ``core_rst_n`` falls, and
-axi_clk_out stops low within the following 4 core cycles, after a complete high phase. Up to
-then accesses go on as usual, so an access accepted shortly before the reset pin falls may still
-be answered with OKAY before the clock stops. The AXI protocol logic is not reset by a core
+reset. The core logic enters reset on the 6th core_clk edge after ``core_rst_n`` falls, or the
+7th when an edge is lost to metastability, and axi_clk_out stops low within the following 4 core
+cycles, after a complete high phase. The ready outputs are low from the edge at which the core
+logic enters reset, so no access is accepted from then on. An access accepted before it may
+still be answered with OKAY before the clock stops. The AXI protocol logic is not reset by a core
 reset. A response already offered when axi_clk_out stops (bvalid or rvalid high) is kept and
 completes when the clock runs again. An access that had been accepted but not yet answered when
 axi_clk_out stops is answered with SLVERR once the clock runs again, and a read among them

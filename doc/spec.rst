@@ -107,8 +107,8 @@ total                                                                       N + 
 ==========================================================================  ==================
 
 At N = 64 and 24 lags the spacing is 128 decimated samples, which is 512 input samples or 640
-core cycles. A marker that comes earlier aborts the resource in progress (Interface, section
-10.3).
+core cycles. A window that starts before the last resource's entry is stored aborts that
+resource (Interface, section 10.3).
 
 2.3 Elastic buffer depth
 ------------------------
@@ -140,11 +140,14 @@ stay at 23. That gives s = 8 samples, which is the specification's skew limit be
 of any two enabled lanes at the lane pins. The 8 entries above the threshold of 24 leave
 10 core cycles of arrivals before an overflow.
 
-While aligning, a lane whose head marker has waited until it holds 24 samples, while another
-enabled lane shows no marker, drops that marker as stale. The lane whose marker comes last is
-seen at its marker when the first one holds about s + 1 samples. A skew of 24 samples or more
-therefore cannot align, and the Interface, section 3, takes 28 samples, with a margin for the
-pipelines, as the point from which alignment never happens.
+While aligning, a lane whose head marker has waited until it holds 16 samples, while another
+enabled lane shows no marker, drops that marker as stale. The drop reaches the write side only a
+round trip later, so a lane waiting at its marker peaks at about 26 samples, 6 below the 32
+entries. The level seen at the top lags the write side, and the lane whose marker comes last
+drops its older samples through the same loop, so that lane shows its marker when the first one
+holds about s + 8 samples. A skew of 9 samples or more therefore cannot align, and the
+Interface, section 3, takes 12 samples, with a margin for the lanes' phases, as the point from
+which alignment never happens.
 
 3 Top
 =====
@@ -189,7 +192,7 @@ The top's units are listed in data-flow order.
 ``top_align`` has two states, ALIGN and RUN. Lanes outside LANE_MASK are drained continuously
 and their status is ignored. In ALIGN every enabled lane drops samples until a marker is at its
 head. When every enabled lane shows a marker at its head, and no drop was sent to it in the
-last 5 cycles, the state goes to RUN. A marker at the head of a lane holding 24 samples or more,
+last 5 cycles, the state goes to RUN. A marker at the head of a lane holding 16 samples or more,
 while another enabled lane shows no marker, is stale and is dropped.
 
 In RUN one common read is sent when every enabled lane has a sample, counting the reads still in
@@ -320,10 +323,11 @@ The reference is a Gold sequence with no offset::
     x2(i) = SEED[i] for i = 0..30,     x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)
     c(n)  = x1(n) xor x2(n)
 
-Both registers restart from these values at every window start, and SEED and N = WINDOW are
-latched at the window's first decimated sample. Reference symbol t = 0 ... N-1 takes a = c(2t)
-and b = c(2t+1). Its real part is +1 when a = 0 and -1 when a = 1, and its imaginary part is +1
-when b = 0 and -1 when b = 1.
+Both registers restart from these values at every window start. SEED and N = WINDOW, like
+TAP_SHIFT, RX_SHIFT and RS_SHIFT, are taken once for each window, when its marker is read from
+the lane buffers, and the partitions and the top all use that copy. Reference symbol
+t = 0 ... N-1 takes a = c(2t) and b = c(2t+1). Its real part is +1 when a = 0 and -1 when a = 1,
+and its imaginary part is +1 when b = 0 and -1 when b = 1.
 
 4.6 Correlation
 ---------------
@@ -354,7 +358,7 @@ returns::
 
     tap_data = {sat16(accQ[l] >>> TAP_SHIFT), sat16(accI[l] >>> TAP_SHIFT)}
 
-TAP_SHIFT is latched at the window start, and a lag of LAGS or more reads zero.
+TAP_SHIFT is the window's own (section 4.5), and a lag of LAGS or more reads zero.
 
 4.7 Covariance
 --------------
@@ -369,7 +373,7 @@ k is x_k = xI_k + j xQ_k. For 0 <= i <= j <= 3::
 ``R_x`` sums over the decimated samples t = 0 ... N-1 of the window (the 16-bit decimated
 values), and ``R_s`` over the lags l = 0 ... LAGS-1 of the tap vectors (the 16-bit tap values).
 The accumulators are 44-bit signed. The stored value is sat24(acc >>> RX_SHIFT) for ``R_x`` and
-sat24(acc >>> RS_SHIFT) for ``R_s``, with both shifts latched at the window start.
+sat24(acc >>> RS_SHIFT) for ``R_s``, with both shifts the window's own (section 4.5).
 
 The sixteen values of a matrix are stored in the order given below.
 
@@ -509,19 +513,24 @@ synchronously from the synchronized reset, so every one of them can be a scan fl
 scan flop with an asynchronous reset). The reset synchronizers and the divider are not scanned.
 
 ``core_rst_n`` is synchronized once at the root and carried to the top's logic and to the
-partitions by a pipeline of plain flops, at one depth for all. The pipeline has at most four
-stages, so every core-domain flop leaves reset on the same edge, and the core logic runs
-normally from the 8th core_clk rising edge after ``core_rst_n`` rises. The synchronized core
+partitions by a pipeline of plain flops, three stages deep for all, so every core-domain flop
+enters and leaves reset on the same edge. With the two synchronizer stages, that is the 6th
+core_clk rising edge after ``core_rst_n`` moves, or the 7th when an edge is lost to
+metastability. The AXI protocol logic takes its ready outputs down from the pipeline's first
+stage, so they are low from the edge at which the core logic enters reset. The synchronized core
 reset also holds the axi_clk divider at 0, three core cycles after the core logic, so axi_clk and
-axi_clk_out stop low after a complete high phase and restart on a fixed core edge after the
-release. The delay lets the AXI protocol logic sample the core logic's reset on an axi_clk edge,
-so its ready outputs are low when the clock restarts.
+axi_clk_out stop low after a complete high phase and restart on the 9th core edge after the
+release, or the 10th when an edge is lost. The delay lets the AXI protocol logic sample the core
+logic's reset on an axi_clk edge, so its ready outputs are low when the clock restarts.
 
 ``axi_rst_n`` is synchronized on core_clk and stretched in the core domain, so that the AXI
 reset seen by the axi_clk flops lasts at least two axi_clk rising edges. The second stage of its
 synchronizer loads only on core edges where axi_clk falls, so the reset reaches the AXI logic on
 the next axi_clk rising edge, ahead of any access presented after a reset of minimum length. The stretch counts only
-while the divider runs. The AXI reset resets the AXI protocol logic (``top_axi``) only.
+while the divider runs. The AXI reset resets the AXI protocol logic (``top_axi``) only. It also
+holds the slave's ready and valid outputs low at the pins, because a core reset may have stopped
+axi_clk when it arrives, and the AXI flops would then see it only at the restart, which is the
+master's first edge too.
 
 Each lane reset is synchronized on its lane_clk inside the chain. The write side of an elastic
 buffer is reset by the lane reset or by the core reset synchronized into lane_clk. The read side
@@ -586,11 +595,16 @@ The total is 15.0 core periods, so the minimum length of ``core_rst_n`` is 16 co
 (13.02 ns). The divider, the request and acknowledge flops and the rest of the core domain need
 one core period of it.
 
-The AXI reset must be sampled by the core_clk synchronizer, with one edge allowed to go
-metastable, which takes 2 core periods. The stretch then holds the AXI protocol logic in reset
-for two axi_clk rising edges. The request falls at the first, the core side drops its
-acknowledge within 2 core cycles, and the second edge sees it low, so the handshake is clear.
-The minimum length of ``axi_rst_n`` is 2 core_clk periods, one axi_clk_out period (1,627.6 ps).
+The AXI reset must reach the AXI protocol logic before the release, because the master may
+present an access from the first axi_clk_out edge after it and a held response must be dropped
+by then. The synchronizer's first stage samples the pin on core_clk, with one edge allowed to go
+metastable, and its second stage loads only on core edges where axi_clk falls. The reset
+therefore reaches the AXI flops on the 2nd axi_clk rising edge after the fall, or the 3rd when an
+edge is lost, and the pin must stay low past that edge, which is 3 axi_clk_out periods. The
+stretch then holds the AXI protocol logic in reset for two axi_clk rising edges after the
+release. The request falls at the first, the core side drops its acknowledge within 2 core
+cycles, and the second edge sees it low, so the handshake is clear. The minimum length of
+``axi_rst_n`` is 4 axi_clk_out periods, which is 8 core_clk periods (3,255.2 ps).
 
 A lane reset must be sampled by the lane_clk synchronizer, with one edge allowed to go
 metastable (1 lane period). The write-side reset must then last until the read side has seen it
@@ -603,7 +617,7 @@ The minimum lengths are summarized below.
 reset           minimum at the pin        ns
 ==============  ========================  ==============
 core_rst_n      16 core_clk periods       13.02
-axi_rst_n       1 axi_clk_out period      1.63
+axi_rst_n       4 axi_clk_out periods     3.26
 lane_rst_nk     3 lane_clk periods        6.10
 ==============  ========================  ==============
 
