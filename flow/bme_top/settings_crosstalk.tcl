@@ -19,3 +19,8 @@ set CROSSTALK_PATHS_PER_END  3        ;# paths into each failing endpoint
 set CROSSTALK_SETUP_MARGIN   0.0      ;# ps under the estimate
 set CROSSTALK_HOLD_MARGIN    1.0      ;# ps under the estimate; empty: no hold round
 set CROSSTALK_SPACING        *2
+
+# Port skew target of this stage's repair, below the ECO stage's: its fresh
+# reading is the one that sign-off repeats (35.4 ps here, 35.1 ps in sign-off
+# on r55), and the plan keeps the port registers within 35 ps of the mean.
+set PORT_SKEW_TARGET         33.0     ;# ps at SS
