@@ -256,11 +256,13 @@ functional flop outside the chains (``make checks-scan-test``).
 7 Surviving mutants
 ===================
 
-Sign-off draws the same mutants in every run. The bench catches all but the five in the table
-below. Each was applied by hand to a copy of the RTL (``tests/equiv/mutants.py``, with a top
-mutant in its own chain only), and every bench run passed on each copy in the simulator (seed 1,
-two-state random start), as on the original RTL. By the arguments in the table, no stimulus
-within the Specification shows any of them at the top's ports, so no bench run was added.
+Sign-off draws the same mutants in every run of the same RTL. The bench catches all but the six
+in the table below. Each of the first five was applied by hand to a copy of the RTL
+(``tests/equiv/mutants.py``, with a top mutant in its own chain only), and every bench run
+passed on each copy in the simulator (seed 1, two-state random start), as on the original RTL.
+The sixth, the top's 94, came with the top's repaired RTL, and only sign-off's own mutant runs
+tried it. By the arguments in the table, no stimulus within the Specification shows any of them
+at the top's ports, so no bench run was added.
 
 Each mutated unit was then compared with the original RTL by the equivalence checker, from a
 reset held for 20 cycles and with every input free after it. The commands are in
@@ -325,6 +327,16 @@ been run in its place.
 |       |                             |                 | on every enabled lane, and a window start       |
 |       |                             |                 | aborts the entry in the cycle after dec_first,  |
 |       |                             |                 | before the first rewrite of tap 0.              |
++-------+-----------------------------+-----------------+-------------------------------------------------+
+| top   | window settings latched in  | survivor, not   | No proof was run. The partition latches the     |
+|       | every sample but the first  | proved          | top's copy of the window settings, which        |
+|       | (u_chain2, chain_ctrl.sv,   |                 | changes only when the next marker is read. That |
+|       | line 60)                    |                 | comes after the window's count and its tap      |
+|       |                             |                 | readout have ended (Specification, section      |
+|       |                             |                 | 2.2), so a latch that follows the copy in the   |
+|       |                             |                 | other samples holds the same values whenever    |
+|       |                             |                 | they are used. An earlier marker restarts the   |
+|       |                             |                 | count and aborts the entry.                     |
 +-------+-----------------------------+-----------------+-------------------------------------------------+
 
 Both proofs of mutant 107 ran with ``PROOF_WALL_S=3600``, twice the default budget, on four
