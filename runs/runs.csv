@@ -160,3 +160,20 @@ s45,bme_top,signoff,24,9084492,38452,,53.8,+27.5,0,+4.8,0,0,6828,whole run with 
 f16,flat,own checks,24,9084492,,,,+27.6,0,+4.8,,,,candidate base r53 on s45 with the partition's s38: flat timing in both modes at SS and FF (spread 82.2 ps func SS and 97.7 ps shift SS; insertion 364.5 ps; axi_clk 508.1 ps); lanes; SLVT 10.3%; scan of ten chains; floorplan 58.8% and 53.8%; spares 16.98 um: all pass
 s46,bme_top,signoff,24,9084492,37942,,53.8,+21.2,0,+4.8,0,0,6828,whole run with --record of signoff/bme_top.eco.toml on e30: SIGNOFF PASS; frozen 0 added 0 removed 0 resized 0 moved and 81 nets routed again; mutants 30 of 30 and 18 of 20; rewrote the changed top's rows of runs/signoff.csv
 f17,flat,own checks,24,9084492,,,,+18.6,0,+4.8,,,,changed top e30 of the candidate base on s46 with the partition's s38: flat timing in both modes at SS and FF (func setup +18.6 and spread 82.2 ps; shift spread 97.7 ps); lanes; SLVT 10.3%; scan of ten chains; floorplan; spares (34 in use and 1006 free; 16.98 um): all pass
+b01,bme_top,bench,24,dcd25c4,,,,,,,,,,the bench with the five new cases on the RTL before the repairs (make bench-before): backpressure iq skew pause core_reset all_resets fail and the other five pass
+b02,bme_top,bench,24,dcd25c4,,,,,,,,,,the same from all ones: every run fails the power-up check
+b03,bme_top,bench,24,0a8ffdd,,,,,,,,,,the bench on the repaired RTL: all 11 runs pass from the default start and all ones and three random starts and in four states; 21.5 s together; iq prints latest 16 and first 17 for SHIFTS and WINDOW
+r54,bme_chain,routed,24,0a8ffdd,22395,,58.8,+27.6,0,+7.9,0,0,4239,partition rebuilt on this machine from unchanged sources
+r55,bme_top,routed,24,0a8ffdd,38967,,54.0,+28.9,0,+1.5,0,0,6888,top from the repaired RTL; crosstalk cure port skew target 37 ps; utilization 53.995%
+s47,bme_chain,signoff,24,0a8ffdd,22395,,58.8,+32.0,0,+7.6,0,0,4239,whole run with --record on r54: SIGNOFF PASS; mutants 30 of 30 and 17 of 20
+s48,bme_top,signoff,24,0a8ffdd,38955,,54.0,+33.1,0,+0.9,0,0,6888,whole run with --record on r55: SIGNOFF PASS; port skew 35.1 ps (plan 35 ps missed by 0.1); 87.0 mW; mutants 30 of 30 and 17 of 20 (survivors 90 94 95)
+f18,flat,own checks,24,0a8ffdd,,,,+32.0,0,+0.5,,,,own checks on r55 with s47 and s48: flat timing (spread 90.3 ps); lanes; SLVT; scan of ten chains; floorplan 58.8% and 53.995%; spares 16.33 um: all pass
+r56,bme_top,routed,24,e0b9f41,38967,,54.0,+28.9,0,+2.3,0,0,6890,r55 with the crosstalk cure stage run again at a 33 ps port skew target: 7 leaves down in drive; crosstalk estimate setup -52.9 at SS and hold -9.6 at FF after the cure
+q01,bme_top,signoff,24,e0b9f41,,,,+33.1,0,+1.8,,,,--only slack clocks electrical on r56: pass; port skew 32.9 ps
+z06,both,release procedure,24,e0b9f41,,,,,,,,,,make signoff from an empty build in a clean clone: layouts equal r54 and r56; s49 s50 SIGNOFF PASS; f19 all own checks pass but floorplan (top 54.0003%); h10 12 of 12; release runs s51 and s52 SIGNOFF PASS; exit 1 on the own checks
+s49,bme_chain,signoff,24,e0b9f41,22395,,58.8,+32.0,0,+7.6,0,0,4239,whole run with --record in z06: SIGNOFF PASS
+s50,bme_top,signoff,24,e0b9f41,38955,,54.0,+33.1,0,+1.8,0,0,6890,whole run with --record in z06: SIGNOFF PASS; port skew 32.9 ps; 87.0 mW; IR 0.66% and 0.84%; mutants 30 of 30 and 17 of 20
+f19,flat,own checks,24,e0b9f41,,,,+32.0,0,+1.2,,,,own checks in z06 on s49 and s50: flat timing (spread 87.4 ps); lanes; SLVT 10.1%; scan of ten chains; spares 16.87 and 16.33 um pass; floorplan FAIL (top 54.0003% against 53 within 1)
+h10,both,hand-off,24,e0b9f41,,,,,,,,,,hand-off of the partition and the top in z06 and its check: 12 of 12
+s51,bme_chain,signoff,24,e0b9f41,22395,,58.8,+32.0,0,+7.6,0,0,4239,release run in z06: SIGNOFF PASS with the recorded figures compared
+s52,bme_top,signoff,24,e0b9f41,38955,,54.0,+33.1,0,+1.8,0,0,6890,release run in z06: SIGNOFF PASS with the recorded figures compared
