@@ -63,7 +63,7 @@ own rule until that item is closed. Sign-off's lock check read no lock in the cl
 applicable there); the earlier whole runs s47 and s48 in the working tree, on r54 and on r55, the
 top before its cure stage was run again with a 33 ps port skew target, passed it and gave
 SIGNOFF PASS. `make ci` gave 13 passed and 0 failed in a clean clone with an empty HOME at
-e0b9f41, in 27 minutes beside z06. `runs/signoff_excerpts_repaired.txt` holds lines of z06's
+e0b9f41 (27 minutes, beside z06) and again at d18f659, the commit that records z06 (24 minutes). `runs/signoff_excerpts_repaired.txt` holds lines of z06's
 reports, and `runs/signoff.csv` holds s49's and s50's figures.
 
 Crosstalk by the layout tool's estimate is still not cured on the repaired top (open items).
