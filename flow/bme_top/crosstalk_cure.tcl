@@ -19,8 +19,8 @@
 # the next drive of its own function and threshold (up to x4), one step a
 # round; a net whose wire carries at least half of its push, or whose driver
 # is a port, a partition or a cell at its strongest drive, is routed again at
-# twice the spacing instead. The hold round then pads what still
-# misses under the estimate, as the ECO stage pads plain hold. Resized and
+# twice the spacing instead. The hold round then pads plain hold, or hold
+# under the estimate if the settings say so, as the ECO stage pads. Resized and
 # new cells are legalized with every other cell held, and only their nets
 # and the spaced nets are routed again.
 #
@@ -464,11 +464,21 @@ for {set round 1} {$round <= $CROSSTALK_ROUNDS} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
-# Hold round: what misses under the estimate is padded (the ECO stage has
-# freed the bus spans for hold repair already)
+# Hold round: plain hold, or hold under the estimate, padded to the margin
+# (the ECO stage has freed the bus spans for hold repair already)
 # ----------------------------------------------------------------------------
 set hold_added 0
-if {$CROSSTALK_HOLD_MARGIN ne "" && [xt_worst $after 1] < $CROSSTALK_HOLD_MARGIN} {
+if {$CROSSTALK_HOLD_TIMING ni {plain estimate}} {
+  error "crosstalk: CROSSTALK_HOLD_TIMING is $CROSSTALK_HOLD_TIMING, not plain or estimate"
+}
+if {$CROSSTALK_HOLD_TIMING eq "plain"} {
+  xt_off
+  xt_read $spef 0
+  set hold_figures [xt_figures]
+} else {
+  set hold_figures $after
+}
+if {$CROSSTALK_HOLD_MARGIN ne "" && [xt_worst $hold_figures 1] < $CROSSTALK_HOLD_MARGIN} {
   global_route -start_incremental
   set round_masters [masters]
   repair_timing -hold -hold_margin $CROSSTALK_HOLD_MARGIN {*}$::hold_repair_options
@@ -531,7 +541,7 @@ set plain_after [xt_figures]
 set channel [open $cure_file w]
 puts $channel "Crosstalk cure on the routed $::env(DESIGN), every mode and corner loaded"
 puts $channel "rule     nets that add $CROSSTALK_LEAST ps or more to a path under $CROSSTALK_SETUP_MARGIN ps of setup by the estimate: driver one drive up, else spacing $CROSSTALK_SPACING"
-puts $channel "hold     [expr {$CROSSTALK_HOLD_MARGIN eq "" ? "no hold round" : "padded to $CROSSTALK_HOLD_MARGIN ps by the estimate"}]"
+puts $channel "hold     [expr {$CROSSTALK_HOLD_MARGIN eq "" ? "no hold round" : "padded to $CROSSTALK_HOLD_MARGIN ps by [expr {$CROSSTALK_HOLD_TIMING eq "plain" ? "plain timing" : "the estimate"}]"}]"
 puts $channel [xt_lines "plain before" $plain_before]
 puts $channel [xt_lines "xt before" $before]
 puts $channel [xt_lines "xt after" $after]

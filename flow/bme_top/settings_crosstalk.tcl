@@ -8,16 +8,19 @@
 # again at twice the spacing where the wire carries most of the push or no
 # stronger drive exists. The rounds stop once setup is met: with a 5 ps
 # margin they went on and moved the worst path between -21 and +1 ps from
-# round to round (r48). The hold round then pads what misses hold under the
-# same estimate: 9 cells for 9 endpoints short by 0.03 ps on r48 (k05). On
-# release 1.2's placement, where 197 bus stage 0 inputs missed by up to
-# 4.4 ps, the same round took them to -15.0 ps and plain hold under 0 (k07),
-# and the stage stopped there.
+# round to round (r48). The hold round then pads plain hold, which sign-off
+# times, to the ECO stage's margin. Padded to 1 ps under the estimate
+# instead, it added 88 buffers and took 81 hold buffers up to x4 on r56
+# (+8.9 um2), while the estimate still missed by 9.6 ps at FF once the
+# cells were routed and plain hold ended at +2.7 ps; padding plain hold to
+# 5 ps added 7 buffers and took 2 up to x4, and ended at +5.4 ps (r57);
+# to 8 ps, 49 buffers and 6 up to x4 for +5.9 ps (r58).
 set CROSSTALK_LEAST          5.0      ;# ps
 set CROSSTALK_ROUNDS         6
 set CROSSTALK_PATHS_PER_END  3        ;# paths into each failing endpoint
 set CROSSTALK_SETUP_MARGIN   0.0      ;# ps under the estimate
-set CROSSTALK_HOLD_MARGIN    1.0      ;# ps under the estimate; empty: no hold round
+set CROSSTALK_HOLD_TIMING    plain    ;# plain or estimate: the timing that the hold round pads
+set CROSSTALK_HOLD_MARGIN    5.0      ;# ps; empty: no hold round
 set CROSSTALK_SPACING        *2
 
 # Port skew target of this stage's repair, below the ECO stage's: its fresh
