@@ -177,30 +177,20 @@ every enabled lane. The next marker must come no sooner than N + 2 LAGS + 16 dec
 (4 (N + 2 LAGS + 16) input samples) after the last, which is 512 input samples at N = 64 and 24
 lags. The markers of any two enabled lanes may be up to 8 samples apart at the pins, and the
 engine aligns on them. The skew is the difference in time between the two markers at the pins,
-at most 8 sample periods (8.1 ns). A larger skew is outside the specification. From 12 samples
+at most 8 sample periods (8.1 ns). A larger skew is outside the specification. From 16 samples
 on the engine never aligns, because the first marker goes stale before the last one arrives, and
 between the two it may align and then realign. After a marker mismatch the engine aligns at the
 group of markers after the one whose read showed it. Lanes outside LANE_MASK are drained and may
 carry anything, or have their clock stopped.
 
-A lane clock that pauses puts that lane behind the others by the samples it missed. A lane left
-behind by less than about 17 samples, the 32 entries of a buffer less the 13 or so samples of
-the read loop (Specification, section 2.3), sets no lane flag. The engine stays in RUN, finds
-the slip at the next marker, where the markers differ, and sets REALIGN. A longer pause makes
-the other enabled lanes overflow (STATUS.OVERFLOW) once reading resumes, and one long enough
-that another lane reaches 24 samples while the paused lane is still empty also makes the paused
-lane underflow (STATUS.UNDERFLOW). REALIGN is set in every case, and nothing is stored until the
-next strobe in RUN. At the nominal rate the outcomes are as follows.
-
-==================  ===================================================================
-pause               flags
-==================  ===================================================================
-up to 16 ns         REALIGN at the next marker
-17 to 21 ns         OVERFLOW of some of the other enabled lanes, and REALIGN
-22 to 24 ns         OVERFLOW of every other enabled lane, and REALIGN
-25 ns and longer    OVERFLOW of every other enabled lane, UNDERFLOW of the paused lane,
-                    and REALIGN
-==================  ===================================================================
+A lane clock that pauses puts that lane behind the others by the samples it missed. REALIGN is
+set in every case, and nothing is stored until the next strobe in RUN. At the nominal rate, a
+pause of up to 12 ns sets no lane flag: the engine stays in RUN and sets REALIGN at the next
+marker, where the markers differ. A longer pause sets REALIGN, at once or at the next marker,
+and may set OVERFLOW of any of the other enabled lanes, once reading resumes, and UNDERFLOW of
+the paused lane, when another lane reaches 24 samples while it is still empty. From 23 ns on,
+OVERFLOW of at least one other enabled lane is set at once, and from 30 ns on UNDERFLOW of the
+paused lane too. Between these points the outcome depends on the lanes' phases.
 
 Note that the loss is seen only at the next marker or overflow, so the resource whose window
 contains the pause is stored and reported if its entry is written before then, with the paused
@@ -475,24 +465,26 @@ offered after the loss (section 7).
 10.4 Configuration written while running
 ----------------------------------------
 
-When each register takes effect is listed below. A write completes when its response is first
-offered (bvalid high at an axi_clk_out edge), and the intervals of this section count from that
-edge. A window start is the cycle in which the window's first decimated sample reaches the top.
-The settings of a window (WINDOW, SEED and SHIFTS) are taken once, when its marker is read from
-the lane buffers, and both levels use them throughout that window, so a window uses either the
-old or the new value of every field of a write. Counted from the core_clk edge at which the
-last enabled lane presents the window's marker at its pins, a write of these registers that
-completes up to 16 core cycles after the marker applies to that window, and one that
-completes 17 core cycles or more after it applies from the next window. For RES_COUNT, a
-write that completes at least 100 core cycles before the marker applies to that window, one
-that completes more than 100 core cycles after it applies from the next window, and one in
-between applies to either.
+When each register takes effect is listed below. A write completes at the axi_clk_out rising
+edge at which bvalid rises, and the intervals of this section count from that edge. A window's
+marker edge is the last core_clk rising edge at or before the lane_clk edge at which the last
+enabled lane presents the window's marker at its pins. A window start is the cycle in which the
+window's first decimated sample reaches the top. The settings of a window (WINDOW, SEED and
+SHIFTS) are taken once, when its marker is read from the lane buffers, and both levels use them
+throughout that window, so a window uses either the old or the new value of every field of a
+write. Counted from the marker edge, a write of these registers that completes up to 16 core
+cycles after it applies to that window, one that completes 20 core cycles or more after it
+applies from the next window, and one in between applies to either, since the marker reaches
+the read side through the lane's asynchronous pointer synchronizer. For RES_COUNT, a write that
+completes at least 100 core cycles before the marker edge applies to that window, one that
+completes more than 100 core cycles after it applies from the next window, and one in between
+applies to either.
 
 ======================  ====================================================================
 register                takes effect
 ======================  ====================================================================
-DC_SHIFT, IQ_k          at a sample boundary no later than 8 core cycles after the write's
-                        response, at the same sample in every chain. Which sample in that
+DC_SHIFT, IQ_k          at a sample boundary no later than 8 core cycles after the write
+                        completes, at the same sample in every chain. Which sample in that
                         interval is the first to use it is free.
 WINDOW, SEED, SHIFTS    at the next marker read from the lane buffers
 RES_COUNT               at the next window start, where it is compared with the resource

@@ -143,11 +143,13 @@ of any two enabled lanes at the lane pins. The 8 entries above the threshold of 
 While aligning, a lane whose head marker has waited until it holds 16 samples, while another
 enabled lane shows no marker, drops that marker as stale. The drop reaches the write side only a
 round trip later, so a lane waiting at its marker peaks at about 26 samples, 6 below the 32
-entries. The level seen at the top lags the write side, and the lane whose marker comes last
-drops its older samples through the same loop, so that lane shows its marker when the first one
-holds about s + 8 samples. A skew of 9 samples or more therefore cannot align, and the
-Interface, section 3, takes 12 samples, with a margin for the lanes' phases, as the point from
-which alignment never happens.
+entries. The last lane's marker reaches the top through the same pointer synchronizer and
+level flops as the first lane's level, and a lane without a marker at its head drops its older
+samples in the core domain, one a cycle, faster than they arrive. That lane therefore shows its
+marker when the first one holds about s + 1.5 samples: the s samples of the skew and the
+marker's word, less what the lanes' phases take off. A skew of up to about 14.5 samples can
+still align, and the Interface, section 3, takes 16 samples, with a margin for the lanes'
+phases, as the point from which alignment never happens.
 
 3 Top
 =====

@@ -80,18 +80,22 @@ all_resets        Every reset asserted at once at a random point of a core perio
                   reset, the AXI reset 10 to 13 cycles later with axi_clk_out stopped, and
                   both released together 18 to 34 cycles after the first. No axi_clk_out
                   edge may find bvalid or rvalid high until a new access is accepted.
-skew              Lane skew of 8 samples aligns, and the full buffer drains at one sample a
-                  cycle with R_x still right. A skew of 28 samples never aligns. One lane's
-                  marker moved by a sample realigns. A lane clock faster than 1,627.6 ps
-                  overflows, and a lane disabled by LANE_MASK is ignored. Lane 2 without
-                  markers while the others show one every 700 samples never aligns, and the
-                  waiting markers go stale without an overflow. With ENABLE clear, a lane
-                  stopped at a marker keeps the 16 words from the marker's word without
-                  overflow and a 17th word overflows, with the marker's word at both
-                  parities of the read pointer.
-pause             One lane clock paused for 10 ns sets no lane flag, and the slip is found at
-                  the next marker, which sets REALIGN alone. A pause of 20 ns makes the other
-                  lanes overflow, and one of 30 ns also underflows the paused lane. Each
+skew              Lane skew of 8 samples, the specification's limit, aligns, and the full
+                  buffer drains at one sample a cycle with R_x still right. A skew of 28
+                  samples, past the 16 from which the Interface says the engine never aligns,
+                  does not align. One lane's marker moved by a sample realigns. A lane clock
+                  faster than 1,627.6 ps overflows, and a lane disabled by LANE_MASK is
+                  ignored. Lane 2 without markers while the others show one every 700 samples
+                  never aligns, and the waiting markers go stale without an overflow. With
+                  ENABLE clear, a lane stopped at a marker keeps the 16 words from the
+                  marker's word without overflow and a 17th word overflows, with the marker's
+                  word at both parities of the read pointer.
+pause             One lane clock paused for 10 ns, within the 12 ns that set no lane flag at
+                  any phase, sets none, and the slip is found at the next marker, which sets
+                  REALIGN alone. A pause of 20 ns, where the outcome depends on the lanes'
+                  phases, must set REALIGN and OVERFLOW of another enabled lane at the run's
+                  phases, and one of 30 ns, from which OVERFLOW and UNDERFLOW come at any
+                  phase, must also set UNDERFLOW of the paused lane. No other lane flag may be set. Each
                   realigns, and numbering restarts at the next strobe.
 backpressure      rpt_ready held low and toggled. Back-to-back short windows fill the queue
                   and give OVERRUN, OVERRUN_COUNT and bit 62. A store onto a waiting entry,

@@ -85,9 +85,13 @@ from the 6th.
 Three sweeps on the repaired RTL gave the figures that the Interface now states. They were run on
 copies of the bench with one value made a plusarg, which are not kept.
 
-- Marker skew (skew run, lane 0 led by 0 to 29 samples): aligned up to 8, never from 9 to 29
-  (seeds 1 to 4). The same sweep on the RTL before the repairs aligned up to 16 and never from
-  20. The Interface takes 12 as the point from which alignment never happens.
+- Marker skew (skew run, lane 0's markers k = 0 to 29 samples after those of the latest other
+  lane): aligned up to k = 8, never from 9 to 29 (seeds 1 to 4). The same sweep on the RTL
+  before the repairs aligned up to k = 16 and never from 20. The case's own markers stand 0, 5,
+  8 and 2 samples into lanes 0 to 3, so lane 3's came 6 samples before the latest, and the
+  largest skew was k + 6: the repaired RTL aligned up to 14 samples and never from 15. This
+  was first read as a skew of k, and the Interface took 12 samples as the point from which
+  alignment never happens; it now takes 16.
 - Peak occupancy of a lane waiting at a stale marker in that sweep: 13 words (26 samples) at
   16 entries, 15 words at 18.
 - Lane pause (pause run, 6 to 30 ns at six phases): REALIGN alone up to 16 ns, OVERFLOW of lane 0

@@ -254,10 +254,12 @@ Nothing is pending in sign-off. The following remain, each described where it is
   with the repaired RTL: it inverts the condition of the partition's own latch of the window
   settings, which the top's copy made redundant, and no test or proof answers it (Verification
   plan, section 7). Mutant 107's proof gave no answer in 3,600 s.
-* The stale-marker decision at 16 samples aligns at the specified skew of 8 samples and not at 9
-  in a sweep at one set of lane phases (`runs/top_repairs.rst`, section 3), so the margin above
-  the limit was not shown at other phases. The Interface states 12 samples as the point from
-  which alignment never happens, with a margin over that sweep.
+* The Interface's figures for when a write of WINDOW, SEED or SHIFTS applies (up to 16 core
+  cycles after the marker edge to that window, from 20 to the next), for lane pauses (no lane
+  flag up to 12 ns, OVERFLOW at once from 23 ns, UNDERFLOW from 30 ns) and for the skew from
+  which the engine never aligns (16 samples) rest on runs with random lane phases that are not
+  part of the bench. The bench checks one set of phases: the iq run's settings sweep, the pause
+  run at 10, 20 and 30 ns, and the skew run at 8 and 28 samples.
 * In a four-state simulation the axi_clk divider starts unknown and keeps the AXI reset's
   synchronizer unknown until the 8th core edge, so the bench fails an unknown AXI output at
   power-up only from the 9th edge. Two-state starts are judged from the 6th. The Interface's
