@@ -264,9 +264,9 @@ Sign-off draws the same mutants in every run of the same RTL. The bench catches 
 in the table below. Each of the first five was applied by hand to a copy of the RTL
 (``tests/equiv/mutants.py``, with a top mutant in its own chain only), and every bench run
 passed on each copy in the simulator (seed 1, two-state random start), as on the original RTL.
-The sixth, the top's 94, came with the top's repaired RTL, and only sign-off's own mutant runs
-tried it. By the arguments in the table, no stimulus within the Specification shows any of them
-at the top's ports, so no bench run was added.
+The sixth, the top's 94, came with the top's repaired RTL, and every bench run passes on its copy
+too (``make bench-survivor SURVIVOR=top94``). By the arguments in the table, no stimulus within
+the Specification shows any of them at the top's ports, so no bench run was added.
 
 Each mutated unit was then compared with the original RTL by the equivalence checker, from a
 reset held for 20 cycles and with every input free after it. The commands are in
@@ -332,15 +332,21 @@ been run in its place.
 |       |                             |                 | aborts the entry in the cycle after dec_first,  |
 |       |                             |                 | before the first rewrite of tap 0.              |
 +-------+-----------------------------+-----------------+-------------------------------------------------+
-| top   | window settings latched in  | survivor, not   | No proof was run. The partition latches the     |
-|       | every sample but the first  | proved          | top's copy of the window settings, which        |
-|       | (u_chain2, chain_ctrl.sv,   |                 | changes only when the next marker is read. That |
-|       | line 60)                    |                 | comes after the window's count and its tap      |
-|       |                             |                 | readout have ended (Specification, section      |
-|       |                             |                 | 2.2), so a latch that follows the copy in the   |
-|       |                             |                 | other samples holds the same values whenever    |
-|       |                             |                 | they are used. An earlier marker restarts the   |
-|       |                             |                 | count and aborts the entry.                     |
+| top   | window settings latched in  | survivor, not   | With WINDOW free, the checker finds the mutant  |
+|       | every sample but the first  | proved          | (``proof-top94-any-window``). In the top, the   |
+|       | (u_chain2, chain_ctrl.sv,   |                 | partition sees its copy of WINDOW change three  |
+|       | line 60)                    |                 | cycles after a marker is read, one cycle before |
+|       |                             |                 | the marker enters the decimator, and markers    |
+|       |                             |                 | keep the spacing rule. With WINDOW limited so   |
+|       |                             |                 | (``tests/equiv/chain_core_window_copy.sv``),    |
+|       |                             |                 | the checker gave no answer in 1,387 s           |
+|       |                             |                 | (``proof-top94``), nor on the decimator and     |
+|       |                             |                 | window control alone in 1,126 s                 |
+|       |                             |                 | (``proof-top94-ctrl``), and neither search      |
+|       |                             |                 | reached a difference. A marker read early, or   |
+|       |                             |                 | on another lane alone, aborts the entry, and    |
+|       |                             |                 | the lane's next marker restarts the count and   |
+|       |                             |                 | the accumulators.                               |
 +-------+-----------------------------+-----------------+-------------------------------------------------+
 
 Both proofs of mutant 107 ran with ``PROOF_WALL_S=3600``, twice the default budget, on four

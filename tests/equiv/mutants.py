@@ -73,6 +73,40 @@ MUTANTS = {
         "old": "      picked_valid <= converting;\n",
         "new": "      picked_valid <= 1'b1;\n",
     },
+    "top94": {
+        "instance": "u_chain2",
+        "file": "chain_ctrl.sv",
+        "old": """  always_ff @(posedge clk) begin
+    if (reset) begin
+      window      <= 12'd256;
+      final_count <= 12'(256 + LAGS - 2);
+      tap_shift   <= '0;
+    end else if (dec_valid && dec_first) begin
+      window      <= cfg_window;
+      final_count <= cfg_window + 12'(LAGS - 2);
+      tap_shift   <= cfg_tap_shift;
+    end
+  end
+""",
+        "new": """  always_ff @(posedge clk) begin
+    if (reset) begin
+      window <= 12'd256;
+    end else if (!(dec_valid && dec_first)) begin
+      window <= cfg_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      final_count <= 12'(256 + LAGS - 2);
+      tap_shift   <= '0;
+    end else if (dec_valid && dec_first) begin
+      final_count <= cfg_window + 12'(LAGS - 2);
+      tap_shift   <= cfg_tap_shift;
+    end
+  end
+""",
+    },
     "top95": {
         "instance": "u_chain2",
         "file": "chain_decim.sv",
