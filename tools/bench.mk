@@ -39,7 +39,7 @@ define bench_runs
 	done
 endef
 
-.PHONY: bench-before bench-gate-check bench-gate-bad
+.PHONY: bench-before bench-gate-check bench-gate-bad bench-survivor
 
 # The bench on the RTL before the repairs. From the default start the runs
 # that hold the new cases must fail and the others pass, and from all ones
@@ -79,3 +79,17 @@ bench-gate-bad:
 	@if [ ! -s $(BENCH_OUT)/gate-bad/gate_failed ]; then \
 	  echo "bench-gate-bad: the gate check passed on the bad RTL"; exit 1; fi
 	@echo "bench-gate-bad: the gate check failed on the bad RTL, as it must"
+
+# Every run on a copy of the RTL with one surviving mutant of sign-off's draw,
+# a top mutant in its own chain only. It passes while every run passes, as
+# the Verification plan, section 7, states of each survivor.
+SURVIVOR ?= top94
+bench-survivor:
+	@rm -rf $(BENCH_OUT)/survivor-tree && mkdir -p $(BENCH_OUT)/survivor-tree
+	@cp -r designs $(BENCH_OUT)/survivor-tree/
+	@python3 tests/equiv/mutants.py $(if $(filter top%,$(SURVIVOR)),--in-top) $(SURVIVOR) rtl $(BENCH_OUT)/survivor-tree/rtl
+	$(call bench_build,$(abspath $(BENCH_OUT)/survivor-tree),$(BENCH_OUT)/survivor-$(SURVIVOR),$(if $(filter top%,$(SURVIVOR)),$(abspath $(BENCH_OUT)/survivor-tree)/rtl/*_$(SURVIVOR).sv))
+	$(call bench_runs,$(BENCH_OUT)/survivor-$(SURVIVOR),$(BENCH_RUNS),)
+	@if [ -s $(BENCH_OUT)/survivor-$(SURVIVOR)/failed ]; then \
+	  echo "bench-survivor: $(SURVIVOR) fails $$(tr '\n' ' ' < $(BENCH_OUT)/survivor-$(SURVIVOR)/failed)"; exit 1; fi
+	@echo "bench-survivor: every run passed with $(SURVIVOR)"

@@ -87,10 +87,12 @@ PROOF_CORE_RESET := reset=1
 PROOF_CORE_CONST := scan_en=0
 
 .PHONY: mutant-proofs proof-top95 proof-chain104 proof-chain107 proof-chain107-chosen-after-reset proof-chain107-any-window \
-        proof-chain94 proof-chain94-valid-data proof-top90 proof-top90-ready-read
+        proof-chain94 proof-chain94-valid-data proof-top90 proof-top90-ready-read \
+        proof-top94 proof-top94-ctrl proof-top94-any-window
 
 mutant-proofs: proof-top95 proof-chain104 proof-chain107 proof-chain107-any-window \
-               proof-chain94 proof-chain94-valid-data proof-top90 proof-top90-ready-read
+               proof-chain94 proof-chain94-valid-data proof-top90 proof-top90-ready-read \
+               proof-top94 proof-top94-ctrl proof-top94-any-window
 
 # pair_b of the I filter, unit alone
 proof-top95:
@@ -130,3 +132,17 @@ proof-top90:
 # the same with taps read only while tap_ready is high
 proof-top90-ready-read:
 	$(call mutant_proof,top90_ready_read,top90,chain_corr_ready_read,bme_pkg.sv bme_clock_gate.sv chain_corr.sv,tests/equiv/chain_corr_ready_read.sv,clk,reset=1,scan_en=0,0)
+
+# window settings latched in every sample but the first, with WINDOW loaded
+# at this lane's markers and markers spaced as the rule asks
+proof-top94:
+	$(call mutant_proof,top94,top94,chain_core_window_copy,$(PROOF_CORE_RTL),tests/equiv/chain_core.sv tests/equiv/chain_core_window_copy.sv,$(PROOF_CORE_PORTS),$(PROOF_CORE_RESET),$(PROOF_CORE_CONST),0)
+
+# the same on the decimator and window control alone, whose outputs are all
+# that the reference and correlator take from the mutated unit
+proof-top94-ctrl:
+	$(call mutant_proof,top94_ctrl,top94,chain_ctrl_window_copy,bme_pkg.sv chain_decim.sv chain_ctrl.sv,tests/equiv/chain_ctrl_window_copy.sv,clk,reset=1,,0)
+
+# the same with WINDOW free: a change within a window shows the mutant
+proof-top94-any-window:
+	$(call mutant_proof,top94_any_window,top94,chain_core,$(PROOF_CORE_RTL),tests/equiv/chain_core.sv,$(PROOF_CORE_PORTS),$(PROOF_CORE_RESET),$(PROOF_CORE_CONST),1)
