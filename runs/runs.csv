@@ -177,3 +177,19 @@ f19,flat,own checks,24,e0b9f41,,,,+32.0,0,+1.2,,,,own checks in z06 on s49 and s
 h10,both,hand-off,24,e0b9f41,,,,,,,,,,hand-off of the partition and the top in z06 and its check: 12 of 12
 s51,bme_chain,signoff,24,e0b9f41,22395,,58.8,+32.0,0,+7.6,0,0,4239,release run in z06: SIGNOFF PASS with the recorded figures compared
 s52,bme_top,signoff,24,e0b9f41,38955,,54.0,+33.1,0,+1.8,0,0,6890,release run in z06: SIGNOFF PASS with the recorded figures compared
+r57,bme_top,routed,24,d29d1e1,38967,,53.97,+28.9,0,+5.6,0,0,6881,r56's ECO database with the crosstalk cure stage padding plain hold to 5 ps: 7 cells added and 278 resized (+4.68 um2) in place of 88 and 359 (+13.06 um2); plain hold +5.44 ps at FF; the estimate -52.7 setup SS and -7.9 hold FF; the same DEF again in z07
+r58,bme_top,crosstalk cure stage,24,d29d1e1,38967,,,,,,,,,the same with plain hold padded to 8 ps: 49 cells added and 282 resized (+7.96 um2); plain hold +5.91 ps at FF; not carried further
+z07,both,release procedure,24,d29d1e1,,,,,,,,,,make signoff from an empty build in a clean clone: layouts equal r54 and r57; s53 s54 SIGNOFF PASS; f20 all own checks pass; h11 12 of 12; s55 s56 SIGNOFF PASS; make signoff passed every step
+s53,bme_chain,signoff,24,d29d1e1,22395,,58.8,+32.0,0,+7.6,0,0,4239,whole run with --record in z07: SIGNOFF PASS
+s54,bme_top,signoff,24,d29d1e1,38955,,53.97,+33.1,0,+4.9,0,0,6881,whole run with --record in z07: SIGNOFF PASS; port skew 32.8 ps; 86.9 mW; IR 0.66% and 0.84%; mutants 30 of 30 and 17 of 20; hold at bus_in_data[415]
+f20,flat,own checks,24,d29d1e1,,,,+32.0,0,+4.6,,,,own checks in z07 on s53 and s54: flat timing (func SS hold +12.1 and FF +5.4; spread 87.1 ps); lanes; SLVT 10.1%; scan of ten chains; floorplan 58.8% and 53.97%; spares 16.87 and 16.33 um: all pass
+h11,both,hand-off,24,d29d1e1,,,,,,,,,,hand-off of the partition and the top in z07 and its check: 12 of 12
+s55,bme_chain,signoff,24,d29d1e1,22395,,58.8,+32.0,0,+7.6,0,0,4239,release run in z07: SIGNOFF PASS with the recorded figures compared (17 of 17)
+s56,bme_top,signoff,24,d29d1e1,38955,,53.97,+33.1,0,+4.9,0,0,6881,release run in z07: SIGNOFF PASS with the recorded figures compared (17 of 17)
+q02,both,signoff,24,9ed6547,,,,,,,,,,--only lock of both levels in the working tree: pass
+i02,bme_top,inserted cells,24,d29d1e1,,,,,,,,,,make record-spare-hold-cells on r57 of z07: 5935 cells added; 1630 hold cells of which 201 (16.1 um2) only before endpoints that meet hold at FF and SS without them; bus group 2360
+b04,bme_top,bench,24,eb8e7ad,,,,,,,,,,make bench-survivor SURVIVOR=top94: all 11 runs pass on the copy with the top's mutant 94 (23 s)
+b05,bme_top,bench,24,eb8e7ad,,,,,,,,,,bench-survivor on a scratch copy with a mutant that starts the window count at 2: all 11 runs fail and the target exits 1
+p01,bme_chain,mutant proof,24,eb8e7ad,,,,,,,,,,proof-top94-any-window: NOT-EQUIVALENT with WINDOW free (tap_data[17]); 62 s; exit 1 as expected
+p02,bme_chain,mutant proof,24,eb8e7ad,,,,,,,,,,proof-top94 with WINDOW loaded at markers and the spacing rule: INCONCLUSIVE after 1387 s (budget 1800 s)
+p03,bme_chain,mutant proof,24,eb8e7ad,,,,,,,,,,proof-top94-ctrl on the decimator and window control alone: INCONCLUSIVE after 1126 s

@@ -16,19 +16,19 @@ bme_chain,timed_endpoints,21922
 bme_chain,wire_length_um,104259
 bme_top,bench_lane_samples_per_kcycle,800
 bme_top,bench_score_cycles,794
-bme_top,cell_area_um2,6889.76
+bme_top,cell_area_um2,6881.38
 bme_top,core_area_um2,58060
 bme_top,die_area_um2,59106.7
 bme_top,excepted_endpoints,45
 bme_top,exceptions,13
-bme_top,hold_slack_ns,0.001832
+bme_top,hold_slack_ns,0.004864
 bme_top,max_delays_ns,12.8483
 bme_top,period_ns,0.8138
-bme_top,power_mw,86.9984
+bme_top,power_mw,86.9457
 bme_top,setup_slack_ns,0.033082
 bme_top,synth_cells,38955
 bme_top,timed_endpoints,39176
-bme_top,wire_length_um,484477
+bme_top,wire_length_um,484397
 bme_top.eco,bench_lane_samples_per_kcycle,800
 bme_top.eco,bench_score_cycles,794
 bme_top.eco,cell_area_um2,6827.87
