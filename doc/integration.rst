@@ -8,21 +8,26 @@ Urubamba-BME Integration
 Urubamba-BME is the multi-beam receive measurement engine of the modem, in ASAP7 at 1228.8 MHz
 (813.8 ps). The top ``bme_top`` holds four placements of the chain partition ``bme_chain``
 (``u_chain0`` to ``u_chain3``, lane k in ``u_chaink``) and eight SRAMs. It is closed at SS
-(0.63 V, 100 C) with hold also at FF. Release 1.1 (commit 9b92a35) was built from an empty
-build folder in run z02: the partition (layout r25, identical to release 1.0's r16) gave SIGNOFF
-PASS in the whole sign-off run s22 and the top (layout r26, identical to r24) in the whole run
-s23, and both release runs passed. Figures of runs on r16 and r24 hold for the release too. The
-top is delivered as a hardened block, and its functions, registers and port behaviour are given
-in the Interface.
+(0.63 V, 100 C) with hold also at FF. The top is delivered as a hardened block, and its
+functions, registers and port behaviour are given in the Interface.
 
-The base of release 1.2 adds spare cells to the base layers of both levels (section 10.3) and
-cures of crosstalk to the top (section 10.4), and the first change of function is made on it in
-metal alone (section 10.2). Release 1.2 (commit 2dabdfa, base commit 45c2405) was built from an
-empty build folder in run z05: the partition (layout r46), the top's base (r47) and the changed
-top (e21) gave SIGNOFF PASS in whole runs s38, s39 and s40, and the release runs s41 and s42 of
-the partition and the changed top passed. Sections 1 to 9 still give release 1.1's figures
-unless they name a run of the base; the README's table gives release 1.2's figure beside
-release 1.1's for each that moved.
+The delivered design is the repaired top with the unchanged partition. The RTL holds release
+1.2's change of function (ID version 2 and a clearable OVERRUN_COUNT, commit dcd25c4) and five
+repairs of the top (commit 0a8ffdd), and the top is laid out again from it with the flow of
+commit d29d1e1. Both levels were built by ``make signoff`` from an empty build folder in a clean
+clone at d29d1e1 (run z07). The partition is layout r54, whose final DEF equals release 1.2's r46
+byte for byte, and the top is layout r57. The whole sign-off runs s53 (partition) and s54 (top)
+gave SIGNOFF PASS, every own check passed (f20), and the hand-off h11 passed its check at all
+twelve modes and corners. The release runs s55 (partition) and s56 (top) gave SIGNOFF PASS
+with their recorded figures compared. The figures of these notes come from z07's runs unless a sentence
+names an earlier run, and a figure of an earlier run was not counted again on r57.
+
+Release 1.1 (commit 9b92a35, run z02) and release 1.2 (commit 2dabdfa, base commit 45c2405, run
+z05) are history for their receivers. Release 1.2's top was its base r47, with spare cells in
+both levels (section 10.3), changed in metal alone by the change of function (section 10.2). That
+change is now part of the RTL, and the repaired top has had no metal-only change. Section 1.4
+lists the changes from release 1.0 to 1.1, and section 1.5 those from release 1.2 to the
+repaired top.
 
 1.1 Hand-off views
 ------------------
@@ -62,8 +67,9 @@ The folders hold no file of the ASAP7 kit, changed or not. The netlist of the to
 ``bme_chain`` and the two SRAMs, whose LEF and Liberty come from the ASAP7 platform of the open
 flow. One SPEF serves every corner, since the kit has one set of extraction rules, and ``make
 handoff`` fails if sign-off's parasitics differ between corners. It is sign-off's own extraction,
-which carries less wire capacitance than the router's (14.8 pF against 16.6 pF on the
-partition), so the receiver's timer reads the same delays as sign-off.
+so the receiver's timer reads the same delays as sign-off. It carries less wire capacitance than
+the router's, 14.8 pF against 16.6 pF on the partition in run h01 on layout r11. The router's
+figure was not counted again on r54, whose sign-off extraction carries 15.4 pF (s53).
 
 Each SDC is written by OpenSTA, the receiver's timer, from the routed DEF and sign-off's
 parasitics, in a session that loads the libraries of its own corner only. Every budget,
@@ -81,13 +87,21 @@ outside its folder, on sign-off parasitics of another layout than the current ``
 lane reports older than the top's sign-off run, and on a file whose name the platform also holds,
 plain or compressed.
 
-Release 1.2 hands off the top changed by the metal-only ECO of section 10.2 (``make handoff
-checks-handoff HANDOFF_TOP=eco``). The partition still comes from its base. The top's folder is
-then written from ``build/flow/bme_top_eco`` and sign-off run ``build/signoff/bme_top.eco``, its
-lane reports come from the own checks on the changed top (``build/checks/eco``), and its views
-are written from the changed database into ``build/flow/bme_top_eco/routed``, beside the base's.
-``make checks-handoff`` with the same setting compares the top against the changed top's run.
-The folder also holds the files listed below.
+The hand-off of the repaired top (h11) was written from the top's own layout r57 in
+``build/flow/bme_top`` and sign-off run s54, with the lane reports of the own checks f20, and its
+folders hold only the files above. Its manifest names commit d29d1e1 with uncommitted changes, because
+the whole runs with ``--record`` had rewritten ``runs/signoff.csv`` in the clone before the
+hand-off, and leaves the layout run unrecorded, because the run was made without
+``HANDOFF_RUN``. No other file of the clone differed from d29d1e1.
+
+Release 1.2 handed off the top changed by the metal-only ECO of section 10.2 instead (``make
+handoff checks-handoff HANDOFF_TOP=eco``), which applies only at the commits where the ECO stage
+runs. The partition still came from its base. The top's folder was then written from
+``build/flow/bme_top_eco`` and sign-off run ``build/signoff/bme_top.eco``, its lane reports came
+from the own checks on the changed top (``build/checks/eco``), and its views were written from
+the changed database into ``build/flow/bme_top_eco/routed``, beside the base's. ``make
+checks-handoff`` with the same setting compares the top against the changed top's run. That
+folder also held the files listed below, which the repaired top's folder does not.
 
 ========================  ====================================================================
 file                      contents
@@ -103,11 +117,12 @@ file                      contents
 ``BASE_COMMIT``           the commit of the base layers, from ``eco/BASE_COMMIT``
 ========================  ====================================================================
 
-The hand-off of the changed top also fails if a slack figure is missing from either run, if the
-two runs did not read the same base DEF, if ``eco/BASE_COMMIT`` is missing or not committed, and
-if the base's layout sources (``rtl``, ``constraints``, the level and common folders of ``flow``
-and the synthesis and layout scripts) differ from that commit. The manifest names the layout
-folder, final DEF and sign-off run of each level, and the base of the top with its commit.
+With ``HANDOFF_TOP=eco`` the hand-off also fails if a slack figure is missing from either run,
+if the two runs did not read the same base DEF, if ``eco/BASE_COMMIT`` is missing or not
+committed, and if the base's layout sources (``rtl``, ``constraints``, the level and common
+folders of ``flow`` and the synthesis and layout scripts) differ from that commit. Its manifest
+names the layout folder, final DEF and sign-off run of each level, and the base of the top with
+its commit.
 
 1.2 Clock gates of the kit
 --------------------------
@@ -131,8 +146,9 @@ and under ``(!ENA * !SE)``), or when the output folder is the kit's own. The SDC
 and the hand-off check was run, with files that the script derived.
 
 The endpoints that stock OpenSTA leaves unconstrained on the hand-off netlists, SDCs and SPEF
-are listed below, from one session for each mode and corner (run h03). The count was the same
-at SS, FF and TT.
+are listed below, from one session for each mode and corner on release 1.0's layouts (run h03).
+The count was the same at SS, FF and TT. These counts were not taken again on r54 and r57, whose
+hand-off check ran with the derived files only (h11).
 
 =========  =====  ================  ================
 level      mode   kit's files       derived files
@@ -161,23 +177,22 @@ hand-off carries sign-off's parasitics, and each SDC names the reference registe
 picks at its corner, so the only gap left is the rounding of sign-off's figures to 1 fs. ``HANDOFF_CHECK_CELLS=kit`` runs the same sessions
 with the kit's own sequential files, which gave the counts of section 1.2.
 
-On the layouts of release 1.1, the partition's r16 and the top's r24, all twelve checks passed
-with no unconstrained endpoint (run h04, on the whole runs s20 and s21). The worst slacks are
-listed below in ps. Hand-off and sign-off agree to the last digit that sign-off gives, so each
-value stands for both.
+On the partition r54 and the repaired top r57, all twelve checks passed with no unconstrained
+endpoint (run h11, on the whole runs s53 and s54). The worst slacks are listed below in ps.
+Hand-off and sign-off agree to the last digit that sign-off gives, so each value stands for both.
 
 =========  =====  ========  ========  ========  ========  ========  ========
 level      mode   setup SS  setup FF  setup TT  hold SS   hold FF   hold TT
 =========  =====  ========  ========  ========  ========  ========  ========
-bme_chain  func   27.865    256.093   215.189   23.288    6.796     13.028
-bme_chain  shift  749.576   857.742   818.472   23.288    6.306     13.028
-bme_top    func   30.350    224.171   183.845   16.177    0.799     7.940
-bme_top    shift  662.898   817.729   762.649   16.394    0.901     7.855
+bme_chain  func   32.033    240.537   203.485   18.392    7.628     13.343
+bme_chain  shift  732.696   846.975   805.353   18.392    7.628     13.343
+bme_top    func   33.082    228.276   178.433   17.923    4.864     11.375
+bme_top    shift  463.557   734.054   635.816   17.923    4.988     11.375
 =========  =====  ========  ========  ========  ========  ========  ========
 
-On the release 1.0 layouts, rebuilt, the same twelve checks had passed as well (run h03).
-The largest gap was 0.0005 ps. With one SDC for each mode, written with all three corners
-loaded, the largest gap had been 0.920 ps (run h02).
+The same twelve checks had passed on release 1.1's layouts (h04) and on the release 1.0 layouts,
+rebuilt (h03), where the largest gap was 0.0005 ps. With one SDC for each mode, written with all
+three corners loaded, the largest gap had been 0.920 ps (run h02).
 
 1.4 Changes from release 1.0
 ----------------------------
@@ -198,6 +213,27 @@ the following changes.
 The tables of sections 2 and 3 give the new figures. The hand-off views of release 1.1 hold
 them.
 
+1.5 Changes from release 1.2
+----------------------------
+
+The repaired top keeps the partition of release 1.2 and changes the top's function and its
+layout. A receiver of release 1.2 must take the following changes.
+
+* The top's function changes by five repairs, and release 1.2's change of function is now in
+  the RTL itself. The Interface states the repaired behaviour, and section 6 gives the new reset
+  lengths at the pins.
+* The top is laid out again from that RTL (r57), so its netlist, timing views, SDCs, SPEF, LEF
+  and GDS are all new and must not be mixed with release 1.2's. It is not a metal-only change of
+  release 1.2's base, and every spare of the top is free again (section 10.3).
+* The east pins are placed by the layout from the netlist. Their positions in r57 are given in
+  section 2.2 and differ from those these notes gave for release 1.1's r24. Release 1.2's east
+  pins were not compared.
+* The die, the core, the lane and bus pins, the macro placement and the M8 and M9 straps of r57's
+  DEF are as sections 2 and 3 give them for release 1.1, and the feed points of the IR figures
+  are unchanged.
+* The partition's layout r54 equals release 1.2's r46 byte for byte. Its hand-off views were
+  written again by h11 from sign-off run s53.
+
 2 Outlines and pins
 ===================
 
@@ -209,12 +245,12 @@ The outlines below are taken from the routed DEF files.
 =========  ===============================  ===============================  =================
 level      die (um)                         core (um)                        run
 =========  ===============================  ===============================  =================
-bme_chain  131.814 x 55.080, 7,260.3 um2    130.734 x 54.000, 0.54 margin    r11
-bme_top    232.146 x 254.610, 59,106.7 um2  229.986 x 252.450, 1.08 margin   r24
+bme_chain  131.814 x 55.080, 7,260.3 um2    130.734 x 54.000, 0.54 margin    r54
+bme_top    232.146 x 254.610, 59,106.7 um2  229.986 x 252.450, 1.08 margin   r57
 =========  ===============================  ===============================  =================
 
 The blocks inside the top are placed as in the table below, by their lower left corners (run
-r24). The partitions stand in a column on the west with channels of 8.09 um. The covariance SRAMs
+r57). The partitions stand in a column on the west with channels of 8.09 um. The covariance SRAMs
 stand in rows on the north and south core edges, and the codebook and score SRAMs in the middle
 band.
 
@@ -241,7 +277,7 @@ instance            cell             origin (um)         orientation
 Every signal pin of the top is a shape on the die edge, 0.084 x 0.024 um on M4 or
 0.024 x 0.084 um on M5, at a pitch of 0.096 um within a group, except the bus pins, which are
 spread over the partition column. The groups are listed below by edge (coordinates of pin
-centres in um, run r24).
+centres in um, run r57).
 
 ==========  =====  ============================  ==================================================
 edge        layer  pins                          position
@@ -251,7 +287,8 @@ west        M4     lane 1, 27 pins               y 153.660 to 156.156, lane_clk1
 west        M4     lane 2, 27 pins               y 98.268 to 100.764, lane_clk2 at 99.516
 west        M4     lane 3, 27 pins               y 35.100 to 37.596, lane_clk3 at 36.348
 north       M5     bus_in_valid, bus_in_data     x 5.244 (valid), data bits 0 to 511 in order
-                                                 at x 5.532 to 136.812, 0.257 um apart
+                                                 at x 5.532 to 136.812, 0.240 or 0.288 um
+                                                 apart (0.257 um on average)
 south       M5     bus_out_valid, bus_out_data   at the same x as bus_in on the north edge
 east        M4     203 pins                      y 85.116 to 169.500, listed below
 ==========  =====  ============================  ==================================================
@@ -259,18 +296,19 @@ east        M4     203 pins                      y 85.116 to 169.500, listed bel
 In each lane group the order from south to north is lane_rst_nk, lane_datak[0] to [11],
 lane_clkk, lane_datak[12] to [23] and lane_framek. Each lane group lies opposite the lane pins
 of its partition. The east pins lie along the middle band between the SRAM rows, with core_clk
-at its centre. Their positions are listed below.
+at its centre. The layout places them from the netlist, so they moved with the repaired RTL.
+Their positions are listed below.
 
 ==================================  ==========================
 east pins                           y (um)
 ==================================  ==========================
-core_clk, axi_clk_out               127.308, 117.276
-core_rst_n, axi_rst_n               104.220, 110.844
-slot_strobe, rpt_valid, rpt_ready   120.732, 104.700, 104.796
-rpt_data[63:0]                      97.116 to 153.468
-s_axi_* (117 pins)                  85.308 to 138.588
-scan_en, scan_mode                  151.164, 123.612
-scan_in[7:0], scan_out[7:0]         85.116 to 169.500, 147.708 to 148.956
+core_clk, axi_clk_out               127.308, 110.460
+core_rst_n, axi_rst_n               109.020, 109.788
+slot_strobe, rpt_valid, rpt_ready   122.748, 155.292, 155.004
+rpt_data[63:0]                      125.340 to 160.188
+s_axi_* (114 pins)                  85.308 to 125.820
+scan_en, scan_mode                  151.068, 122.364
+scan_in[7:0], scan_out[7:0]         85.116 to 169.500, 153.276 to 153.948
 ==================================  ==========================
 
 2.3 Pins of the partition
@@ -278,7 +316,7 @@ scan_in[7:0], scan_out[7:0]         85.116 to 169.500, 147.708 to 148.956
 
 In its own frame the partition has its 27 lane pins on the west edge on M4 at y 22.428 to
 24.924 (lane_clk at 23.676), in the same order as the top's lane groups. Its 171 core-side pins
-lie on the east edge on M4 at y 2.844 to 32.988 (run r11). Its supply pins are its M5 straps
+lie on the east edge on M4 at y 2.844 to 32.988 (run r54). Its supply pins are its M5 straps
 (section 3.2).
 
 3 Layers and supply
@@ -288,7 +326,7 @@ lie on the east edge on M4 at y 2.844 to 32.988 (run r11). Its supply pins are i
 ----------
 
 The layers each level uses, and what its abstract leaves free, are given below. Both abstracts
-obstruct their whole outline on every layer they use (run r11 and r12 hand-off views).
+obstruct their whole outline on every layer they use (hand-off views of h11, on r54 and r57).
 
 =========  ==============  ========================  ==============  ===========================
 level      signal routing  supply                    obstructed      may run over the level
@@ -306,7 +344,7 @@ tracks stay free for the bus and the wide buses of the covariance array.
 3.2 Supply grid
 ---------------
 
-The straps of both levels are listed below, as drawn in the DEF files of runs r11 and r24. VDD
+The straps of both levels are listed below, as drawn in the DEF files of runs r54 and r57. VDD
 and VSS are the only supplies.
 
 =========  =====  ===========  ===========  ==================================================
@@ -352,15 +390,15 @@ table below.
 =========  ===================  ==================================  ==================================
 level      limit per rail       VDD, worst point                    VSS, worst point
 =========  ===================  ==================================  ==================================
-bme_chain  0.75% (5.25 mV)      0.117%, 0.82 mV (s20)               0.108%, 0.75 mV (s20)
-bme_top    2.25% (15.75 mV)     0.658%, 4.61 mV at (223.5, 121.2)   1.019%, 7.13 mV at (223.5, 121.5)
-                                (s21)                               (s21)
+bme_chain  0.75% (5.25 mV)      0.105%, 0.73 mV (s53)               0.103%, 0.72 mV (s53)
+bme_top    2.25% (15.75 mV)     0.662%, 4.63 mV at (71.3, 158.8)    0.844%, 5.91 mV at (223.5, 110.2)
+                                (s54)                               (s54)
 =========  ===================  ==================================  ==================================
 
 The partition's figure is taken with ideal supplies on its 44 M5 pin straps of each net. Both
-figures are static and use the power of the workload run at TT, 8.46 mW for a partition (s20)
-and 85.7 mW for the whole top with its partitions and SRAMs (s21). Release 1.0's top drew 98.4 mW
-and dropped 1.54% and 1.65% (s13).
+figures are static and use the power of the workload run at TT, 8.51 mW for a partition (s53)
+and 86.9 mW for the whole top with its partitions and SRAMs (s54). The top's worst VDD point lies
+over u_chain1. Release 1.0's top drew 98.4 mW and dropped 1.54% and 1.65% (s13).
 
 4 Clocks
 ========
@@ -395,41 +433,42 @@ the core_clk tree on its own branch, apart from the divider (section 4.2).
 4.2 Insertion as built
 ----------------------
 
-The measured insertion at each level is listed below. The f08 figures come from the flat design
-of the top's layout r24 and the partition's layout r16 with sign-off's parasitics (s21, s20),
-and the r11 and r12 figures from the layout's own reports.
+The measured insertion at each level is listed below. The f20 figures come from the flat design
+of the top's layout r57 and the partition's layout r54 with sign-off's parasitics (s54, s53),
+and the r54 and r57 figures from the final clock reports of the layout.
 
 =============================================  ===========================  ===========================
 figure                                         SS                           FF
 =============================================  ===========================  ===========================
-core_clk, top's sinks from the pin             314.3 to 382.0 ps (f08)      178.5 to 224.6 ps (f08)
-core_clk, partition sinks from the top's pin   358.6 to 382.2 ps (f08)      214.1 to 230.0 ps (f08)
-core_clk, spread over every sink, func         67.9 ps (f08)                51.5 ps (f08)
-core_clk, spread over every sink, shift        72.3 ps (f08)                52.3 ps (f08)
-core_clk at the partition pins                 119.7 to 145.2 ps (r12)      73.3 to 88.3 ps (r12)
-core_clk, partition sinks from its own pin     211.7 to 272.2 ps (r11)      126.8 to 160.0 ps (r11)
-core_clk, SRAM clock pins                      314.3 to 339.8 ps (f08)      178.5 to 197.4 ps (f08)
-core_clk, bus stage 0, led                     345.9 to 382.0 ps (f08)      198.9 to 224.6 ps (f08)
-core_clk, AXI registers in shift mode          366.3 to 371.3 ps (f08)      213.4 to 217.3 ps (f08)
-top port registers against the top's mean      21.8 ps (s21)                15.4 ps (s21)
-chain port registers against the chain's mean  6.2 ps (s20)                 4.2 ps (s08)
-axi_clk sinks from the core_clk pin            530.2 to 535.3 ps (f08)      294.5 to 298.3 ps (f08)
+core_clk, top's sinks from the pin             299.8 to 386.8 ps (f20)      171.2 to 226.0 ps (f20)
+core_clk, partition sinks from the top's pin   335.0 to 363.0 ps (f20)      200.7 to 225.0 ps (f20)
+core_clk, spread over every sink, func         87.1 ps (f20)                54.8 ps (f20)
+core_clk, spread over every sink, shift        87.1 ps (f20)                57.7 ps (f20)
+core_clk at the partition pins                 87.3 to 111.1 ps (r57)       53.1 to 68.7 ps (r57)
+core_clk, partition sinks from its own pin     213.6 to 268.6 ps (r54)      127.2 to 161.6 ps (r54)
+core_clk, SRAM clock pins                      299.8 to 352.8 ps (f20)      171.2 to 206.7 ps (f20)
+core_clk, bus stage 0, led                     324.7 to 368.4 ps (f20)      191.8 to 213.2 ps (f20)
+core_clk, AXI registers in shift mode          373.1 to 380.1 ps (f20)      217.6 to 222.1 ps (f20)
+top port registers against the top's mean      32.8 ps (s54)                16.6 ps (s54)
+chain port registers against the chain's mean  6.9 ps (s53)                 5.2 ps (s53)
+axi_clk sinks from the core_clk pin            499.7 to 506.7 ps (f20)      281.6 to 286.1 ps (f20)
 axi_clk_out at its pin, early and late         484.1 and 557.0 ps (s09)     268.2 ps early (s09)
-lane clocks, capture flops from the lane pin   240.7 to 263.8 ps (f08)      137.7 to 144.7 ps (f08)
-lane capture skew, per lane                    22.1 to 22.3 ps (f08)        6.5 ps (f08)
-lane data-arrival spread, per lane             25.6 to 26.0 ps (f08)        11.5 to 11.9 ps (f08)
-lane capture slack, setup and hold             +258.1 and +134.3 ps (f08)   +262.9 and +214.9 ps (f08)
+lane clocks, capture flops from the lane pin   231.2 to 256.2 ps (f20)      132.3 to 139.2 ps (f20)
+lane capture skew, per lane                    23.9 to 24.0 ps (f20)        6.3 ps (f20)
+lane data-arrival spread, per lane             26.0 to 27.5 ps (f20)        11.6 to 12.2 ps (f20)
+lane capture slack, setup and hold             +221.1 and +165.3 ps (f20)   +244.5 and +232.0 ps (f20)
 =============================================  ===========================  ===========================
 
-The core_clk at the partition pins and axi_clk_out figures are those of release 1.0 and were
-not measured again on r24. Bus stage 0 is clocked ahead of the top's mean on purpose
-(section 8); 52 of its 513 registers sit on leaves shared with other registers and keep the
-tree's arrival, which gives the upper end of its range.
+The axi_clk_out figures are those of release 1.0's run s09 and were not measured again on r57.
+Bus stage 0 is clocked ahead of the top's mean on purpose (section 8). In r57 the clock tree
+stage moved 14 of the 25 leaves of the bus ports, with 324 of their 513 registers, up one level,
+and kept a leaf where the move would have put it more than 42 ps ahead. The registers on the kept
+leaves have the tree's arrival, which gives the upper end of the range.
 
 The SRAM clock pins hang on the register tree ahead of the registers to ease hold on their
-inputs. The timer's own ``report_clock_skew`` reads 152.8 ps at SS in func (f08), because its
-worst pair ends on the clock pin of an SRAM clock gate, which taps the tree early and is not a
-sink.
+inputs. The timer's own ``report_clock_skew`` reads 161.7 ps at SS in func (f20). In f08 its worst
+pair ended on the clock pin of an SRAM clock gate, which taps the tree early and is not a sink.
+The pair behind the f20 figure was not looked at.
 
 In shift mode core_clk reaches the 96 AXI registers through the axi_clk select. Its core input
 taps the branch that puts these registers at the core registers' mean, chosen with the shift
@@ -445,6 +484,7 @@ r14         f05     own tap                                             86.4 ps
 r15         f06     own tap                                             85.6 ps
 r17         f07     own tap                                             85.6 ps
 r24         f08     own tap                                             72.3 ps
+r57         f20     own tap                                             87.1 ps
 ==========  ======  ==================================================  ===============
 
 4.3 Reference of the port budgets
@@ -455,38 +495,38 @@ register of the level, the one nearest the mean arrival over the level's registe
 the pin. Each hand-off SDC names that register with ``-reference_pin`` on its clock pin. The
 receiver's timer then takes its propagated arrival from the hand-off netlist and SPEF, which is
 the latency that sign-off resolved, and needs no other file or procedure. Every reference is the
-CLK pin of a rising-edge scan flop, and the budgets count from the rising edge of core_clk, with
-the budget as the maximum and 0 as the minimum. Sign-off picks the register nearest the mean at
-each corner, and the SDC of each corner names the register that sign-off picks there. The
-registers of the release 1.1 folders are listed below (runs h03 for the partition, h04 for the
-top).
+CLK pin of a rising-edge flop, and the budgets count from the rising edge of core_clk, with the
+budget as the maximum and 0 as the minimum. Sign-off picks the register nearest the mean at each
+corner, and the SDC of each corner names the register that sign-off picks there. The registers
+of the h11 folders are listed below. All are scan flops except the top's reference in func at
+SS, which is the spare flop ``spare_c66_ff0``, a plain flop on the core_clk tree (section 10.3).
 
 =========  =====  ======  =============================================
 level      mode   corner  reference pin
 =========  =====  ======  =============================================
-bme_top    func   SS      ``u_score.part_high[214]$_DFF_P_/CLK``
-bme_top    func   FF      ``u_score.pair_term[21]$_DFF_P_/CLK``
-bme_top    func   TT      ``u_score.re_s[26]$_DFFE_PP_/CLK``
-bme_top    shift  SS      ``u_cov_ram3.read_data[114]$_DFFE_PP_/CLK``
-bme_top    shift  FF      ``u_cov.shifted[35]$_DFF_P_/CLK``
-bme_top    shift  TT      ``u_score.half_a[20]$_DFF_P_/CLK``
-bme_chain  func   SS      ``u_corr.g_tap[10].stored[0]$_DFF_P_/CLK``
-bme_chain  func   FF      ``u_corr.plus_diff[6][8]$_DFF_P_/CLK``
-bme_chain  func   TT      ``u_corr.g_tap[0].stored[2]$_DFF_P_/CLK``
-bme_chain  shift  SS      ``u_elastic.g_bank[3].entry[43]$_DFF_P_/CLK``
-bme_chain  shift  FF      ``u_elastic.g_bank[8].entry[39]$_DFF_P_/CLK``
-bme_chain  shift  TT      ``u_elastic.g_bank[0].entry[32]$_DFF_P_/CLK``
+bme_top    func   SS      ``spare_c66_ff0/CLK``
+bme_top    func   FF      ``u_cov.result_rs[248]$_DFFE_PP_/CLK``
+bme_top    func   TT      ``u_regs.ack_rdata[7]$_DFFE_PP_/CLK``
+bme_top    shift  SS      ``u_bus_stage0.out_data[190]$_DFF_P_/CLK``
+bme_top    shift  FF      ``u_cov.result_rs[374]$_DFFE_PP_/CLK``
+bme_top    shift  TT      ``u_regs.wdata_q[29]$_DFFE_PP_/CLK``
+bme_chain  func   SS      ``u_refgen.x1[19]$_DFFE_PP_/CLK``
+bme_chain  func   FF      ``u_corr.plus_diff[0][5]$_DFF_P_/CLK``
+bme_chain  func   TT      ``u_corr.g_lag[15].sum_real[0]$_DFF_P_/CLK``
+bme_chain  shift  SS      ``iq_gain[8]$_DFF_P_/CLK``
+bme_chain  shift  FF      ``u_corr.g_lag[18].sum_real[27]$_DFF_P_/CLK``
+bme_chain  shift  TT      ``u_corr.g_tap[3].stored[17]$_DFF_P_/CLK``
 =========  =====  ======  =============================================
 
-The mean arrivals at sign-off are listed below.
+The mean arrivals in func mode at sign-off are listed below.
 
 =========  =========  ====================  ====================  ====================
 level      clock      SS                    TT                    FF
 =========  =========  ====================  ====================  ====================
-bme_top    core_clk   343.7 ps (s21)        253.2 ps (s21)        201.4 ps (s21)
-bme_top    axi_clk    498.7 ps (s21)        357.1 ps (s21)        277.8 ps (s21)
-bme_chain  core_clk   239.0 ps (s08)        177.3 ps (s08)        142.0 ps (s08)
-bme_chain  lane_clk   198.1 ps (s08)        142.3 ps (s08)        111.0 ps (s08)
+bme_top    core_clk   335.3 ps (s54)        246.2 ps (s54)        195.9 ps (s54)
+bme_top    axi_clk    471.7 ps (s54)        339.9 ps (s54)        266.8 ps (s54)
+bme_chain  core_clk   239.3 ps (s53)        177.7 ps (s53)        142.8 ps (s53)
+bme_chain  lane_clk   190.6 ps (s53)        136.8 ps (s53)        106.8 ps (s53)
 =========  =========  ====================  ====================  ====================
 
 The owner's registers that face the report, strobe and bus ports should therefore see core_clk
@@ -517,7 +557,11 @@ ports                             reference in func         func                
 ================================  ========================  =========================  =====================
 
 In shift mode every clocked budget counts from core_clk at the reference pin of the shift SDC
-(section 4.3), and the lane and AXI ports are timed as data against core_clk.
+(section 4.3), and the lane and AXI ports are timed as data against core_clk. In func mode the
+paths from core_clk to s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready and
+s_axi_rvalid are declared false. The AXI reset, which is timed on core_clk, also holds these
+outputs low at the pins, and it moves them only while the master does not sample them
+(section 6).
 The lane window is the pin's valid window of 330 ps either side of each edge, so the owner must
 bring each lane's clock and data to the top's pins with matched delays. The partition takes the
 same window at its own lane pins, because the top's port buffers delay clock and data alike.
@@ -567,24 +611,24 @@ top's own flops, and leaves at scan_out[k]. The chains are listed below.
 ==============  =========================================  ============================
 chain           flops                                      end to end
 ==============  =========================================  ============================
-top 0, 4        3,792, of which 2,696 in the partition     not inverting (f03)
-top 2, 6        3,793, of which 2,696 in the partition     inverting (f03)
-top 1, 3, 5, 7  3,793, of which 2,699 in the partition     inverting (f03)
-partition 0     2,696, the first 12 falling-edge (r11)     not inverting (f03)
-partition 1     2,699, the first 13 falling-edge (r11)     inverting (f03)
+top 0, 4        3,799, of which 2,696 in the partition     inverting (f20)
+top 2, 6        3,800, of which 2,696 in the partition     not inverting (f20)
+top 1, 3, 5, 7  3,800, of which 2,699 in the partition     not inverting (f20)
+partition 0     2,696, the first 12 falling-edge (r54)     not inverting (f20)
+partition 1     2,699, the first 13 falling-edge (r54)     inverting (f20)
 ==============  =========================================  ============================
 
-The top's chain lengths are those of run r12. Each partition chain starts on the falling-edge
+The top's chain lengths are those of run r57. Each partition chain starts on the falling-edge
 lane capture flops (SDFL), which the lane clock mux clocks from core_clk in shift mode. Data on
 scan_in must therefore settle within the first half of the shift cycle, which the 40% budget
 gives, and no lockup latch is needed. Each partition keeps 28 flops out of its chains and the
-top 5 (r11, r12). Every chain shifted a flush and a random pattern through the routed netlists
-(f03). The flat shift timing has +554.8 ps of setup at SS and +5.5 ps of hold at FF (f07).
+top 5 (r54, r57). Every chain shifted a flush and a random pattern through the routed netlists
+(f20). The flat shift timing has +471.1 ps of setup at SS and +4.6 ps of hold at FF (f20).
 In functional mode scan_in reaches only the SI pins of the falling-edge flops, so its path into
 a partition is bounded by one lane period without hold. Sign-off times the top in shift mode
 with the partition's merged view, whose lane pins have no clock in that mode, so it leaves
 them unconstrained. The partition's shift view times them, and the hand-off check that reads it
-finds no unconstrained endpoint at any corner (h03).
+finds no unconstrained endpoint at any corner (h11).
 
 8 Pass-through bus
 ==================
@@ -597,47 +641,55 @@ synthesis put behind its QN output. The floorplan fixes them under their bits: `
 in the channel between u_chain0 and u_chain1, its inverters in the channel between u_chain1 and
 u_chain2, and ``u_bus_stage1`` with its inverters in the channel between u_chain2 and u_chain3.
 Each bit runs straight down the partition column on M6 and M7 in four spans of about 60 um, and
-the bus never enters the east region. Stage 0 is clocked ahead of the other stage, by leaf buffers that skip one level of the tree,
-so that its port paths meet hold without delay cells. With the spares the tree is one level
-deeper and one level of lead is 27 to 58 ps, so the ECO stage gives a leaf whose port registers
-lead the mean by more than 37 ps at SS on the extracted wires the next smaller drive (eight
-leaves from BUFx6f to BUFx4 in r45, worst lead 32.7 ps in s34). The bus ports have 325.5 ps outside on each side. The
-worst output setup slack is +186.3 ps at SS on bus_out_data[510] and the worst input setup slack
-+212.0 ps (s21), and the stage flops sit within 21.8 ps of the top's mean arrival at SS (s21). In shift mode the stage flops are part of
-the scan chains, so bus_out carries scan data.
+the bus never enters the east region. Stage 0 is clocked ahead of the other stage, by leaf
+buffers that skip one level of the tree, so that its port paths meet hold without delay cells.
+With the spares the tree is one level deeper and one level of lead is 27 to 58 ps. The ECO stage
+therefore gives a leaf whose port registers lead the mean by more than 37 ps at SS on the
+extracted wires the next smaller drive, and the crosstalk cure stage does the same to 33 ps on
+its own reading (section 10.4). In r57 the ECO stage resized three leaves and the cure stage took
+seven more down to BUFx4, from a lead of 35.4 to 32.8 ps, and sign-off reads a worst lead of
+32.8 ps at SS on ``u_bus_stage0.out_data[426]`` (s54). The bus ports have 325.5 ps outside on
+each side. The worst output setup slack is +177.5 ps at SS on bus_out_data[465] and the worst
+input setup slack +171.1 ps on bus_in_data[303] (s54). The thinnest hold of the top is on this
+input, +4.9 ps at FF from bus_in_data[415] into stage 0 (s54). In shift mode the stage flops are
+part of the scan chains, so bus_out carries scan data.
 
 9 Estimates and open items
 ==========================
 
-The sign-off list of open items is empty. Both levels of release 1.0 passed whole sign-off runs
-(s12, s13). The figures below rest
-on estimates or are checked by reasoning only.
+The list of open items (``signoff/pending``) is empty. The top's utilization is 53.97% of its
+own area (16,227.0 um2 of cells and SRAM in 30,065.4 um2, f20), and both levels passed whole
+sign-off runs (s53, s54). The figures below
+rest on estimates or are checked by reasoning only.
 
 - The kit gives the SRAMs typical timing views only. Every path that touches an SRAM is an
-  estimate, timed with a 10% derate on the macros at every corner (s13).
+  estimate, timed with a 10% derate on the macros at every corner (s54).
 - SRAM power is taken as 3.5 mW for each 256x128 and 1.2 mW for each 256x32, so the top's power
-  and IR drop are estimates (s13). The activity comes from a simulation without cell delays,
-  so glitch power is left out (s12, s13).
+  and IR drop are estimates (s54). The activity comes from a simulation without cell delays,
+  so glitch power is left out (s53, s54).
 - The top's GDS holds empty SRAM cells, so DRC and LVS of the top cover everything but the
   SRAMs' inside.
-- The kit has no antenna rules, so no antenna check was run (s12, s13).
+- The kit has no antenna rules, so no antenna check was run (s53, s54).
 - Sign-off times the top with the partition's Liberty views, not flat. The flat run covers the
-  paths across the hierarchy and the clock figures in both modes at SS and FF (f07). In shift
+  paths across the hierarchy and the clock figures in both modes at SS and FF (f20). In shift
   mode the partitions' lane pins are timed only by the flat run and by the hand-off check
   (section 7).
-- Five mutants survive the bench in every sign-off run (s12, s13). The equivalence checker
-  proved the top's mutant in the decimator of u_chain2 (pair_b loaded in cycles without a
-  compute) equal to the original at every port. The other four are argued to leave every port
-  of the top unchanged, as listed below, and none of them is proved (Verification, section 7).
-- The hold repair at global route on the top places hold cells before endpoints that meet hold
-  without them, because its estimate misses the extracted hold by a few picoseconds and its
-  margin is 8 ps. Layout r15 holds 3,286 hold cells, and 1,864 of them stand only before
-  endpoints that meet hold at FF without them (Cells inserted into the top by the layout,
-  section 5). Trading them needs a routed trial for each change. They are left for area and
-  power recovery after release 1.0, together with the limit buffers on the bus nets and the
-  rebuffering of the timing-driven global placement.
+- Sign-off times no crosstalk. By the layout tool's estimate r57 misses setup at SS by 52.7 ps
+  and hold at FF by 7.9 ps after the cure stage (section 10.4).
+- Six mutants survive the bench in the sign-off runs s53 and s54, three in the partition's draw
+  and three in the top's. The equivalence checker proved the top's mutant in the decimator of
+  u_chain2 (pair_b loaded in cycles without a compute) equal to the original at every port. The
+  other five are argued to leave every port of the top unchanged, as listed below, and none of
+  them is proved (Verification, section 7).
+- The top places hold cells before endpoints that meet hold without them, at global route on the
+  router's estimate and in the ECO and cure stages with a margin of 5 ps. Layout r57 holds 1,630
+  hold cells, of which 66 were placed at global route and 1,564 first appear in the final layout,
+  after the ECO and cure stages. 201 of them (16.1 um2) stand only before endpoints that meet
+  hold at FF without them, and all of these also meet hold at SS without them (``make
+  record-spare-hold-cells`` on r57). Trading them needs a routed trial for each change. They are
+  left for area and power recovery, together with the limit buffers on the bus nets.
 
-The four surviving mutants that are not proved are listed below.
+The five surviving mutants that are not proved are listed below.
 
 =====  ===============================  =============================  ===========================================
 level  mutant                           equivalence check              why the top's ports are unchanged
@@ -650,7 +702,7 @@ chain  valid_2 without reset            differs at dec_valid after a   The top r
 chain  out_valid reset to 1             no answer in 1,679 s           The extra sample after reset steps only the
        (decimator)                                                     reference's x1 and the correlator's product
                                                                        registers, which are reloaded before use.
-chain  accumulate stuck at 1            not run                        The extra updates fall where every lag
+chain  accumulate stuck at 1            no answer in 3,600 s           The extra updates fall where every lag
        (chain control)                                                 symbol is zero, which needs a window of at
                                                                        least one sample. The top clamps WINDOW to
                                                                        64 or more.
@@ -659,6 +711,12 @@ top    picked_valid stuck at 1          differs at tap_data when tap   The top r
                                         start and its conversion. No   start aborts the entry before the first
                                         answer in 556 s with reads     rewrite of tap 0.
                                         only under tap_ready.
+top    window settings latched in       differs with WINDOW free. No   The partition's copy of WINDOW changes
+       every sample but the first       answer in 1,387 s with WINDOW  three cycles after a marker is read, one
+       (window control of u_chain2)     changing as the top changes    cycle before the marker enters the
+                                        it.                            decimator. A marker read early, or on one
+                                                                       lane alone, aborts the entry, and the
+                                                                       next marker restarts the count.
 =====  ===============================  =============================  ===========================================
 
 10 Engineering changes
@@ -701,8 +759,18 @@ resized 28 cells and routed 2,025 nets again without a violation left by the rou
 rose from +5.8 to +11.9 ps with setup unchanged. The trial's database went no further, and
 sign-off was not run on it.
 
+On the repaired top r57 the stage resized three clock leaves for port skew, then added 1,593 cells,
+resized 71 and routed 2,607 nets again. On its own timing the worst hold rose from -98.0 ps (at SS)
+to +5.1 ps (at FF), with setup at SS unchanged at +33.1 ps. On the partition r54 it changed
+nothing, and setup stayed at +32.0 ps and hold at +7.6 ps.
+
 10.2 Functional ECO
 -------------------
+
+The repaired top had no functional ECO. Release 1.2's change of function is part of its RTL,
+``make signoff`` does not run the metal-only stage, and ``eco/BASE_COMMIT`` still names 9084492,
+the candidate base after release 1.2, not a base of the repaired top. The procedure below and its
+figures belong to release 1.2's changed top and to that candidate.
 
 A functional change after release leaves the frozen RTL, the constraints and the flow as they
 are. It is a patch in ``eco/`` for ``patch -p1`` against the released commit, named
@@ -836,13 +904,13 @@ two nets, and its output is left open. A metal-only ECO takes a spare into use b
 input off the tie nets or by loading its output. A spare flop taken into use is a functional
 flop outside the scan chains.
 
-The plan of each level is given below (layouts r27 and r51). The lattice points lie one pitch
-apart on alternate rows, so that every point of the core is within one pitch (Manhattan) of a
-point. A point that falls on a macro moves to the nearest free row space, and one that then
-lands on a cluster already there is dropped. Row space farther than the reach from every
-cluster then gets clusters of its own, farthest first, in every fourth row and in each piece of
-a row between macros. The mix follows the cell types that the synthesized netlist uses most,
-with a buffer, NAND, NOR and AO22 added, since the kit has no mux cell.
+The plan of each level is given below (layouts r54 and r57, own checks f20). The lattice points lie
+one pitch apart on alternate rows, so that every point of the core is within one pitch (Manhattan)
+of a point. A point that falls on a macro moves to the nearest free row space, and one that then
+lands on a cluster already there is dropped. Row space farther than the reach from every cluster
+then gets clusters of its own, farthest first, in every fourth row and in each piece of a row
+between macros. The mix follows the cell types that the synthesized netlist uses most, with a
+buffer, NAND, NOR and AO22 added, since the kit has no mux cell.
 
 ==========================  ===================================  ===================================
 figure                      bme_chain                            bme_top
@@ -855,9 +923,9 @@ cluster                     DFFHQNx1 x2, INVx1 x2, BUFx2,        DFFHQNx1, INVx1
                             AO32x1, XOR2x2, XNOR2x2, with        TIEHIx1
                             TIELOx1 and TIEHIx1
 spares, flops               288, 36 (12.5%)                      1,040, 104 (10.0%)
-worst distance              16.9 um                              17.0 um
-area of the spares          about 32 um2                         about 121 um2
-routed utilization          58.8% of the outline                 53.8% of the own area
+worst distance              16.87 um                             16.33 um
+area of the spares          about 36 um2                         about 121 um2
+routed utilization          58.8% of the outline                 53.97% of the own area
 ==========================  ===================================  ===================================
 
 Release 1.2's top carried two inverters and an OA21 in each cluster. Its change of function
@@ -869,22 +937,22 @@ NOR2 spares (run e24, ``runs/crosstalk_cure.rst``). The OR-AND gate of the top's
 therefore an OAI21, which serves as a NAND2, a NOR2 or an inverter with tied inputs, where the
 OA21 had mostly served as an AND2. The partition's mix is that of release 1.2.
 
-The partition's spare flops are sinks of its core_clk tree. In the top, 73 spare flops within
-15 um of a core_clk register are taken off the net while the tree is built and then each joins
-its nearest leaf outside the bus, and the other 31 are sinks of the tree. A far spare flop that
-the tree leaves more than 25 ps from the registers' mean at SS then moves to the leaf within
-80 um that brings it nearest (11 of 31 in r45). The tree builder had put three of them on the
-partitions' clock leaves, about 200 ps ahead of the registers. Built with every spare flop as a
-sink, the top's tree was one level deeper and about 45 ps later at SS, and bus stage 0, clocked
-one buffer ahead, then stood 47 ps before the mean, over the port registers' limit (run s27).
-Hung on leaves up to 145 um away, the far spare flops broke the clock slew limit at TT (run s29).
-In r45 the worst clock slew at TT is 46.2 ps, on a far spare flop (s34).
+The partition's spare flops are sinks of its core_clk tree. In the top, the spare flops within 15
+um of a core_clk register (72 in r57) are taken off the net while the tree is built and then each
+joins its nearest leaf outside the bus, and the others (32) are sinks of the tree. A far spare flop
+that the tree leaves more than 25 ps from the registers' mean at SS then moves to the leaf within
+80 um that brings it nearest (2 of 32 in r57). The tree builder had put three of the far spare
+flops on the partitions' clock leaves, about 200 ps ahead of the registers. Built with every spare
+flop as a sink, the top's tree was one level deeper and about 45 ps later at SS, and bus stage 0,
+clocked one buffer ahead, then stood 47 ps before the mean, over the port registers' limit (run
+s27). Hung on leaves up to 145 um away, the far spare flops broke the clock slew limit at TT (run
+s29). In r57 the worst clock slew at TT is 49.0 ps, on the far spare flop ``spare_c51_ff0`` (s54).
 
 The spare plan of each level is held to the rules below by ``make checks-spares``, which runs
 with the other own checks. Logic cells are the standard cells other than spares, taps, fill,
 decap and tie cells, and the tie cells are not counted as spares. A spare that an ECO took into
-use is a logic cell, and only the free spares count toward the rules. On the changed top of run
-e20, 1,001 of the 1,040 spares remain free, 104 of them flops.
+use is a logic cell, and only the free spares count toward the rules. On r54 and r57 every spare
+is free (f20). On release 1.2's changed top (run e20), 1,001 of the 1,040 spares remained free.
 
 =============================  ==============================================================
 rule                           limit
@@ -925,33 +993,52 @@ drives      the net that a used spare's output loads, if any
 Sign-off times no crosstalk, and the layout tool's own crosstalk buffering, which takes every net
 that neighbours could disturb, stays off in the top. Crosstalk is instead measured by the layout
 tool's estimate of switching neighbours on wires extracted as sign-off extracts them (``make
-crosstalk-bme_top``, ``tools/README.rst`` section 6), and three cures are part of the base. The
-bus nets route at twice the spacing on M6 and M7, because the bits side by side switch together.
-The top's ECO stage repairs setup and hold that fail under the estimate in up to two more rounds,
-by sizing alone. From release 1.3 a cure stage follows the ECO stage (``make xtalk-bme_top``,
-``flow/bme_top/crosstalk_cure.tcl``, settings in ``flow/bme_top/settings_crosstalk.tcl``). It
-runs in a session of its own, because within the ECO stage the estimate read hold 4.5 ps better
-than a fresh session on the same wires. Each of its rounds takes the paths that fail setup under
-the estimate, times the same pins plain, and cures each net that adds 5 ps or more at its cause:
+crosstalk-bme_top``, ``tools/README.rst`` section 6), and three cures are part of the top's flow.
+The bus nets route at twice the spacing on M6 and M7, because the bits side by side switch
+together. The top's ECO stage repairs setup and hold that fail under the estimate in up to two more
+rounds. Since the candidate base after release 1.2 a cure stage follows the ECO stage (``make
+xtalk-bme_top``, ``flow/bme_top/crosstalk_cure.tcl``, settings in
+``flow/bme_top/settings_crosstalk.tcl``). It runs in a session of its own, because within the ECO
+stage the estimate read hold 4.5 ps better than a fresh session on the same wires. Each of its
+rounds takes the paths that fail setup under the estimate, times the same pins plain, and cures
+each net that adds 5 ps or more at its cause:
 the driver takes the next drive of its own function (up to x4), or, where the wire carries most
 of the push or no stronger drive exists, the net is routed again at twice the spacing. The worst
 nets were driven by x1 scan flops and inverters with slews of 140 to 280 ps at SS. The rounds
-stop once setup is met, and a last round pads hold that misses under the estimate to 1 ps.
+stop once setup is met or plain timing runs short. The stage also gives the bus leaves whose
+port registers lead the mean by more than 33 ps the next smaller drive (section 8). Its last
+round pads plain hold, which sign-off times, to 5 ps.
 
 On the base of release 1.2 (r45, r47) the estimate left 121 endpoints short of setup at SS by up
-to 61.2 ps and 197 bits of bus stage 0 short of hold at FF by up to 4.4 ps (run x04). On the base
-of release 1.3 (r51) the cure took setup under the estimate from -66.6 to +0.05 ps with 341
+to 61.2 ps and 197 bits of bus stage 0 short of hold at FF by up to 4.4 ps (run x04). On the
+candidate base r51 the cure took setup under the estimate from -66.6 to +0.05 ps with 341
 drivers one step up, 318 nets spaced and 24 hold cells (9.1 um2 in all), and run x08 measured
 +0.05 ps of setup at SS and +1.10 ps of hold at FF, with no endpoint failing in any mode or
 corner (``runs/crosstalk_cure.rst``). Whether the estimate's misses were real has not been
 checked against a timer with crosstalk, since none is on the machine, and glitch noise is not
-measured. With all of its own sign-off terms the tool still reads -166 ps of setup, which no cure
-here aims at.
+measured. With all of its own sign-off terms the tool still read -166 ps of setup on r51 (x08),
+which no cure here aims at. That figure was not measured on r57.
+
+The cure stage's figures on the repaired top r57 are listed below, from its own report. It ran one
+round, with 269 drivers one step up and 192 nets spaced, and stopped because plain hold at FF fell
+from -3.65 to -3.71 ps in it. Its hold round then added or resized nine cells. In all it added 7
+cells, resized 278 (+4.68 um2) and routed 902 nets again. The misses that remain under the estimate
+are not cured, and no separate crosstalk measurement was run on r57.
+
+=========================  ==================  ==================
+figure                     before the cure     after the cure
+=========================  ==================  ==================
+setup at SS, estimate      -59.06 ps           -52.70 ps
+hold at FF, estimate       -9.84 ps            -7.92 ps
+setup at SS, plain         +33.09 ps           +33.10 ps
+hold at FF, plain          -3.65 ps            +5.44 ps
+port registers' worst      35.4 ps             32.8 ps
+lead at SS
+=========================  ==================  ==================
 
 A receiver of the base layers must keep the following for a later metal change: every cell in
 place (spares and fill included), the spares' tie cells and tie nets, the clock tree with the
 spare flops on it, the supply layers M8 and M9 with their vias, and, on the candidate base after
-release 1.2, the nets that the cure stage routed at twice the spacing (DEF rule
-``crosstalk_spacing``). A spare taken into use is
-listed in the level's spare inventory as used, and a spare flop taken into use is a functional
-flop outside the scan chains.
+release 1.2 and on r57, the nets that the cure stage routed at twice the spacing (DEF rule
+``crosstalk_spacing``). A spare taken into use is listed in the level's spare inventory as used,
+and a spare flop taken into use is a functional flop outside the scan chains.
