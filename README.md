@@ -11,7 +11,7 @@ stream. The chain partition `bme_chain` is hardened once and placed four times i
 
 ![bme_top after routing](doc/images/bme_top_routed.png)
 
-The picture shows the routed top with the repaired RTL (layout r56, section "Status" below),
+The picture shows the routed top with the repaired RTL (layout r57, section "Status" below),
 drawn from its GDS: the four partitions in a column on the west in lane order, the pass-through
 bus crossing them straight down on M6 and M7, the covariance SRAMs in rows of three on the north
 and south edges, the codebook and score SRAMs in the middle band, and the top's own logic between
@@ -44,27 +44,30 @@ The partition's RTL is unchanged. The top is laid out again from the repaired RT
 metal-only ECO stage of release 1.2 is no longer part of `make signoff` or CI (`eco/README.rst`
 names the commits at which it runs).
 
-One `make signoff` from an empty build folder in a clean clone at commit e0b9f41 (run z06,
-`runs/top_repairs.rst`, section 4) rebuilt the partition (r54) and the top (r56), whose final DEF
-files equal those of the builds in the working tree byte for byte, and ran one after the other:
+The crosstalk cure stage's last round pads plain hold, which sign-off times, to 5 ps (commit
+d29d1e1). It had padded hold under the layout tool's crosstalk estimate to 1 ps, which on r56
+added 88 buffers and took 81 hold buffers up to x4, left the estimate short all the same, and put
+the top's utilization 0.0003 points over its limit (`runs/hold_round.rst`).
 
-* the whole run of the partition with `--record` (s49): **SIGNOFF PASS**, setup +32.0 ps at SS,
-  hold +7.6 ps at FF, as in release 1.2;
-* the whole run of the top with `--record` (s50): **SIGNOFF PASS**, setup +33.1 ps at SS, hold
-  +1.8 ps at FF, port skew 32.9 ps, 6,889.8 um2 of cells, 87.0 mW;
-* every own check (f19), all passing except the floorplan check, which reads the top's
-  utilization as 54.0003% against 53% within one point (open items below, `signoff/pending`);
-* the hand-off of both levels and its check (h10, 12 of 12);
-* the release runs of the partition (s51) and the top (s52), both **SIGNOFF PASS**, each
+One `make signoff` from an empty build folder in a clean clone at d29d1e1 (run z07,
+`runs/hold_round.rst`, section 3) rebuilt the partition (r54, the same final DEF as release 1.2's
+r46) and the top (r57, the same final DEF as the trial in the working tree), and ran one after
+the other:
+
+* the whole run of the partition with `--record` (s53): **SIGNOFF PASS**, setup +32.0 ps at SS,
+  hold +7.6 ps at FF;
+* the whole run of the top with `--record` (s54): **SIGNOFF PASS**, setup +33.1 ps at SS, hold
+  +4.9 ps at FF, port skew 32.8 ps, 6,881.4 um2 of cells, 86.9 mW;
+* every own check (f20), all passing, the floorplan check with the top at 53.97% of its own area;
+* the hand-off of both levels and its check (h11, 12 of 12);
+* the release runs of the partition (s55) and the top (s56), both **SIGNOFF PASS**, each
   comparing its recorded figures with `runs/signoff.csv` (17 of 17 each).
 
-`make signoff` therefore failed one step, and the repaired top is not signed off by the project's
-own rule until that item is closed. Sign-off's lock check read no lock in the clone (not
-applicable there); the earlier whole runs s47 and s48 in the working tree, on r54 and on r55, the
-top before its cure stage was run again with a 33 ps port skew target, passed it and gave
-SIGNOFF PASS. `make ci` gave 13 passed and 0 failed in a clean clone with an empty HOME at
-e0b9f41 (27 minutes, beside z06) and again at d18f659, the commit that records z06 (24 minutes). `runs/signoff_excerpts_repaired.txt` holds lines of z06's
-reports, and `runs/signoff.csv` holds s49's and s50's figures.
+`make signoff` passed every step, so the repaired top is signed off. Sign-off's lock check read
+no lock in the clone, where it is not applicable; in the working tree it passed for both levels
+(q02). `runs/signoff_excerpts_repaired.txt`
+holds lines of z07's reports (written by `scripts/signoff_excerpts.py`), and `runs/signoff.csv`
+holds s53's and s54's figures.
 
 Crosstalk by the layout tool's estimate is still not cured on the repaired top (open items).
 
@@ -187,73 +190,65 @@ The RTL is frozen at commit b8bf007. From then on an RTL change needs a reason f
 review or a failing test, and coverage runs in CI beside the bench and mutant checks.
 
 The following table gives each target with its figure for the repaired top, from the runs of
-z06 on the partition r54 and the top r56 (s49 and s50 whole runs, f19 own checks, h10 hand-off,
-s51 and s52 release runs), beside release 1.2's figure from the runs of z05 on the partition r46, the top's base
-r47 and the changed top e21. The inserted cells, spare hold cells and bus group were not counted
-on r56.
+z07 on the partition r54 and the top r57 (s53 and s54 whole runs, f20 own checks, h11 hand-off,
+s55 and s56 release runs, i02 inserted cells), beside release 1.2's figure from the runs of z05
+on the partition r46, the top's base r47 and the changed top e21.
 
 | target | required | repaired top | release 1.2 | run |
 |---|---|---|---|---|
-| setup, SS, 5% OCV | >= 0 | chain +32.0 ps, top +33.1 ps (each level alone) | chain +32.0 ps, changed top +10.7 ps, base top +46.0 ps (each level alone) | s49, s50 |
-| hold, FF | >= 0 | chain +7.6 ps, top +1.8 ps (each level alone) | chain +7.6 ps, changed top +4.1 ps, base top +4.1 ps (each level alone) | s49, s50 |
-| flat timing across the hierarchy | >= 0 | func SS setup +32.0, hold +17.8 ps; func FF hold +1.2 ps; shift setup +472.2 ps at SS, hold +2.1 ps at FF; 0 unconstrained endpoints and 0 clock sinks without a clock in every mode and corner; the 248 tied inputs of free spare flops listed apart | changed top: func SS setup +10.6, hold +17.6 ps; func FF hold +4.1 ps; shift setup +563.6 ps at SS, hold +4.1 ps at FF; 0 unconstrained endpoints and 0 clock sinks without a clock in every mode and corner; the 248 tied inputs of free spare flops listed apart | f19 |
-| core_clk insertion, every sink | <= 595 ps | 387.2 ps at SS in func and shift (flat) | 363.5 ps at SS in func, 379.6 ps in shift (flat) | f19 |
-| core_clk skew | <= 100 ps | spread over every sink, spare flops included, 87.4 ps at SS and 55.1 ps at FF in func, 87.4 and 57.7 ps in shift (flat) | spread over every sink, spare flops included, 76.9 ps at SS and 65.8 ps at FF in func, 93.0 and 69.7 ps in shift (flat) | f19 |
-| port registers against their level's mean | <= 35 ps | top 32.9 ps (bus stage 0), chain 6.9 ps at SS in func | top 32.7 ps (bus stage 0, led on purpose, against sign-off's 40.7 ps window), chain 16.1 ps at SS in func | s50, s49 |
-| axi_clk insertion | <= 700 ps | 506.8 ps at SS (flat) | 486.0 ps at SS (flat) | f19 |
-| lane clock insertion, per lane | <= 350 ps | 255.2 to 256.2 ps at SS | 255.2 to 256.1 ps at SS | f19 |
-| lane capture skew | <= 30 ps | 23.9 to 24.0 ps at SS | 23.9 to 24.0 ps at SS | f19 |
-| lane data-arrival spread | <= 60 ps | 26.0 to 27.5 ps at SS, 11.6 to 12.2 ps at FF | 25.5 to 27.1 ps at SS, 11.4 to 12.1 ps at FF | f19 |
-| lane capture setup and hold against the valid window | >= 0 | setup +221.1 ps, hold +165.3 ps at SS; FF passes | setup +221.1 ps, hold +166.0 ps at SS; FF passes | f19 |
-| static IR drop, top | <= 2.25% per rail | VDD 0.66%, VSS 0.84% at the 16 um pads of the feed points | VDD 0.66%, VSS 0.77% at the 16 um pads of the feed points (base) | s50 |
-| static IR drop, partition | <= 0.75% per rail | 0.10% | 0.10% | s49 |
-| SLVT share | <= 32% of cells | 10.1% of the whole as routed (chain 11.6%, top 6.5%) | 11.5% of the whole as routed (chain 11.6%, top 11.4%) | f19 |
-| utilization | partitions 58%, top 53%, within one point | chain 58.8% of the outline; **top 54.0003% of its own area, over the one point by 0.0003** (r55: 53.995%) | chain 58.8% of the outline, top 53.9% of its own area as routed, spares included | f19, f18 |
-| outline | chain <= 7,300 um2, top <= 62,700 um2 | 7,260.3 and 59,107 um2 | 7,260.3 and 59,107 um2 | s49, s50 |
-| outline aspect, channels | <= 1.15, <= 12 um | die 232.1 x 254.6 um, aspect 1.10; channels 8 um | die 232.1 x 254.6 um, aspect 1.10; channels 8 um | f19 |
-| spare cells | 1% of logic cells (256 and 423 at least), one in ten a flop, every logic cell within 25 um of a cluster | chain 288 (36 flops), top 1,040 (104 flops), none in use; worst distance 16.87 and 16.33 um | chain 288 (36 flops), top 1,040 (104 flops), 39 of them in use in the changed top; worst distance 16.9 um in both | f19 |
-| top cell area (goal) | <= 7,500 um2 | 6,889.8 um2 | 6,874.4 um2 (base 6,874.4 um2) | s50 |
-| top power (goal) | <= 94 mW | 87.0 mW with the partitions and SRAMs, bench workload at TT | 87.0 mW with the partitions and SRAMs, bench workload at TT (base 87.0 mW) | s50 |
-| cells added by the top's layout (goal) | <= 12,000 | not counted | 6,402 (spares counted apart) |  |
-| hold cells spare at every corner (goal) | <= 200 | not counted | **399, missed** |  |
-| bus group (goal) | <= 2,052, 4 a bit | not counted | **2,627, missed** (1,042 of them hold cells) |  |
-| cells | about 113,000 as placed | 148,959 logic cells as the spare check counts them (4 x 26,135 + 44,419), spares and tie cells apart, at LAGS = 24 | 148,864 logic cells as the spare check counts them (4 x 26,135 + 44,324), spares and tie cells apart, at LAGS = 24 | f19 |
-| score_cycles | <= 1,099 | 794 | 794 | s50 |
-| lane_samples_per_kcycle | >= 799 | 800 | 800 | s50 |
-| bus latency | exactly two core cycles | checked in every cycle of every bench run | checked in every cycle of every bench run | s50 |
-| scan shift through every chain | every chain | 2 partition chains and 8 top chains of 3,799 to 3,800 flops shift a flush and a random pattern; spare flops outside the chains | 2 partition chains and 8 top chains of 3,792 to 3,793 flops shift a flush and a random pattern; spare flops outside the chains | f19 |
-| mutants | 26 of 30, 14 of 20 | chain 30 of 30 and 17 of 20, top 30 of 30 and 17 of 20 | chain 30 of 30 and 17 of 20, changed top 30 of 30 and 18 of 20 | s49, s50 |
-| coverage | 90% of lines and branches | chain 98.9% of lines and 97.2% of branches, top 97.9% and 97.2% | chain 98.9% of lines and 97.2% of branches, changed top 97.9% and 97.2% | s49, s50 |
-| hand-off views | stand alone, no kit file | partition and top: every SDC of each mode and corner loaded alone gives 0 unconstrained endpoints and the worst setup and hold of sign-off at SS, FF and TT (12 of 12) | partition and changed top: every SDC of each mode and corner loaded alone gives 0 unconstrained endpoints and the worst setup and hold of sign-off at SS, FF and TT (12 of 12); the top's folder adds both spare inventories, the change list, the slacks before and after and the base commit | h10 |
+| setup, SS, 5% OCV | >= 0 | chain +32.0 ps, top +33.1 ps (each level alone) | chain +32.0 ps, changed top +10.7 ps, base top +46.0 ps (each level alone) | s53, s54 |
+| hold, FF | >= 0 | chain +7.6 ps, top +4.9 ps (each level alone) | chain +7.6 ps, changed top +4.1 ps, base top +4.1 ps (each level alone) | s53, s54 |
+| flat timing across the hierarchy | >= 0 | func SS setup +32.0, hold +12.1 ps; func FF hold +5.4 ps; shift setup +471.1 ps at SS, hold +4.6 ps at FF; 0 unconstrained endpoints and 0 clock sinks without a clock in every mode and corner; the 248 tied inputs of free spare flops listed apart | changed top: func SS setup +10.6, hold +17.6 ps; func FF hold +4.1 ps; shift setup +563.6 ps at SS, hold +4.1 ps at FF; 0 unconstrained endpoints and 0 clock sinks without a clock in every mode and corner; the 248 tied inputs of free spare flops listed apart | f20 |
+| core_clk insertion, every sink | <= 595 ps | 386.8 ps at SS in func and shift (flat) | 363.5 ps at SS in func, 379.6 ps in shift (flat) | f20 |
+| core_clk skew | <= 100 ps | spread over every sink, spare flops included, 87.1 ps at SS and 54.8 ps at FF in func, 87.1 and 57.7 ps in shift (flat) | spread over every sink, spare flops included, 76.9 ps at SS and 65.8 ps at FF in func, 93.0 and 69.7 ps in shift (flat) | f20 |
+| port registers against their level's mean | <= 35 ps | top 32.8 ps (bus stage 0), chain 6.9 ps at SS in func | top 32.7 ps (bus stage 0, led on purpose, against sign-off's 40.7 ps window), chain 16.1 ps at SS in func | s54, s53 |
+| axi_clk insertion | <= 700 ps | 506.7 ps at SS (flat) | 486.0 ps at SS (flat) | f20 |
+| lane clock insertion, per lane | <= 350 ps | 255.2 to 256.2 ps at SS | 255.2 to 256.1 ps at SS | f20 |
+| lane capture skew | <= 30 ps | 23.9 to 24.0 ps at SS | 23.9 to 24.0 ps at SS | f20 |
+| lane data-arrival spread | <= 60 ps | 26.0 to 27.5 ps at SS, 11.6 to 12.2 ps at FF | 25.5 to 27.1 ps at SS, 11.4 to 12.1 ps at FF | f20 |
+| lane capture setup and hold against the valid window | >= 0 | setup +221.1 ps, hold +165.3 ps at SS; FF passes | setup +221.1 ps, hold +166.0 ps at SS; FF passes | f20 |
+| static IR drop, top | <= 2.25% per rail | VDD 0.66%, VSS 0.84% at the 16 um pads of the feed points | VDD 0.66%, VSS 0.77% at the 16 um pads of the feed points (base) | s54 |
+| static IR drop, partition | <= 0.75% per rail | 0.10% | 0.10% | s53 |
+| SLVT share | <= 32% of cells | 10.1% of the whole as routed (chain 11.6%, top 6.5%) | 11.5% of the whole as routed (chain 11.6%, top 11.4%) | f20 |
+| utilization | partitions 58%, top 53%, within one point | chain 58.8% of the outline, top 53.97% of its own area | chain 58.8% of the outline, top 53.9% of its own area as routed, spares included | f20 |
+| outline | chain <= 7,300 um2, top <= 62,700 um2 | 7,260.3 and 59,107 um2 | 7,260.3 and 59,107 um2 | s53, s54 |
+| outline aspect, channels | <= 1.15, <= 12 um | die 232.1 x 254.6 um, aspect 1.10; channels 8 um | die 232.1 x 254.6 um, aspect 1.10; channels 8 um | f20 |
+| spare cells | 1% of logic cells (256 and 423 at least), one in ten a flop, every logic cell within 25 um of a cluster | chain 288 (36 flops), top 1,040 (104 flops), none in use; worst distance 16.87 and 16.33 um | chain 288 (36 flops), top 1,040 (104 flops), 39 of them in use in the changed top; worst distance 16.9 um in both | f20 |
+| top cell area (goal) | <= 7,500 um2 | 6,881.4 um2 | 6,874.4 um2 (base 6,874.4 um2) | s54 |
+| top power (goal) | <= 94 mW | 86.9 mW with the partitions and SRAMs, bench workload at TT | 87.0 mW with the partitions and SRAMs, bench workload at TT (base 87.0 mW) | s54 |
+| cells added by the top's layout (goal) | <= 12,000 | 5,935 (spares counted apart) | 6,402 (spares counted apart) | i02 |
+| hold cells spare at every corner (goal) | <= 200 | **201, missed by 1** (16.1 um2) | **399, missed** | i02 |
+| bus group (goal) | <= 2,052, 4 a bit | **2,360, missed** (740 of them hold cells) | **2,627, missed** (1,042 of them hold cells) | i02 |
+| cells | about 113,000 as placed | 148,878 logic cells as the spare check counts them (4 x 26,135 + 44,338), spares and tie cells apart, at LAGS = 24 | 148,864 logic cells as the spare check counts them (4 x 26,135 + 44,324), spares and tie cells apart, at LAGS = 24 | f20 |
+| score_cycles | <= 1,099 | 794 | 794 | s54 |
+| lane_samples_per_kcycle | >= 799 | 800 | 800 | s54 |
+| bus latency | exactly two core cycles | checked in every cycle of every bench run | checked in every cycle of every bench run | s54 |
+| scan shift through every chain | every chain | 2 partition chains and 8 top chains of 3,799 to 3,800 flops shift a flush and a random pattern; spare flops outside the chains | 2 partition chains and 8 top chains of 3,792 to 3,793 flops shift a flush and a random pattern; spare flops outside the chains | f20 |
+| mutants | 26 of 30, 14 of 20 | chain 30 of 30 and 17 of 20, top 30 of 30 and 17 of 20 | chain 30 of 30 and 17 of 20, changed top 30 of 30 and 18 of 20 | s53, s54 |
+| coverage | 90% of lines and branches | chain 98.9% of lines and 97.2% of branches, top 97.9% and 97.2% | chain 98.9% of lines and 97.2% of branches, changed top 97.9% and 97.2% | s53, s54 |
+| hand-off views | stand alone, no kit file | partition and top: every SDC of each mode and corner loaded alone gives 0 unconstrained endpoints and the worst setup and hold of sign-off at SS, FF and TT (12 of 12) | partition and changed top: every SDC of each mode and corner loaded alone gives 0 unconstrained endpoints and the worst setup and hold of sign-off at SS, FF and TT (12 of 12); the top's folder adds both spare inventories, the change list, the slacks before and after and the base commit | h11 |
 
 The core_clk skew is judged as the spread of the late arrivals over every register and SRAM
 clock pin of both levels, in both modes, since scan shift is driven on the core_clk pin. The
-cells added by the top's layout, the spare hold cells and the bus group are counted by
-`scripts/inserted_cells.tcl` on r24 and on release 1.0 rebuilt, as `runs/area_recovery.rst`
-describes.
+cells added by the top's layout, the spare hold cells and the bus group are counted by `make
+record-spare-hold-cells` (`scripts/inserted_cells.tcl`, as `runs/area_recovery.rst` describes),
+on r57 in i02.
 
 ## Open items and weaknesses
 
 Nothing is pending in sign-off. The following remain, each described where it is named.
 
-* The top's utilization is 54.0003% of its own area against 53% within one point, over by
-  0.0003 points, so `make signoff` in z06 failed its own floorplan check and the item stands in
-  `signoff/pending`. The crosstalk cure stage's port skew repair (7 bus leaves down in drive) and
-  the hold cells that followed added 1.5 um2 over r55, which read 53.995%. A trial with a 34 ps
-  target reached the same 32.8 ps lead on the stage's own reading and was stopped before it
-  finished, and no other layout was tried.
-* The top's hold slack at FF is thin: +1.8 ps (s50), on the input bus_in_data[458] into bus
-  stage 0, and flat timing read +1.2 ps (f19). The port skew repair slows bus stage
-  0's leaves, and the cure stage's hold round pads only to 1 ps under the crosstalk estimate.
-* By the layout tool's crosstalk estimate the repaired top misses setup at SS by 52.9 ps and hold
-  at FF by 9.6 ps after the cure stage (r56; r55 72.8 and 10.4 ps, release 1.2's r47 61.2 and
+* By the layout tool's crosstalk estimate the repaired top misses setup at SS by 52.7 ps and hold
+  at FF by 7.9 ps after the cure stage (r57; r56 52.9 and 9.6 ps, release 1.2's r47 61.2 and
   4.4 ps, the candidate r53 14.0 ps and none). The cure's rounds are not repeatable across small
   changes of the layout. No other tool here times crosstalk, and noise is not analysed.
 * Five surviving control mutants are neither killed nor proved: the partition's 94, 104 and 107,
   and the top's 90 and 94. The top's 95 is proved equivalent (`proof-top95`). The top's 94 came
-  with the repaired RTL: it inverts the condition of the partition's own latch of the window
-  settings, which the top's copy made redundant, and no test or proof answers it (Verification
-  plan, section 7). Mutant 107's proof gave no answer in 3,600 s.
+  with the repaired RTL: it inverts the condition of the partition's own latch of WINDOW, which
+  the top's copy made redundant. Every bench run passes on its copy (b04), and with WINDOW
+  changing as the top changes it the equivalence checker gave no answer in 1,387 s (p02) and, on
+  the decimator and window control alone, in 1,126 s (p03) (Verification plan, section 7).
+  Mutant 107's proof gave no answer in 3,600 s.
 * The Interface's figures for when a write of WINDOW, SEED or SHIFTS applies (up to 16 core
   cycles after the marker edge to that window, from 20 to the next), for lane pauses (no lane
   flag up to 12 ns, OVERFLOW at once from 23 ns, UNDERFLOW from 30 ns) and for the skew from
@@ -268,17 +263,22 @@ Nothing is pending in sign-off. The following remain, each described where it is
 * The path from core_clk to the AXI valid and ready pins is declared false. Its reason is checked
   by a checker bound into the top in two bench runs (`make bench-gate-check`), not proved.
 * No functional ECO was made on the repaired top. Its spares stand as planned (1,040, worst
-  distance 16.33 um, f18), and the ECO stage and its scripts run only at the commits that
+  distance 16.33 um, f20), and the ECO stage and its scripts run only at the commits that
   `eco/README.rst` names. `eco/BASE_COMMIT` still names the candidate's base 9084492.
+* The hand-off manifests of z07 name d29d1e1 with uncommitted changes, because the whole runs
+  with `--record` rewrite `runs/signoff.csv` in the clone before `make signoff` writes the
+  hand-off, and leave the layout run unrecorded, because z07 ran without `HANDOFF_RUN`. No other
+  file of the clone differed from d29d1e1.
 * The ECO stage's own timing after its repairs is not to be trusted: in the same session it read
   hold 4.5 ps better (r47) and port skew 6.2 ps better (r51) than a fresh session on the same
   database, which agrees with sign-off. The cause is not known. The cure stage therefore works on
   a fresh reading, and the ECO stage's figures in `eco_changes.rpt` are its own.
-* Two goals of release 1.1's area recovery were missed on release 1.2's base (run i01): 399 hold
-  cells spare at every corner against at most 200, and a bus group of 2,627 cells against at most
-  2,052. Neither is a sign-off limit, and they were not counted again on the repaired top.
-* The integration notes' sections 1 to 9 still give release 1.1's figures unless they name a run
-  of a later layout, apart from section 6 (resets), which states the repaired design.
+* Two goals of release 1.1's area recovery are missed on the repaired top r57 (i02): 201 hold
+  cells spare at every corner against at most 200, and a bus group of 2,360 cells against at most
+  2,052 (release 1.2's base: 399 and 2,627, i01). Neither is a sign-off limit.
+* The integration notes give the repaired top's figures from z07. A few figures that were not
+  measured again on r54 or r57 keep their earlier run, which the sentence names (for example
+  axi_clk_out at its pin, s09, and the router's wire capacitance, h01).
 * The hand-off check times the lane_data inputs of the partitions in shift mode through the
   partition's shift view, which sign-off's merged view leaves unconstrained, so a path that only
   the check times can make it fail (h06 on e02).
@@ -326,6 +326,7 @@ sign-off: only SIGNOFF PASS is signed off.
                            # then the release runs of both levels
     make bench-before      # the bench on the RTL before the top's repairs, where the new cases fail
     make bench-gate-check  # bench runs with the AXI reset gate's checker bound into the top
+    make bench-survivor SURVIVOR=top94  # every bench run on a copy with one surviving mutant
     make record-inserted-cells   # the top's inserted cells by cause and net group
     make checks-spares     # the spare cells of both levels against their plan, with inventories
     make xtalk-bme_top     # the top's crosstalk cure stage, after its ECO stage (part of the flow)
