@@ -65,8 +65,9 @@ the other:
 
 `make signoff` passed every step, so the repaired top is signed off. Sign-off's lock check read
 no lock in the clone, where it is not applicable; in the working tree it passed for both levels
-(q02). `runs/signoff_excerpts_repaired.txt`
-holds lines of z07's reports (written by `scripts/signoff_excerpts.py`), and `runs/signoff.csv`
+(q02). `make ci` gave 13 passed and 0 failed in a clean clone with an empty HOME at bb74551, the
+commit that records z07 (30 minutes). `runs/signoff_excerpts_repaired.txt` holds lines of z07's
+reports (written by `scripts/signoff_excerpts.py`), and `runs/signoff.csv`
 holds s53's and s54's figures.
 
 Crosstalk by the layout tool's estimate is still not cured on the repaired top (open items).
