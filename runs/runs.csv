@@ -8,27 +8,27 @@ r06,bme_top,detailed placement,24,f7a2cf3,37603,61453,,+42.7,0,,,,5504,bus fence
 r07,bme_chain,routed,24,7054a83,22395,25714,70.0,+34.2,0,+7.0,0,0,4161,scan stitch; clock tree; routing M1-M5; GDS; sign-off layout and timing groups pass (s01)
 r08,bme_top,routed,24,49ce685,37603,61291,64,+9.1,0,+5.9,0,0,,scan stitch; clock trees on the routed partition views; routing to M7; GDS; IR and scan_out arcs open (s02)
 s03,bme_chain,signoff,24,0f46af4,22395,25714,70.0,+39.6,0,+7.0,0,0,4181,whole sign-off run with --record: SIGNOFF PASS
-s01,bme_chain,signoff,24,7054a83,22395,25714,70.0,+39.6,0,+7.0,0,0,4161,whole run then groups alone: layout and timing pass; bench, crossings and port buffers fixed after it
+s01,bme_chain,signoff,24,7054a83,22395,25714,70.0,+39.6,0,+7.0,0,0,4161,"whole run then groups alone: layout and timing pass; bench, crossings and port buffers fixed after it"
 s02,bme_top,signoff,24,49ce685,37603,61291,64,+7.1,0,+5.8,0,0,,whole run then groups alone on the final layout: IR drop and 8 unconstrained scan endpoints fail
-f01,flat,own checks,24,0f46af4,,164147,,-553.6,-4439.9,-119.7,,,,flat timing, lane report, SLVT and scan shift on the sign-off netlists and SPEF of s02 and s03
+f01,flat,own checks,24,0f46af4,,164147,,-553.6,-4439.9,-119.7,,,,"flat timing, lane report, SLVT and scan shift on the sign-off netlists and SPEF of s02 and s03"
 r09,bme_chain,routed,24,b8bf007,22395,26464,57.7,+24.1,0,+5.8,0,0,4187,outline fixed at 131.8 x 55.1 um (58%); scan_in bound of a lane period; lane data balanced after global route (24.7 ps); views per mode and merged
 r10,bme_top,routed,24,b8bf007,38022,70310,53.3,+15.4,0,+6.7,0,0,8663,die 245.1 x 254.6 um (53% own area); M8/M9 straps every 5 um; divider clocked 40 ps ahead of the mean; scan_in bound of a lane period
 s04,bme_chain,signoff,24,7ce9fc6,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,whole run with --record on r09 and the earlier bench: SIGNOFF PASS
 s05,bme_top,signoff,24,bb6eb99,38010,70310,53.3,+25.1,0,+6.5,0,0,8435,whole run with --record on r10: every check passes and the run fails only on the three pending rows it closed (IR 1.70%)
-f02,flat,own checks,24,ba866b2,,164717,,+23.8,0,+6.5,,,,flat timing in both modes at SS and FF, lane report, SLVT, scan shift of all ten chains on the netlists and SPEF of s04 and s05: all pass
+f02,flat,own checks,24,ba866b2,,164717,,+23.8,0,+6.5,,,,"flat timing in both modes at SS and FF, lane report, SLVT, scan shift of all ten chains on the netlists and SPEF of s04 and s05: all pass"
 s06,bme_chain,signoff,24,26a3feb,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,whole run with --record on r09 and the bench that catches two more survivors: SIGNOFF PASS; its build was lost with the machine
 r11,bme_chain,routed,24,5daadd7,22395,26464,57.7,+24.1,0,+5.8,0,0,,r09 rebuilt from an empty build folder on a replaced machine: same slack and instance count
 r12,bme_top,routed,24,5daadd7,38022,70310,53.3,+15.4,0,+6.7,0,0,,r10 rebuilt from an empty build folder on a replaced machine: same slack and instance count
-s07,bme_top,signoff,24,5daadd7,38010,70310,53.3,+25.1,0,+6.5,0,0,8435,whole run on r12: every check passes but levels, which found no run of the partition on this GDS; partitions' power left out (64.8 mW)
+s07,bme_top,signoff,24,5daadd7,38010,70310,53.3,+25.1,0,+6.5,0,0,8435,"whole run on r12: every check passes but levels, which found no run of the partition on this GDS; partitions' power left out (64.8 mW)"
 s08,bme_chain,signoff,24,e4b203a,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,whole run with --record on r11: SIGNOFF PASS
-s09,bme_top,signoff,24,e4b203a,38010,70310,53.3,+25.1,0,+6.5,0,0,8435,whole run with --record on r12 after s08: SIGNOFF PASS (IR 1.70%, 98.7 mW)
+s09,bme_top,signoff,24,e4b203a,38010,70310,53.3,+25.1,0,+6.5,0,0,8435,"whole run with --record on r12 after s08: SIGNOFF PASS (IR 1.70%, 98.7 mW)"
 f03,flat,own checks,24,e4b203a,,164717,,+23.8,0,+6.5,,,,own checks of f02 repeated on the netlists and SPEF of s08 and s09: all pass with the same figures
 f04,flat,own checks,24,00b1693,,164717,,+23.8,0,+6.5,,,,flat check judging core_clk insertion and spread in both modes at SS and FF on the netlists and SPEF of s08 and s09: fails shift SS at 109.1 ps as it should; the other three pass
 r13,bme_chain,routed,24,00b1693,22395,26464,57.7,+24.1,0,+5.8,0,0,4187,first build with the ECO stage: no change needed; final DEF identical to r11's
 r14,bme_top,routed,24,00b1693,38022,69684,53.2,+17.5,0,+7.1,0,0,8627,scan clock of the AXI registers tapped on its own; ECO stage in place of the routed repair: no change needed; 626 fewer instances than r12
 s10,bme_top,signoff,24,00b1693,,69684,,+26.3,0,+6.6,,,,partial run (slack clocks electrical constrained sdc exceptions) on r14: all six pass
 f05,flat,own checks,24,00b1693,,,,+25.1,0,+6.6,,,,flat timing in both modes at SS and FF on s10's top and s08's partition: all pass; core_clk spread 86.4 ps in both modes at SS
-e01,bme_chain,eco trial,24,00b1693,,,,+24.1,0,+11.9,,0,,ECO stage on r13 with a hold margin of 12 ps outside the build: 979 buffers added, 28 resized, 2025 nets routed again without violations
+e01,bme_chain,eco trial,24,00b1693,,,,+24.1,0,+11.9,,0,,"ECO stage on r13 with a hold margin of 12 ps outside the build: 979 buffers added, 28 resized, 2025 nets routed again without violations"
 r15,bme_top,routed,24,1e6eef6,38022,69532,53.2,+17.4,0,+5.6,0,0,,no hold repair at the clock tree stage; ECO stage mended -19.1 ps of setup on extracted wires with 4 resized cells; 1097 fewer added cells than r12
 s11,bme_top,signoff,24,1e6eef6,,69532,,+23.5,0,+5.5,,,,partial run (slack electrical) on r15: both pass
 f06,flat,own checks,24,1e6eef6,,,,+23.1,0,+5.5,,,,flat timing in both modes at SS and FF on s11's top and s08's partition: all pass; core_clk spread 85.6 ps at SS
@@ -61,7 +61,7 @@ h04,handoff,handoff check,24,a3a2c68,,,,+30.4,0,+0.8,,,,hand-off views of r16 an
 r25,bme_chain,routed,24,9b92a35,22395,26464,57.7,+24.1,0,+5.8,0,0,4161,release 1.1 run z02 from an empty build folder: final DEF identical to r16's; ECO stage changed nothing
 r26,bme_top,routed,24,9b92a35,38022,,53.1,+30.2,0,+1.3,0,0,6604,release 1.1 run z02: final DEF identical to r24's; ECO stage added 1061 hold cells (figures of the ECO stage)
 s22,bme_chain,signoff,24,9b92a35,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,z02: whole run with --record on r25: SIGNOFF PASS; runs/signoff.csv unchanged
-s23,bme_top,signoff,24,9b92a35,38010,,53.1,+30.4,0,+0.8,0,0,6604,z02: whole run with --record on r26 after s22: SIGNOFF PASS; goals 59107 of 62700 um2 die, 6604.4 of 7500 um2 cells, 85.7 of 94 mW; runs/signoff.csv unchanged
+s23,bme_top,signoff,24,9b92a35,38010,,53.1,+30.4,0,+0.8,0,0,6604,"z02: whole run with --record on r26 after s22: SIGNOFF PASS; goals 59107 of 62700 um2 die, 6604.4 of 7500 um2 cells, 85.7 of 94 mW; runs/signoff.csv unchanged"
 f09,flat,own checks,24,9b92a35,,144503,,+27.8,0,+1.9,,,,z02: flat timing in both modes at SS and FF with 0 unconstrained endpoints and 0 clock sinks without a clock; lanes; SLVT 11.4%; scan shift of ten chains; floorplan targets: all pass
 h05,handoff,handoff check,24,9b92a35,,,,+30.4,0,+0.8,,,,z02: hand-off views of r25 and r26 with the manifest naming z02 and 9b92a35; no kit file; 12 of 12 checks equal to sign-off
 s24,bme_chain,signoff,24,9b92a35,22395,26464,57.7,+27.9,0,+6.3,0,0,4161,z02: release run on r25 after s22: SIGNOFF PASS with every release bar; record 17 of 17
