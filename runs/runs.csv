@@ -193,3 +193,5 @@ b05,bme_top,bench,24,eb8e7ad,,,,,,,,,,bench-survivor on a scratch copy with a mu
 p01,bme_chain,mutant proof,24,eb8e7ad,,,,,,,,,,proof-top94-any-window: NOT-EQUIVALENT with WINDOW free (tap_data[17]); 62 s; exit 1 as expected
 p02,bme_chain,mutant proof,24,eb8e7ad,,,,,,,,,,proof-top94 with WINDOW loaded at markers and the spacing rule: INCONCLUSIVE after 1387 s (budget 1800 s)
 p03,bme_chain,mutant proof,24,eb8e7ad,,,,,,,,,,proof-top94-ctrl on the decimator and window control alone: INCONCLUSIVE after 1126 s
+m01,bme_top,bench probe,24,958d6cf,,,,,,,,,,pause run on a bench copy printing marker times: lags 11.95 (10 ns) 22.31 (20 ns) and 30.04 samples (30 ns); widest skew 2.65 samples (runs/top_repairs.rst section 3)
+m02,bme_top,bench probe,24,958d6cf,,,,,,,,,,3000 single pauses at random lanes phases and leads (lags 10.5 to 33.3 samples): no lane flag up to a lag of 16.65; OVERFLOW at once every time above 19.11; UNDERFLOW at once every time above 25.32 (runs/top_repairs.rst section 3)

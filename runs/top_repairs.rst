@@ -96,7 +96,35 @@ copies of the bench with one value made a plusarg, which are not kept.
   16 entries, 15 words at 18.
 - Lane pause (pause run, 6 to 30 ns at six phases): REALIGN alone up to 16 ns, OVERFLOW of lane 0
   at 17 ns, of lanes 0 and 1 at 18 and 19 ns, of some or all of the others at 20 ns, of all of
-  them at 22 ns, and UNDERFLOW of the paused lane as well at 25 and 30 ns.
+  them at 22 ns, and UNDERFLOW of the paused lane as well at 25 and 30 ns. The lanes' marker
+  skew was not measured in this sweep, and the Interface first gave its pause points in ns
+  (no lane flag up to 12 ns, OVERFLOW at once from 23 ns, UNDERFLOW from 30 ns) as if they held
+  at any phase. They hold only with the markers within about a sample of each other: the
+  outcome follows the paused lane's lag, its marker skew plus the samples it missed, and the
+  Interface now gives its points in lag (runs m01 and m02 below).
+
+Two further runs, on commit 958d6cf, whose RTL is that of the repaired top, measured the lag. They
+ran on a copy of the bench, which is not kept, that printed each lane's marker edges with their
+times, took the lane phases as plusargs, and had one more run: all four lanes enabled, one lane's
+stream led by -8 to 8 samples against the others (so its markers came that much later or
+earlier), one pause of P ns 160 to 560 samples into window 3 of the workload case, once aligned,
+and STATUS read 150 core cycles after the pause ended and 120 samples after lane 0's next marker.
+The lag is the paused lane's marker time at the pins less the earliest other lane's, in sample
+periods of 1.01725 ns, plus P / 1.01725 ns, with the markers of the window of the pause.
+
+- m01, the pause run itself: its three pauses came at lags of 11.95 (lane 2, 10 ns, marker
+  skew +2.12 samples), 22.31 (lane 3, 20 ns, +2.65) and 30.04 samples (lane 1, 30 ns, +0.55);
+  the widest skew between any two lanes was 2.65 samples.
+- m02, 3,000 pauses with random lanes, phases, leads, pause points and P from 4.2 to 38.5 ns
+  (lags 10.5 to 33.3 samples), seed 1; all 3,000 completed, aligned before the pause with no
+  flag set. No lane flag up to a lag of 16.65 (453 runs at 16 or less, each with REALIGN alone
+  at the next marker); from 16.65 OVERFLOW of another lane at the next marker; OVERFLOW of
+  another lane at once from 18.75 and every time above 19.11 (1,856 runs at 20 or more);
+  UNDERFLOW of the paused lane at once from 23.35 and every time above 25.32 (842 runs at 26
+  or more, each with OVERFLOW too). Never OVERFLOW of the paused lane nor UNDERFLOW of another,
+  and REALIGN every time. Of the 2,389 runs with every two lanes' markers within 8 samples, the
+  50 pauses of 8 ns or less set no lane flag, the 326 of 29 ns or more OVERFLOW at once, and the
+  24 of 35 ns or more UNDERFLOW too; pauses of up to 25.8 ns set no flag at some skews.
 
 4 Layout and sign-off
 ---------------------
