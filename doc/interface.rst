@@ -183,14 +183,17 @@ between the two it may align and then realign. After a marker mismatch the engin
 group of markers after the one whose read showed it. Lanes outside LANE_MASK are drained and may
 carry anything, or have their clock stopped.
 
-A lane clock that pauses puts that lane behind the others by the samples it missed. REALIGN is
-set in every case, and nothing is stored until the next strobe in RUN. At the nominal rate, a
-pause of up to 12 ns sets no lane flag: the engine stays in RUN and sets REALIGN at the next
-marker, where the markers differ. A longer pause sets REALIGN, at once or at the next marker,
-and may set OVERFLOW of any of the other enabled lanes, once reading resumes, and UNDERFLOW of
-the paused lane, when another lane reaches 24 samples while it is still empty. From 23 ns on,
-OVERFLOW of at least one other enabled lane is set at once, and from 30 ns on UNDERFLOW of the
-paused lane too. Between these points the outcome depends on the lanes' phases.
+A lane clock that pauses puts that lane behind by the samples it missed, about one per 1.017 ns.
+Its lag is those samples plus the time by which its markers followed the earliest other enabled
+lane's at the pins, in sample periods (negative if they came first). REALIGN is set in every
+case, and nothing is stored until the next strobe in RUN. At the nominal rate, a lag of up to
+16 samples sets no lane flag: the engine stays in RUN and sets REALIGN at the next marker, where
+the markers differ. A larger lag sets REALIGN, at once or at the next marker, and may set
+OVERFLOW of any of the other enabled lanes and UNDERFLOW of the paused lane. From a lag of 20
+samples, OVERFLOW of at least one other enabled lane is set at once, and from 26 samples
+UNDERFLOW of the paused lane too. Within the 8 samples of skew, a pause of up to 8 ns therefore
+sets no lane flag, one of 29 ns or more sets OVERFLOW at once, and one of 35 ns or more
+UNDERFLOW too.
 
 Note that the loss is seen only at the next marker or overflow, so the resource whose window
 contains the pause is stored and reported if its entry is written before then, with the paused

@@ -90,13 +90,14 @@ skew              Lane skew of 8 samples, the specification's limit, aligns, and
                   ENABLE clear, a lane stopped at a marker keeps the 16 words from the
                   marker's word without overflow and a 17th word overflows, with the marker's
                   word at both parities of the read pointer.
-pause             One lane clock paused for 10 ns, within the 12 ns that set no lane flag at
-                  any phase, sets none, and the slip is found at the next marker, which sets
-                  REALIGN alone. A pause of 20 ns, where the outcome depends on the lanes'
-                  phases, must set REALIGN and OVERFLOW of another enabled lane at the run's
-                  phases, and one of 30 ns, from which OVERFLOW and UNDERFLOW come at any
-                  phase, must also set UNDERFLOW of the paused lane. No other lane flag may be set. Each
-                  realigns, and numbering restarts at the next strobe.
+pause             One lane clock paused for 10 ns at a lag of 12.0 samples, within the 16
+                  that set no lane flag, sets none, and the slip is found at the next marker,
+                  which sets REALIGN alone. A pause of 20 ns at a lag of 22.3 samples, past
+                  the 20 from which OVERFLOW of another enabled lane comes at once, must set
+                  REALIGN and that OVERFLOW, and one of 30 ns at a lag of 30.0 samples, past
+                  the 26 from which UNDERFLOW comes too, must also set UNDERFLOW of the paused
+                  lane. The lags are those of the run's own lanes (run m01). No other lane
+                  flag may be set. Each realigns, and numbering restarts at the next strobe.
 backpressure      rpt_ready held low and toggled. Back-to-back short windows fill the queue
                   and give OVERRUN, OVERRUN_COUNT and bit 62. A store onto a waiting entry,
                   and a marker too early for OVERLAP. With RES_COUNT 1, a loss while a pass

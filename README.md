@@ -252,10 +252,11 @@ Nothing is pending in sign-off. The following remain, each described where it is
   Mutant 107's proof gave no answer in 3,600 s.
 * The Interface's figures for when a write of WINDOW, SEED or SHIFTS applies (up to 16 core
   cycles after the marker edge to that window, from 20 to the next), for lane pauses (no lane
-  flag up to 12 ns, OVERFLOW at once from 23 ns, UNDERFLOW from 30 ns) and for the skew from
-  which the engine never aligns (16 samples) rest on runs with random lane phases that are not
-  part of the bench. The bench checks one set of phases: the iq run's settings sweep, the pause
-  run at 10, 20 and 30 ns, and the skew run at 8 and 28 samples.
+  flag up to a lag of 16 samples, OVERFLOW at once from 20, UNDERFLOW from 26; run m02) and for
+  the skew from which the engine never aligns (16 samples) rest on runs with random lane phases
+  that are not part of the bench. The bench checks one set of phases: the iq run's settings
+  sweep, the pause run at 10, 20 and 30 ns, which hold at its own lanes' lags of 12.0, 22.3 and
+  30.0 samples (m01), and the skew run at 8 and 28 samples.
 * In a four-state simulation the axi_clk divider starts unknown and keeps the AXI reset's
   synchronizer unknown until the 8th core edge, so the bench fails an unknown AXI output at
   power-up only from the 9th edge. Two-state starts are judged from the 6th. The Interface's
