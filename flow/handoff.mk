@@ -254,8 +254,10 @@ handoff-script-test:
 # ----------------------------------------------------------------------------
 # Manifest of both folders, in the top's folder
 # ----------------------------------------------------------------------------
+# Sign-off's --record rewrites runs/signoff.csv before the hand-off, and that
+# record is no source of the views, so it does not count as a change.
 handoff: handoff-bme_chain handoff-bme_top
-	@commit="$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo ' + uncommitted changes')"; \
+	@commit="$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain -- . ':(exclude)runs/signoff.csv')" || echo ' + uncommitted changes')"; \
 	{ echo "Hand-off of Urubamba-BME: partition bme_chain and top bme_top$(if $(HANDOFF_TOP_BASE_RUN), after a metal-only ECO)"; \
 	  echo; \
 	  for level in bme_chain bme_top; do \
