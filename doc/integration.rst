@@ -92,7 +92,11 @@ The hand-off of the repaired top (h11) was written from the top's own layout r57
 folders hold only the files above. Its manifest names commit d29d1e1 with uncommitted changes, because
 the whole runs with ``--record`` had rewritten ``runs/signoff.csv`` in the clone before the
 hand-off, and leaves the layout run unrecorded, because the run was made without
-``HANDOFF_RUN``. No other file of the clone differed from d29d1e1.
+``HANDOFF_RUN``. No other file of the clone differed from d29d1e1. From commit 9732b8e the
+manifest does not count ``runs/signoff.csv`` as a change. The hand-off written again from z07's
+build in a clone of that commit with ``runs/signoff.csv`` changed (h12) holds the same files with
+the same hashes as h11, and its manifest names 9732b8e alone and the run h12. With
+``doc/spec.rst`` changed as well, it names the commit with uncommitted changes.
 
 Release 1.2 handed off the top changed by the metal-only ECO of section 10.2 instead (``make
 handoff checks-handoff HANDOFF_TOP=eco``), which applies only at the commits where the ECO stage

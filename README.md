@@ -270,7 +270,9 @@ Nothing is pending in sign-off. The following remain, each described where it is
 * The hand-off manifests of z07 name d29d1e1 with uncommitted changes, because the whole runs
   with `--record` rewrite `runs/signoff.csv` in the clone before `make signoff` writes the
   hand-off, and leave the layout run unrecorded, because z07 ran without `HANDOFF_RUN`. No other
-  file of the clone differed from d29d1e1.
+  file of the clone differed from d29d1e1. From commit 9732b8e the manifest leaves that record
+  out, which a hand-off written again from z07's build shows (h12, Integration notes, section
+  1.1), but no `make signoff` has yet made a manifest of record with it.
 * The ECO stage's own timing after its repairs is not to be trusted: in the same session it read
   hold 4.5 ps better (r47) and port skew 6.2 ps better (r51) than a fresh session on the same
   database, which agrees with sign-off. The cause is not known. The cure stage therefore works on
@@ -323,9 +325,10 @@ sign-off: only SIGNOFF PASS is signed off.
     make handoff           # hand-off views of both levels in build/handoff (after sign-off)
     make checks-handoff    # each hand-off SDC alone in a fresh timer session, against sign-off
                            # at every corner that sign-off timed
-    make signoff           # the release procedure: both levels to GDS, whole runs with --record
-                           # of the partition and the top, own checks, hand-off and its check,
-                           # then the release runs of both levels
+    make signoff HANDOFF_RUN=z08  # the release procedure: both levels to GDS, whole runs with
+                           # --record of the partition and the top, own checks, hand-off and its
+                           # check, then the release runs of both levels; the run's name goes
+                           # into the hand-off manifest
     make bench-before      # the bench on the RTL before the top's repairs, where the new cases fail
     make bench-gate-check  # bench runs with the AXI reset gate's checker bound into the top
     make bench-survivor SURVIVOR=top94  # every bench run on a copy with one surviving mutant
