@@ -273,16 +273,25 @@ Each mutated unit was then compared with the original RTL by the equivalence che
 reset held for 20 cycles and with every input free after it. The commands are in
 ``tools/mutant_proofs.mk``. Where the unit's ports differ, a wrapper in ``tests/equiv/`` limits
 the comparison to what the top can see, and such a result narrows the difference but is not a
-proof. A check that gave no answer is counted as not proved, and no open formal tool has yet
-been run in its place.
+proof. A check that gave no answer is counted as not proved.
+
+Where the checker gave no answer, the same claim with the same wrapper was proved by k-induction
+with open tools (``make -f tests/equiv/formal/formal.mk formal-mutants``, runs p04 to p08). The
+original and the mutated RTL are joined in one miter with shared inputs, the reset held for 20
+cycles and free after, and every output compared from then on. Each claim has a file of lemmas
+that names the registers allowed to differ, asserts every other register pair equal and adds
+invariants over the differing ones. The lemmas are proved with the claim, never assumed.
+Registers of the same name power up alike in both copies, and each clock gate is read as an
+enable with scan_en at 0. With WINDOW free, the same script finds the top's mutant 94 at
+tap_data (p09).
 
 +-------+-----------------------------+-----------------+-------------------------------------------------+
 | level | mutant                      | result          | evidence                                        |
 +=======+=============================+=================+=================================================+
 | top   | pair_b loaded in cycles     | proved          | The mutated decimator equals the original at    |
-|       | without a compute (u_chain2,| equivalent      | every port (``proof-top95``). Stage-1 outputs   |
-|       | chain_decim.sv, line 163)   |                 | are never in consecutive cycles, so the history |
-|       |                             |                 | read one cycle early is the same.               |
+|       | without a compute           | equivalent      | every port (``proof-top95``). Stage-1 outputs   |
+|       | (u_chain2, chain_decim.sv,  |                 | are never in consecutive cycles, so the history |
+|       | line 163)                   |                 | read one cycle early is the same.               |
 +-------+-----------------------------+-----------------+-------------------------------------------------+
 | chain | valid_2 without reset       | survivor, not   | The decimator differs at dec_valid after a      |
 |       | (chain_decim.sv, line 70)   | proved          | reset shorter than three cycles                 |
@@ -297,61 +306,67 @@ been run in its place.
 |       |                             |                 | chains give dec_valid in the same cycle         |
 |       |                             |                 | (Interface, section 2).                         |
 +-------+-----------------------------+-----------------+-------------------------------------------------+
-| chain | out_valid reset to 1        | survivor, not   | The decimator with the window control,          |
-|       | (chain_decim.sv, line 208)  | proved          | reference and correlator                        |
-|       |                             |                 | (``tests/equiv/chain_core.sv``) gave no answer  |
-|       |                             |                 | in 1,679 s (``proof-chain104``). The extra      |
-|       |                             |                 | sample comes in the first cycle after reset,    |
-|       |                             |                 | while window control is idle. It steps only the |
-|       |                             |                 | reference's x1, which the next window start     |
-|       |                             |                 | reloads, and the correlator's product           |
+| chain | out_valid reset to 1        | proved          | The decimator with the window control,          |
+|       | (chain_decim.sv, line 208)  | equivalent      | reference and correlator                        |
+|       |                             |                 | (``tests/equiv/chain_core.sv``), with every     |
+|       |                             |                 | input free, equals the original by k-induction  |
+|       |                             |                 | (``formal-chain104``, p07). The checker gave no |
+|       |                             |                 | answer in 1,679 s (``proof-chain104``). The     |
+|       |                             |                 | extra sample comes in the first cycle after     |
+|       |                             |                 | reset, while window control is idle. It steps   |
+|       |                             |                 | only the reference's x1, which the next window  |
+|       |                             |                 | start reloads, and the correlator's product     |
 |       |                             |                 | registers, which every accumulated sample       |
 |       |                             |                 | reloads first.                                  |
 +-------+-----------------------------+-----------------+-------------------------------------------------+
-| chain | accumulate stuck at 1       | survivor, not   | With WINDOW held in 64 to 2048, the checker     |
-|       | (chain_ctrl.sv, line 27)    | proved          | gave no answer in its 3,600 s budget            |
-|       |                             |                 | (``proof-chain107``, inconclusive after         |
-|       |                             |                 | 2,973 s of search). With registers that no      |
-|       |                             |                 | reset sets chosen after the reset, a weaker     |
-|       |                             |                 | claim that the checker offered, it again gave   |
-|       |                             |                 | no answer (``proof-chain107-chosen-after-       |
-|       |                             |                 | reset``, 2,986 s). The extra accumulator updates|
-|       |                             |                 | fall after the correlation ends or before a     |
-|       |                             |                 | window, where every lag symbol is zero. This    |
-|       |                             |                 | needs a window of at least one sample, because  |
-|       |                             |                 | at N = 0 the first symbol is still in lag 23    |
-|       |                             |                 | after the end. The top's register clamps        |
-|       |                             |                 | WINDOW to 64 or more.                           |
+| chain | accumulate stuck at 1       | proved within   | With WINDOW held in 64 to 2048, which the top's |
+|       | (chain_ctrl.sv, line 27)    | the top's limit | register gives, it equals the original by       |
+|       |                             |                 | k-induction (``formal-chain107``, p06). The     |
+|       |                             |                 | checker gave no answer in 3,600 s               |
+|       |                             |                 | (``proof-chain107``), nor with registers that   |
+|       |                             |                 | no reset sets chosen after the reset            |
+|       |                             |                 | (``proof-chain107-chosen-after-reset``, 2,986   |
+|       |                             |                 | s). The extra accumulator updates fall after    |
+|       |                             |                 | the correlation ends or before a window, where  |
+|       |                             |                 | every lag symbol is zero. At N = 0 the first    |
+|       |                             |                 | symbol is still in lag 23 after the end, so     |
+|       |                             |                 | this needs a window of at least one sample.     |
 +-------+-----------------------------+-----------------+-------------------------------------------------+
-| top   | picked_valid stuck at 1     | survivor, not   | The correlator differs at tap_data when tap 0   |
-|       | (u_chain1, chain_corr.sv,   | proved          | is read between a window start and its          |
+| top   | picked_valid stuck at 1     | proved within   | The correlator differs at tap_data when tap 0   |
+|       | (u_chain1, chain_corr.sv,   | the top's limit | is read between a window start and its          |
 |       | line 142)                   |                 | conversion (``proof-top90``). With reads passed |
-|       |                             |                 | only while tap_ready is high, it gave no answer |
-|       |                             |                 | in 556 s (``proof-top90-ready-read``).          |
-|       |                             |                 | The top reads taps only once tap_ready is high  |
-|       |                             |                 | on every enabled lane, and a window start       |
-|       |                             |                 | aborts the entry in the cycle after dec_first,  |
-|       |                             |                 | before the first rewrite of tap 0.              |
+|       |                             |                 | only while tap_ready is high, it equals the     |
+|       |                             |                 | original by k-induction                         |
+|       |                             |                 | (``formal-top90-ready-read``, p08), where the   |
+|       |                             |                 | checker gave no answer in 556 s. The top reads  |
+|       |                             |                 | taps only once tap_ready is high on every       |
+|       |                             |                 | enabled lane, and a window start aborts the     |
+|       |                             |                 | entry in the cycle after dec_first, before the  |
+|       |                             |                 | first rewrite of tap 0.                         |
 +-------+-----------------------------+-----------------+-------------------------------------------------+
-| top   | window settings latched in  | survivor, not   | With WINDOW free, the checker finds the mutant  |
-|       | every sample but the first  | proved          | (``proof-top94-any-window``). In the top, the   |
-|       | (u_chain2, chain_ctrl.sv,   |                 | partition sees its copy of WINDOW change three  |
-|       | line 60)                    |                 | cycles after a marker is read, one cycle before |
-|       |                             |                 | the marker enters the decimator, and markers    |
-|       |                             |                 | keep the spacing rule. With WINDOW limited so   |
-|       |                             |                 | (``tests/equiv/chain_core_window_copy.sv``),    |
-|       |                             |                 | the checker gave no answer in 1,387 s           |
-|       |                             |                 | (``proof-top94``), nor on the decimator and     |
-|       |                             |                 | window control alone in 1,126 s                 |
-|       |                             |                 | (``proof-top94-ctrl``), and neither search      |
-|       |                             |                 | reached a difference. A marker read early, or   |
-|       |                             |                 | on another lane alone, aborts the entry, and    |
-|       |                             |                 | the lane's next marker restarts the count and   |
-|       |                             |                 | the accumulators.                               |
+| top   | window settings latched in  | proved within   | With WINDOW free, the checker and k-induction   |
+|       | every sample but the first  | the top's limit | both find the mutant                            |
+|       | (u_chain2, chain_ctrl.sv,   |                 | (``proof-top94-any-window``, p09). In the top,  |
+|       | line 60)                    |                 | the partition sees its copy of WINDOW change    |
+|       |                             |                 | three cycles after a marker is read, one cycle  |
+|       |                             |                 | before the marker enters the decimator, and     |
+|       |                             |                 | markers keep the spacing rule. With WINDOW      |
+|       |                             |                 | limited so                                      |
+|       |                             |                 | (``tests/equiv/chain_core_window_copy.sv``), it |
+|       |                             |                 | equals the original by k-induction on the       |
+|       |                             |                 | partition core (``formal-top94``, p05) and on   |
+|       |                             |                 | the decimator and window control alone          |
+|       |                             |                 | (``formal-top94-ctrl``, p04). The checker gave  |
+|       |                             |                 | no answer in 1,387 s and 1,126 s. A marker read |
+|       |                             |                 | early, or on another lane alone, aborts the     |
+|       |                             |                 | entry, and the lane's next marker restarts the  |
+|       |                             |                 | count and the accumulators.                     |
 +-------+-----------------------------+-----------------+-------------------------------------------------+
 
-Both proofs of mutant 107 ran with ``PROOF_WALL_S=3600``, twice the default budget, on four
-threads. Mutant 107 therefore stays a survivor.
+The checker's two runs on mutant 107 had ``PROOF_WALL_S=3600``, twice the default budget, on
+four threads. A result within the top's limit holds under its wrapper, whose limit is taken from
+the top's RTL and the Interface and is not itself proved of the top. Sign-off's mutation test
+does not read these proofs, so its counts of caught mutants are unchanged.
 
 The read-pointer synchronizer bit and the stage-2 history write address, which survived the
 earlier bench, are caught by the skew run's buffer-depth check and by the iq run's runt case.

@@ -196,3 +196,9 @@ p03,bme_chain,mutant proof,24,eb8e7ad,,,,,,,,,,proof-top94-ctrl on the decimator
 m01,bme_top,bench probe,24,958d6cf,,,,,,,,,,pause run on a bench copy printing marker times: lags 11.95 (10 ns) 22.31 (20 ns) and 30.04 samples (30 ns); widest skew 2.65 samples (runs/top_repairs.rst section 3)
 m02,bme_top,bench probe,24,958d6cf,,,,,,,,,,3000 single pauses at random lanes phases and leads (lags 10.5 to 33.3 samples): no lane flag up to a lag of 16.65; OVERFLOW at once every time above 19.11; UNDERFLOW at once every time above 25.32 (runs/top_repairs.rst section 3)
 h12,both,hand-off,24,9732b8e,,,,,,,,,,"make handoff HANDOFF_RUN=h12 in a clone of 9732b8e on z07's layouts and sign-off runs, with runs/signoff.csv changed: same files and hashes as h11; manifest names 9732b8e alone and run h12; with doc/spec.rst changed too it adds uncommitted changes"
+p04,bme_chain,mutant proof,24,3f52a02,,,,,,,,,,formal-top94-ctrl: k-induction with lemmas proved (step 30; 20 s) (runs/mutant_formal.rst)
+p05,bme_chain,mutant proof,24,3f52a02,,,,,,,,,,formal-top94: k-induction with lemmas proved under the window copy wrapper (step 30; 618 s)
+p06,bme_chain,mutant proof,24,3f52a02,,,,,,,,,,formal-chain107: k-induction with lemmas proved with WINDOW in 64 to 2048 (step 38; 471 s)
+p07,bme_chain,mutant proof,24,3f52a02,,,,,,,,,,formal-chain104: k-induction with lemmas proved on chain_core with free inputs (step 39; 276 s)
+p08,bme_chain,mutant proof,24,3f52a02,,,,,,,,,,formal-top90-ready-read: k-induction with lemmas proved with taps read only while tap_ready is high (step 35; 642 s)
+p09,bme_chain,mutant proof,24,3f52a02,,,,,,,,,,formal-top94-any-window: difference at tap_data in step 39 of the base case; 21 s; exit 0 as expected

@@ -72,6 +72,11 @@ holds s53's and s54's figures.
 
 Crosstalk by the layout tool's estimate is still not cured on the repaired top (open items).
 
+The commits after z07 change documents, records, the open formal proofs of the surviving mutants
+and the hand-off manifest's test of the commit. None changes an input of the layouts or of the
+sign-off runs, and the hand-off written with the new test holds the same files as z07's (h12), so
+the figures above stand for them.
+
 ### Release 1.2
 
 Release 1.2 is commit 2dabdfa, and its base commit is 45c2405 (the `eco/BASE_COMMIT` of that
@@ -243,13 +248,14 @@ Nothing is pending in sign-off. The following remain, each described where it is
   at FF by 7.9 ps after the cure stage (r57; r56 52.9 and 9.6 ps, release 1.2's r47 61.2 and
   4.4 ps, the candidate r53 14.0 ps and none). The cure's rounds are not repeatable across small
   changes of the layout. No other tool here times crosstalk, and noise is not analysed.
-* Five surviving control mutants are neither killed nor proved: the partition's 94, 104 and 107,
-  and the top's 90 and 94. The top's 95 is proved equivalent (`proof-top95`). The top's 94 came
-  with the repaired RTL: it inverts the condition of the partition's own latch of WINDOW, which
-  the top's copy made redundant. Every bench run passes on its copy (b04), and with WINDOW
-  changing as the top changes it the equivalence checker gave no answer in 1,387 s (p02) and, on
-  the decimator and window control alone, in 1,126 s (p03) (Verification plan, section 7).
-  Mutant 107's proof gave no answer in 3,600 s.
+* Of the six control mutants that the bench does not kill, the partition's 94 is neither killed
+  nor proved: it differs at the decimator, and its argument rests on how the top reads it. The
+  top's 95 is proved equivalent by the equivalence checker (`proof-top95`) and the partition's
+  104 by k-induction with open tools (p07). The partition's 107 and the top's 90 and 94 are
+  proved by k-induction only within the limits that the top sets on the unit's inputs (p04 to
+  p06, p08), and those limits are not themselves proved of the top. The checker gave no answer
+  on any of these four. In these proofs, registers of the same name power up alike in the
+  original and the mutant (Verification plan, section 7; `runs/mutant_formal.rst`).
 * The Interface's figures for when a write of WINDOW, SEED or SHIFTS applies (up to 16 core
   cycles after the marker edge to that window, from 20 to the next), for lane pauses (no lane
   flag up to a lag of 16 samples, OVERFLOW at once from 20, UNDERFLOW from 26; run m02) and for
@@ -301,7 +307,7 @@ Nothing is pending in sign-off. The following remain, each described where it is
 | `rtl/` | SystemVerilog of both levels, one module per file; `rtl/sim/` holds the SRAM overwrite models |
 | `tb/` | the self-checking top testbench |
 | `model/` | the bit-exact reference model and its tests |
-| `tests/` | generated cases with their generator, the reset and scan harnesses, and the wrappers and mutator of the mutant proofs (`tests/equiv/`) |
+| `tests/` | generated cases with their generator, the reset and scan harnesses, and the wrappers and mutator of the mutant proofs (`tests/equiv/`), and their k-induction proofs with open tools (`tests/equiv/formal/`) |
 | `doc/` | the specification, the interface, the integration notes, the review table and the test plan |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | the layout stages and their settings, by level |
@@ -338,6 +344,7 @@ sign-off: only SIGNOFF PASS is signed off.
     make crosstalk-bme_top # the layout tool's crosstalk estimate of the routed top
     make images            # pictures of both routed levels from their GDS
     make -f tools/mutant_proofs.mk proof-chain104  # one of the surviving mutants' equivalence runs
+    make -f tests/equiv/formal/formal.mk formal-mutants  # the surviving mutants by k-induction (about 35 min)
 
 `make ci` runs the model's tests, the lock, design, bench, coverage and mutant checks of both
 levels, the chain through its scan stitch with its flow, floorplan and equivalence checks, the
