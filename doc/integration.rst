@@ -683,8 +683,10 @@ rest on estimates or are checked by reasoning only.
 - Six mutants survive the bench in the sign-off runs s53 and s54, three in the partition's draw
   and three in the top's. The equivalence checker proved the top's mutant in the decimator of
   u_chain2 (pair_b loaded in cycles without a compute) equal to the original at every port. The
-  other five are argued to leave every port of the top unchanged, as listed below, and none of
-  them is proved (Verification, section 7).
+  other five are argued to leave every port of the top unchanged, as listed below. K-induction
+  with open tools proves the partition's out_valid mutant equal on the partition core, and three
+  more within the limits that the top sets on the unit's inputs, which are not themselves proved
+  of the top (Verification plan, section 7).
 - The top places hold cells before endpoints that meet hold without them, at global route on the
   router's estimate and in the ECO and cure stages with a margin of 5 ps. Layout r57 holds 1,630
   hold cells, of which 66 were placed at global route and 1,564 first appear in the final layout,
@@ -693,7 +695,7 @@ rest on estimates or are checked by reasoning only.
   record-spare-hold-cells`` on r57). Trading them needs a routed trial for each change. They are
   left for area and power recovery, together with the limit buffers on the bus nets.
 
-The five surviving mutants that are not proved are listed below.
+The five other surviving mutants are listed below.
 
 =====  ===============================  =============================  ===========================================
 level  mutant                           equivalence check              why the top's ports are unchanged
@@ -701,24 +703,25 @@ level  mutant                           equivalence check              why the t
 chain  valid_2 without reset            differs at dec_valid after a   The top reads an enabled lane's dec_i only
        (decimator)                      reset shorter than three       when an enabled lane has dec_valid, and
                                         cycles. Equal with resets of   all enabled chains give dec_valid in the
-                                        16 cycles and data compared    same cycle (Interface, section 2).
-                                        under its valid.
-chain  out_valid reset to 1             no answer in 1,679 s           The extra sample after reset steps only the
-       (decimator)                                                     reference's x1 and the correlator's product
+                                        16 cycles and data compared    same cycle (Interface, section 2). Not
+                                        under its valid.               proved.
+chain  out_valid reset to 1             proved equal on the partition  The extra sample after reset steps only the
+       (decimator)                      core by k-induction (p07).     reference's x1 and the correlator's product
                                                                        registers, which are reloaded before use.
-chain  accumulate stuck at 1            no answer in 3,600 s           The extra updates fall where every lag
-       (chain control)                                                 symbol is zero, which needs a window of at
+chain  accumulate stuck at 1            proved by k-induction with     The extra updates fall where every lag
+       (chain control)                  WINDOW in 64 to 2048 (p06).    symbol is zero, which needs a window of at
                                                                        least one sample. The top clamps WINDOW to
                                                                        64 or more.
 top    picked_valid stuck at 1          differs at tap_data when tap   The top reads taps only once tap_ready is
        (correlator of u_chain1)         0 is read between a window     high on every enabled lane, and a window
-                                        start and its conversion. No   start aborts the entry before the first
-                                        answer in 556 s with reads     rewrite of tap 0.
-                                        only under tap_ready.
-top    window settings latched in       differs with WINDOW free. No   The partition's copy of WINDOW changes
-       every sample but the first       answer in 1,387 s with WINDOW  three cycles after a marker is read, one
-       (window control of u_chain2)     changing as the top changes    cycle before the marker enters the
-                                        it.                            decimator. A marker read early, or on one
+                                        start and its conversion.      start aborts the entry before the first
+                                        Proved by k-induction with     rewrite of tap 0.
+                                        reads only under tap_ready
+                                        (p08).
+top    window settings latched in       differs with WINDOW free.      The partition's copy of WINDOW changes
+       every sample but the first       Proved by k-induction with     three cycles after a marker is read, one
+       (window control of u_chain2)     WINDOW changing as the top     cycle before the marker enters the
+                                        changes it (p05).              decimator. A marker read early, or on one
                                                                        lane alone, aborts the entry, and the
                                                                        next marker restarts the count.
 =====  ===============================  =============================  ===========================================
