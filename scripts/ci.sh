@@ -28,7 +28,7 @@ step() {
 # and floorplan checks, and the views that the top's checks read
 # ----------------------------------------------------------------------------
 order=(model flow-bme_chain synth-bme_top equiv-bme_chain early-bme_chain early-bme_top reset-sim scan-test
-       handoff-script bench-gate spare-check)
+       handoff-script bench-gate axi-gate spare-check)
 step model          python3 -m pytest model -q
 step flow-bme_chain make ci-flow
 step synth-bme_top  make abstract-bme_chain synth-bme_top CHAIN_VIEWS=build/flow/bme_chain
@@ -48,7 +48,8 @@ step function-bme_chain signoff run signoff/bme_chain.toml --only "$FUNCTION_CHE
 # Meanwhile: the chain's equivalence with its RTL, the early runs of both
 # levels, the four-state reset simulation, the scan harness's own test, the
 # test of the hand-off's clock gate script, the AXI reset gate's checker on
-# the RTL and on RTL that must fail it, and the spare check's tests on the
+# the RTL and on RTL that must fail it, the proof of that gate's rules and
+# its failure on bad RTL, and the spare check's tests on the
 # partition's global placement
 # ----------------------------------------------------------------------------
 step equiv-bme_chain make equiv-bme_chain
@@ -60,6 +61,7 @@ step reset-sim       make reset-sim
 step scan-test       make checks-scan-test
 step handoff-script  make handoff-script-test
 step bench-gate      make bench-gate-check bench-gate-bad
+step axi-gate        make -f tests/axi_gate/axi_gate.mk formal-axi-gate formal-axi-gate-bad
 step spare-check     make checks-spares-test checks-spares-bad SPARES_BAD_DEF=build/flow/bme_chain/global.def
 wait
 
