@@ -565,7 +565,8 @@ In shift mode every clocked budget counts from core_clk at the reference pin of 
 paths from core_clk to s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready and
 s_axi_rvalid are declared false. The AXI reset, which is timed on core_clk, also holds these
 outputs low at the pins, and it moves them only while the master does not sample them
-(section 6).
+(section 6). The gate's rules are proved on the AXI and clock units (Verification plan,
+section 6).
 The lane window is the pin's valid window of 330 ps either side of each edge, so the owner must
 bring each lane's clock and data to the top's pins with matched delays. The partition takes the
 same window at its own lane pins, because the top's port buffers delay clock and data alike.

@@ -231,6 +231,11 @@ on a bad input, and one that cannot run fails. They are listed below with their 
 +--------------------------+--------------------------------------------------------+--------------+
 | SLVT share               | at most 32% of cells, per level and for the whole      | passes       |
 +--------------------------+--------------------------------------------------------+--------------+
+| AXI reset gate proof     | the gate on the AXI valid and ready pins closes only   | proved (CI)  |
+| (CI)                     | while axi_rst_n is low, and opens only with the gated  |              |
+|                          | flops clear, on top_clkrst and top_axi by PDR and      |              |
+|                          | k-induction                                            |              |
++--------------------------+--------------------------------------------------------+--------------+
 | spare plan               | count, flop share, distance of every logic cell to a   | passes on    |
 |                          | cluster and tied inputs of the spares (Integration,    | the first    |
 |                          | section 10.3)                                          | layouts with |
@@ -252,6 +257,16 @@ are zero in each mode and corner on the placed layouts of release 1.0, and the s
 the clock gates' CLK to GCLK arcs disabled fails both (``make checks-flat-bad``). The data
 inputs of unused spare flops are held by tie cells, and the timer lists no such input as
 unconstrained, so each session names and counts them apart.
+
+The AXI reset gate proof (``make -f tests/axi_gate/axi_gate.mk formal-axi-gate``) connects the
+two units as the top does, which a script compares with the top's RTL. core_clk is the only
+clock, axi_clk comes from the divider, and the reset pins, core_up, the handshake and the
+master's inputs are free, with an arbitrary power-up state. A synchronizer's first stage may
+lose an edge of a reset. The proof assumes scan_mode at 0 and axi_rst_n low for at least
+8 core_clk edges (Specification, sections 6.1 and 6.5), and the rules apply from the first AXI
+reset that the synchronizer passes on. It fails when the gate's stretch is removed and when the
+synchronizer takes core_rst_n (``formal-axi-gate-bad``). The checker bound into the top in two
+bench runs checks the same rules in simulation (``make bench-gate-check``).
 
 The spare check fails on a copy of the partition's DEF without the cluster whose loss leaves a
 cell farthest from the others, and on a copy with one spare input cut from its tie net

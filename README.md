@@ -268,8 +268,11 @@ Nothing is pending in sign-off. The following remain, each described where it is
   power-up only from the 9th edge. Two-state starts are judged from the 6th. The Interface's
   "from the 4th core_clk edge" for the AXI reset's hold on the outputs is derived from the
   synchronizer, not measured by the bench, which checks the outputs after 4 axi_clk_out edges.
-* The path from core_clk to the AXI valid and ready pins is declared false. Its reason is checked
-  by a checker bound into the top in two bench runs (`make bench-gate-check`), not proved.
+* The path from core_clk to the AXI valid and ready pins is declared false. Its reason, the AXI
+  reset gate's two rules, is proved by PDR and k-induction on the clock and AXI units alone, with
+  core_up and the handshake free (`formal-axi-gate`, in CI), and checked in the whole top only by
+  a checker bound into two bench runs (`make bench-gate-check`). The proof assumes scan_mode at 0
+  and the AXI reset's minimum length, and starts at the first AXI reset.
 * No functional ECO was made on the repaired top. Its spares stand as planned (1,040, worst
   distance 16.33 um, f20), and the ECO stage and its scripts run only at the commits that
   `eco/README.rst` names. `eco/BASE_COMMIT` still names the candidate's base 9084492.
@@ -307,7 +310,7 @@ Nothing is pending in sign-off. The following remain, each described where it is
 | `rtl/` | SystemVerilog of both levels, one module per file; `rtl/sim/` holds the SRAM overwrite models |
 | `tb/` | the self-checking top testbench |
 | `model/` | the bit-exact reference model and its tests |
-| `tests/` | generated cases with their generator, the reset and scan harnesses, and the wrappers and mutator of the mutant proofs (`tests/equiv/`), and their k-induction proofs with open tools (`tests/equiv/formal/`) |
+| `tests/` | generated cases with their generator, the reset and scan harnesses, and the wrappers and mutator of the mutant proofs (`tests/equiv/`), and their k-induction proofs with open tools (`tests/equiv/formal/`), and the AXI reset gate's proof (`tests/axi_gate/`) |
 | `doc/` | the specification, the interface, the integration notes, the review table and the test plan |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | the layout stages and their settings, by level |
@@ -337,6 +340,7 @@ sign-off: only SIGNOFF PASS is signed off.
                            # into the hand-off manifest
     make bench-before      # the bench on the RTL before the top's repairs, where the new cases fail
     make bench-gate-check  # bench runs with the AXI reset gate's checker bound into the top
+    make -f tests/axi_gate/axi_gate.mk formal-axi-gate  # the AXI reset gate's rules proved (in CI)
     make bench-survivor SURVIVOR=top94  # every bench run on a copy with one surviving mutant
     make record-inserted-cells   # the top's inserted cells by cause and net group
     make checks-spares     # the spare cells of both levels against their plan, with inventories
@@ -350,7 +354,7 @@ sign-off: only SIGNOFF PASS is signed off.
 levels, the chain through its scan stitch with its flow, floorplan and equivalence checks, the
 early sign-off runs of both levels, the four-state reset simulation, the scan harness's own
 test, the hand-off script's test, the AXI reset gate's checker on the RTL and on RTL that must
-fail it, and the spare check's tests, and ends with a line `N passed, N failed`. Builds go to `build/`, which is not committed.
+fail it, the AXI reset gate's proof and its failure on bad RTL, and the spare check's tests, and ends with a line `N passed, N failed`. Builds go to `build/`, which is not committed.
 
 The hand-off folder of each level holds its GDS, LEF abstract, Liberty views at SS, FF and TT for
 each mode, netlist, sign-off's SPEF, one SDC per mode and corner written from the routed
