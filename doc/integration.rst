@@ -97,6 +97,11 @@ manifest does not count ``runs/signoff.csv`` as a change. The hand-off written a
 build in a clone of that commit with ``runs/signoff.csv`` changed (h12) holds the same files with
 the same hashes as h11, and its manifest names 9732b8e alone and the run h12. With
 ``doc/spec.rst`` changed as well, it names the commit with uncommitted changes.
+The hand-off of run z08 (h13), from the same two layouts and a clean clone at f0108b0, holds the
+same files as h11, and its manifest names f0108b0 and the run z08 in every row. Of its files only
+the GDS, the SPEF and the lane reports differ from h11's in bytes: both GDS compare equal in
+content (KLayout's layout compare), the SPEF differ in their date line alone, and the lane reports
+in the build folder that they name.
 
 Release 1.2 handed off the top changed by the metal-only ECO of section 10.2 instead (``make
 handoff checks-handoff HANDOFF_TOP=eco``), which applies only at the commits where the ECO stage

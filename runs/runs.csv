@@ -202,3 +202,10 @@ p06,bme_chain,mutant proof,24,3f52a02,,,,,,,,,,formal-chain107: k-induction with
 p07,bme_chain,mutant proof,24,3f52a02,,,,,,,,,,formal-chain104: k-induction with lemmas proved on chain_core with free inputs (step 39; 276 s)
 p08,bme_chain,mutant proof,24,3f52a02,,,,,,,,,,formal-top90-ready-read: k-induction with lemmas proved with taps read only while tap_ready is high (step 35; 642 s)
 p09,bme_chain,mutant proof,24,3f52a02,,,,,,,,,,formal-top94-any-window: difference at tap_data in step 39 of the base case; 21 s; exit 0 as expected
+s57,bme_chain,signoff,24,f0108b0,22395,,58.8,+32.0,0,+7.6,0,0,4239,whole run with --record in z08: SIGNOFF PASS; excerpts equal s53's; runs/signoff.csv unchanged
+s58,bme_top,signoff,24,f0108b0,38955,,53.97,+33.1,0,+4.9,0,0,6881,whole run with --record in z08: SIGNOFF PASS; excerpts equal s54's; runs/signoff.csv unchanged
+f21,flat,own checks,24,f0108b0,,,,+32.0,0,+4.6,,,,own checks in z08 on s57 and s58: all pass; flat and lane reports equal f20's but for the build path
+h13,both,hand-off,24,f0108b0,,,,,,,,,,hand-off in z08 and its check: 12 of 12; manifest names f0108b0 and z08 in every row; files equal h11's but for dates and build paths (GDS equal in content)
+s59,bme_chain,signoff,24,f0108b0,22395,,58.8,+32.0,0,+7.6,0,0,4239,release run in z08: SIGNOFF PASS (27 checks)
+s60,bme_top,signoff,24,f0108b0,38955,,53.97,+33.1,0,+4.9,0,0,6881,release run in z08: SIGNOFF PASS with the recorded figures compared (17 of 17)
+z08,both,release procedure,24,f0108b0,,,,,,,,,,make signoff HANDOFF_RUN=z08 from an empty build in a clean clone (2 h 37 min): layouts equal r54 and r57; s57 s58 SIGNOFF PASS; f21 all pass; h13 12 of 12 with a manifest naming f0108b0 and z08; s59 s60 SIGNOFF PASS (runs/release_z08.rst)

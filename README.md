@@ -63,19 +63,21 @@ the other:
 * the release runs of the partition (s55) and the top (s56), both **SIGNOFF PASS**, each
   comparing its recorded figures with `runs/signoff.csv` (17 of 17 each).
 
-`make signoff` passed every step, so the repaired top is signed off. Sign-off's lock check read
-no lock in the clone, where it is not applicable; in the working tree it passed for both levels
-(q02). `make ci` gave 13 passed and 0 failed in a clean clone with an empty HOME at bb74551, the
-commit that records z07 (30 minutes). `runs/signoff_excerpts_repaired.txt` holds lines of z07's
-reports (written by `scripts/signoff_excerpts.py`), and `runs/signoff.csv`
-holds s53's and s54's figures.
+`make signoff` passed every step, so the repaired top is signed off. A second `make signoff
+HANDOFF_RUN=z08` from an empty build folder in a clean clone at f0108b0 (run z08,
+`runs/release_z08.rst`) rebuilt the same two final DEFs, passed every step with the same figures
+(s57 to s60, own checks f21, hand-off h13), and wrote a hand-off manifest that names f0108b0 and
+the run z08 in every row. Sign-off's lock check read no lock in either clone, where it is not
+applicable; in the working tree it passed for both levels (q02). `make ci` gave 14 passed and 0
+failed in a clean clone with an empty HOME at bfc0765 (30 minutes), its new step that proves the
+AXI reset gate included. `runs/signoff_excerpts_repaired.txt` holds lines of z08's reports, equal
+to z07's (written by `scripts/signoff_excerpts.py`), and `runs/signoff.csv` holds s53's and
+s54's figures, which s57 and s58 recorded again unchanged.
 
 Crosstalk by the layout tool's estimate is still not cured on the repaired top (open items).
 
-The commits after z07 change documents, records, the open formal proofs of the surviving mutants
-and the hand-off manifest's test of the commit. None changes an input of the layouts or of the
-sign-off runs, and the hand-off written with the new test holds the same files as z07's (h12), so
-the figures above stand for them.
+The commits after f0108b0 add the AXI reset gate's proof, its CI step and documents. None
+changes an input of the layouts or of the sign-off runs, so z08's figures stand for them.
 
 ### Release 1.2
 
@@ -196,7 +198,7 @@ The RTL is frozen at commit b8bf007. From then on an RTL change needs a reason f
 review or a failing test, and coverage runs in CI beside the bench and mutant checks.
 
 The following table gives each target with its figure for the repaired top, from the runs of
-z07 on the partition r54 and the top r57 (s53 and s54 whole runs, f20 own checks, h11 hand-off,
+z07 (which z08 repeated with the same figures) on the partition r54 and the top r57 (s53 and s54 whole runs, f20 own checks, h11 hand-off,
 s55 and s56 release runs, i02 inserted cells), beside release 1.2's figure from the runs of z05
 on the partition r46, the top's base r47 and the changed top e21.
 
@@ -276,12 +278,6 @@ Nothing is pending in sign-off. The following remain, each described where it is
 * No functional ECO was made on the repaired top. Its spares stand as planned (1,040, worst
   distance 16.33 um, f20), and the ECO stage and its scripts run only at the commits that
   `eco/README.rst` names. `eco/BASE_COMMIT` still names the candidate's base 9084492.
-* The hand-off manifests of z07 name d29d1e1 with uncommitted changes, because the whole runs
-  with `--record` rewrite `runs/signoff.csv` in the clone before `make signoff` writes the
-  hand-off, and leave the layout run unrecorded, because z07 ran without `HANDOFF_RUN`. No other
-  file of the clone differed from d29d1e1. From commit 9732b8e the manifest leaves that record
-  out, which a hand-off written again from z07's build shows (h12, Integration notes, section
-  1.1), but no `make signoff` has yet made a manifest of record with it.
 * The ECO stage's own timing after its repairs is not to be trusted: in the same session it read
   hold 4.5 ps better (r47) and port skew 6.2 ps better (r51) than a fresh session on the same
   database, which agrees with sign-off. The cause is not known. The cure stage therefore works on
